@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was read by engineers who had no part in it, with only the requirements and
+the plan in hand. Each worked concrete cases through it and reported the faults that it
+could show. A second reading of the plan and requirements added cases S1 to S4. The
+table keeps each failing case, the fix that went into the specification, and the
+bench run or flow run that covers it. Bench runs are named by their case (for example
+``case=sequence``) and are listed in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - The host changes the reference mode or N during the last frame of an
+       average. The solver is still at line 174 when the next average starts, so
+       the rest of the lines would be solved with the new settings.
+     - The input side latches mode and N at each average's first frame. The pass
+       takes the mode latched for its own average.
+     - case=config
+   * - R2
+     - high
+     - Truncated sums break Cauchy-Schwarz: x1 = (30, -20), y = (-10, 30) gives a
+       coherence of 2.5, and x1 = y gives exactly 1.0, which a 1.31 fraction would
+       wrap to zero. A Gxx/Gyy bound for the exponent fails, and H2 divides by zero
+       when g1 = 0.
+     - Coherence is unsigned 1.31, saturated at 1.0 with COH_SAT. The exponent
+       comes from the held coefficients. Exact singular tests by mode.
+     - case=coherence, case=one_ref
+   * - R3
+     - high
+     - A line lost in the last frame leaves the solver waiting for a write that
+       never comes, and a line lost in the first frame keeps the previous
+       average's sums.
+     - Per-line tag with average and frame count, replace on a new average,
+       frame close at eof, next sof or RUN cleared, solver moves on once a line is
+       written, passed or its frame closed. Tags swept after rst_n.
+     - case=sequence
+   * - R4
+     - high
+     - A release synchronizer on the AHB reset makes the slave miss the first
+       transfer after the release.
+     - ahb_hresetn drives the AHB flops directly and is timed as an AHB input.
+     - case=resets
+   * - R5
+     - high
+     - RUN cleared at frame 20 of 64 is deferred to an average that never comes.
+     - Clearing RUN acts at once: the frame closes, a started last frame is
+       still solved, an earlier average is abandoned.
+     - case=run_stop
+   * - R6
+     - high
+     - The next average's first frame would wait for the solver from line 310 on,
+       which costs up to 819 cycles an average.
+     - Odd averages keep lines 305 to 399 in the spare words above address 800.
+     - case=workload (FIGURE bin_interval_cycles)
+   * - R7
+     - medium
+     - rst_n alone would clear the core's copy of RUN while the register file still
+       reads RUN set, and ahb_hresetn in mid-handshake could load a mixture.
+     - Held data without reset. After rst_n the core asks for a copy, after
+       ahb_hresetn the reset values are sent.
+     - case=resets
+   * - R8
+     - medium
+     - A cut at bits 32..9 leaves 23 significant bits and loses |x|^2 = 256.
+     - Cut at bits 31..8 with a clamp of +2^31 to 2^23-1.
+     - case=full_scale
+   * - R9
+     - medium
+     - The cell budget is low for four 16 x 16 multipliers a lane and a solver with
+       about seven multipliers.
+     - The first synthesis counts cells at LANES = 2, 3 and 4, and LANES is set
+       nearest to 32,000 cells.
+     - runs/sizing.rst
+   * - R10
+     - medium
+     - Gating only the write enable for a rejected frame still counts it and can
+       start the solver.
+     - One counted bit per vector, decided at acceptance, drives every effect of a
+       vector.
+     - ECO 2 bench case and the base timing report on that cone (open)
+   * - R11
+     - medium
+     - The farthest clock sink is about 3.75 mm of tree from the clock pin, which
+       leaves little of the 2.7 ns insertion budget with default clock wiring.
+     - Metal4/Metal5 trunk with double width and spacing, coarse gates beside the
+       root, each SRAM on its slice's branch.
+     - insertion and skew script on the CTS and final databases (open)
+   * - R12
+     - medium
+     - The platform's 40 um macro halo does not fit the gaps beside a 500 um west
+       column.
+     - West column of about 400 um, gaps of about 80 um, side halos of 20 um at
+       most.
+     - floorplan check in CI
+   * - S1
+     - high
+     - A line that no frame of an average wrote is solved from an older average's
+       sums and looks valid, with a frame count of 1.
+     - The solver compares the tag's average with the pass's. A mismatch sends
+       STALE, zero frames and zero results.
+     - case=sequence
+   * - S2
+     - high
+     - A last frame without bin_eof followed by a frame starting at a higher line
+       deadlocks input and solver.
+     - A taken vector with bin_sof closes the open frame at acceptance, before any
+       hold, independent of the counted bit.
+     - case=sequence
+   * - S3
+     - medium
+     - A reference mode written during an average may or may not apply to that
+       average's results.
+     - Each pass uses the mode latched at the first frame of its own average.
+     - case=config
+   * - S4
+     - medium
+     - AVERAGES, then RUN = 0, then RUN = 1 written back to back during one
+       configuration transfer loses the stop.
+     - A sticky stop flag travels with the next transfer and is applied before
+       the new RUN value.
+     - case=run_stop

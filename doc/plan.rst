@@ -1,0 +1,515 @@
+ERGENE-FRF specification
+========================
+
+ERGENE-FRF estimates the H1 frequency responses and the coherence of six response
+channels against two reference channels, for 400 spectral lines, in the front-end
+ASIC of a portable modal-test analyzer. It sits between the FFT engine, which sends
+one bin-vector (eight complex samples of one line) at a time, and the host fabric.
+For every line it accumulates 13 cross spectra and 8 auto spectra over an average of
+N frames in nine SRAM banks. Once the last frame of an average has started, a solver
+inverts each line's 2 x 2 reference matrix and sends H1 and coherence, one line every
+16 cycles. The ports, registers and result formats are in interface.rst.
+
+The block is one flat hard macro in IHP SG13G2 with nine RM_IHPSG13_1P_1024x64
+single-port SRAMs, clocked at 104.8576 MHz (9.5367 ns, 1024 times the ADC rate of
+102.4 kS/s). The host side runs on the 50 MHz fabric clock.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - frf_input
+     - clk
+     - Bin handshake, interval counter, sequence check, frame and average control,
+       tag compare, solver pass queue and the hold of vectors whose line is not yet
+       read
+   * - frf_lanes, frf_lane
+     - clk, gated
+     - Input data register and the LANES product lanes
+   * - frf_banks, frf_bank
+     - clk, gated
+     - Bank schedule, nine bank slices with their SRAMs, tag sweep and the solver's
+       read engine
+   * - frf_solver
+     - clk, gated
+     - Line solver and result output
+   * - frf_ahb
+     - hclk
+     - AHB-Lite slave and register file
+   * - frf_cfg_cdc, frf_status_cdc
+     - both
+     - Configuration and status handshakes
+   * - frf_sram, frf_clock_gate, frf_sync, frf_reset_sync
+     -
+     - Wrappers of the SRAM macro, the clock gate cell, the two-stage synchronizer
+       and the core reset synchronizer
+
+The package frf_pkg holds LANES and every table below as functions of it.
+
+Sizing
+------
+
+The lane count sets the bin-vector interval I = ceil(21 / LANES): 11 cycles with two
+lanes, 7 with three and 6 with four. The front end replays recorded tests from DRAM
+at one bin-vector every 7 cycles, so three lanes are planned. The first synthesis
+counts the cells at LANES = 2, 3 and 4, and LANES is set to the count nearest the
+planned 32,000 cells (runs/ keeps the counts).
+
+Interval counter and pipeline
+-----------------------------
+
+A free-running counter steps through the phases 0 to I-1. A vector is taken only at
+a rising edge that ends a phase-0 cycle. We call that edge E0 and count the later
+edges E1, E2 and so on, so edge Ek ends a cycle of phase k mod I. Every vector that
+is taken therefore starts the same static schedule, whatever the gap to the previous
+one. The 21 products of a vector are spread over I slots, and each lane handles one
+product per slot. The product in slot s (0 to I-1) passes these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Stage
+     - Edge
+     - Work
+   * - S1 operand
+     - E1+s
+     - Select the slot's two channels from the input data register
+   * - S2 multiply
+     - E2+s
+     - Four 16 x 16 signed products
+   * - S3 sum and cut
+     - E3+s
+     - Two exact 33-bit sums, cut to 24 bits. ECO 1 adds its rounder here, so the
+       stage keeps 2.5 ns of slack.
+   * - S4 transport
+     - E4+s
+     - Product register to the bank slice, a full cycle for up to 2.5 mm of wire
+   * - S5 accumulate
+     - E5+s
+     - Old word plus product drives the SRAM's A_DIN, which is written at E5+s
+
+The old word is read at E3+s and lands in the slice's read register at E4+s. The
+last write of a vector is therefore at E(I+4), two cycles inside the bound of I+6
+cycles from acceptance (E11 against E13 at three lanes). The input data register is
+loaded at E0 and read by S1 up to E(I), the same edge at which the next vector can
+be loaded, so one register suffices.
+
+Every word read for a vector (E3+s) comes at least I cycles after the previous
+vector's write of the same word (E5+s), so there is no read-after-write hazard even
+for one line in consecutive vectors.
+
+Products and words
+------------------
+
+The channels are x1, x2 (0 and 1) and y1 to y6 (2 to 7). The cross terms are C0 =
+(x1, x2), Ck = (x1, yk) and C(6+k) = (x2, yk) for k = 1..6, each conj(a) b. The
+power words are P0 = (x1, x2), P1 = (y1, y2), P2 = (y3, y4) and P3 = (y5, y6), each
+holding two 32-bit powers, the first in bits 63..32. A cross word holds the real
+sum in bits 63..32 and the imaginary sum in bits 31..0. A power word takes its two
+powers from two lanes in one slot, so every word is one read-modify-write.
+
+Each real or imaginary part is the exact sum of two products (re = ar br + ai bi,
+im = ar bi - ai br, power = ar^2 + ai^2), cut to bits 31..8. Only +2^31 does not
+fit, and it is clamped to 2^23-1. The cut is a truncation (floor), whose mean error is
+-0.5 LSB of the 24-bit product. ECO 1 changes it to round-half-even and reuses the
+clamp.
+
+Slot tables
+~~~~~~~~~~~
+
+.. list-table:: Three lanes, I = 7
+   :header-rows: 1
+
+   * - Slot
+     - Lane 0
+     - Lane 1
+     - Lane 2
+   * - 0
+     - C0
+     - P0 first (x1)
+     - P0 second (x2)
+   * - 1
+     - C1
+     - P1 first
+     - P1 second
+   * - 2
+     - C2
+     - P2 first
+     - P2 second
+   * - 3
+     - C3
+     - P3 first
+     - P3 second
+   * - 4
+     - C4
+     - C5
+     - C6
+   * - 5
+     - C7
+     - C8
+     - C9
+   * - 6
+     - C10
+     - C11
+     - C12
+
+.. list-table:: Two lanes, I = 11
+   :header-rows: 1
+
+   * - Slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Lane 0
+     - P0 first
+     - C0
+     - P1 first
+     - C2
+     - P2 first
+     - C4
+     - P3 first
+     - C6
+     - C8
+     - C10
+     - C12
+   * - Lane 1
+     - P0 second
+     - C1
+     - P1 second
+     - C3
+     - P2 second
+     - C5
+     - P3 second
+     - C7
+     - C9
+     - C11
+     - idle
+
+.. list-table:: Four lanes, I = 6
+   :header-rows: 1
+
+   * - Slot
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 0
+     - P0 first
+     - P0 second
+     - C8
+     - C9
+   * - 1
+     - C0
+     - C1
+     - C2
+     - C3
+   * - 2
+     - P1 first
+     - P1 second
+     - C10
+     - C11
+   * - 3
+     - C4
+     - C5
+     - C6
+     - C7
+   * - 4
+     - P2 first
+     - P2 second
+     - C12
+     - idle
+   * - 5
+     - P3 first
+     - P3 second
+     - idle
+     - idle
+
+Banks
+-----
+
+Each bank is an SRAM with its slice: read register, two 32-bit adders, address and
+control, placed along the pin edge of the macro. Line L uses the two entries 2L
+(entry 0) and 2L+1 (entry 1) of every bank, which is 800 of the 1024 words. The 17
+words of a line and its tag fill the 18 entries. A word from slot s uses its bank at
+E3+s (read) and E5+s (write), so two words can share a bank only if their slots
+differ by an amount that keeps those four edges apart modulo I.
+
+.. list-table:: Word of each bank entry
+   :header-rows: 1
+
+   * - Bank
+     - Two lanes e0
+     - e1
+     - Three lanes e0
+     - e1
+     - Four lanes e0
+     - e1
+   * - 0
+     - C0
+     - C10
+     - C0
+     - C1
+     - P0
+     - C0
+   * - 1
+     - C1
+     - C11
+     - P0
+     - C4
+     - C8
+     - C1
+   * - 2
+     - C6
+     - C8
+     - P1
+     - C2
+     - C9
+     - C2
+   * - 3
+     - C7
+     - C9
+     - P2
+     - C3
+     - P1
+     - C3
+   * - 4
+     - C4
+     - P3
+     - P3
+     - C5
+     - C10
+     - C4
+   * - 5
+     - P0
+     - C5
+     - C6
+     - C7
+     - C11
+     - C5
+   * - 6
+     - P1
+     - C2
+     - C8
+     - C10
+     - P2
+     - C6
+   * - 7
+     - P2
+     - C3
+     - C9
+     - C11
+     - C12
+     - C7
+   * - 8
+     - C12
+     - tag
+     - C12
+     - tag
+     - P3
+     - tag
+
+Bank 8 also reads the tag at E1 and writes it at E3. Its word (slot I-1 at two and
+three lanes, slot 5 at four) uses phases 2 and 4, so the tag's phases 1 and 3 stay
+free. With three lanes the banks are busy in these phases and free in the others:
+
+.. list-table:: Accumulation phases at three lanes (SRAM edge ending the phase)
+   :header-rows: 1
+
+   * - Bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Busy
+     - 3 4 5 6
+     - 0 2 3 5
+     - 0 4 5 6
+     - 0 1 5 6
+     - 0 1 2 6
+     - 0 1 2 3
+     - 1 2 3 4
+     - 1 2 3 4
+     - 1 2 3 4
+   * - Free
+     - 0 1 2
+     - 1 4 6
+     - 1 2 3
+     - 2 3 4
+     - 3 4 5
+     - 4 5 6
+     - 0 5 6
+     - 0 5 6
+     - 0 5 6
+
+The accumulation phases are reserved whether or not a vector is in flight, so the
+solver always sees the same free phases. The solver reads one line (all 18 entries)
+per request. The read engine grants up to two entries per cycle, at most one per
+bank, the lowest pending entry index (2 x bank + entry) first, each only in a free
+phase of its bank. An exhaustive check of every starting phase gives at most 13
+cycles per line at each lane count, inside the solver's 16. The read data returns
+through the slices' read registers on a 128-bit bus.
+
+Tags and addresses
+~~~~~~~~~~~~~~~~~~
+
+The tag of line L (bank 8, entry 1) holds the average that last wrote the line and
+the number of frames accumulated into it: bit 63 valid, bits 32..24 the frame count,
+bits 23..0 the average number (counted from 0 after rst_n, modulo 2^24). A vector
+reads its line's tag at E1 and compares it in the cycle after E2. If the tag is not
+valid or names another average, the vector replaces every word of the line (it
+writes the product without adding the old word) and writes a tag of its own average
+with one frame. Otherwise it adds, and the frame count is incremented. So a line
+that missed the first frames of an average never adds onto an older average's sums.
+
+The next average's first frame would overwrite lines that the solver has not yet
+read from the last one. With three lanes the solver, at 16 cycles a line, trails the
+last frame's start by 16L cycles at line L, while the next frame reaches line L at
+2800 + 7L, so lines above 311 would collide. Each bank has 224 spare words above
+address 800, and averages with an odd number keep lines 305 to 399 there:
+
+    address = 2 (odd average and L >= 305 ? 400 + L - 305 : L) + entry
+
+The tags of all 512 odd addresses of bank 8 are written to zero by a sweep of 512
+cycles after each release of rst_n, with bin_ready low.
+
+With four lanes a frame takes 2400 cycles and the collision starts at line 241.
+Lines 241 to 304 then wait for the solver (see Stalls in interface.rst), about 640
+cycles an average.
+
+Frame and average control
+-------------------------
+
+frf_input decides for each taken vector a single "counted" bit at acceptance (see
+interface.rst for the rules). That bit, and only that bit, enables the vector's
+accumulator writes and tag update, counts the frame and drives the first-frame and
+last-frame decisions and the solver start. ECO 2 gates it at acceptance, so its cone
+keeps 2 ns of slack.
+
+A solver pass is created when the last frame of an average takes its first counted
+vector. It records the average number, the reference mode latched at that average's
+first frame, and the address region (the average's parity). Passes run one at a
+time. One pass can be active and one pending. The active pass may read line L once
+its last frame has written L, has issued a vector for a higher line, or has closed,
+and once every write of that frame that is still in flight is done.
+
+A counted vector of a newer average is held in the input register, with bin_ready
+low, while its line's address equals that line's address in the active or pending
+pass and the solver has not read the line in that pass. The hold is decided in the
+cycle after E0 and squashes the vector before its first write (the tag at E3). The
+vector is then issued again at the next phase-0 edge, until it passes. Only vectors
+of an older average are ever waited for, and those frames are closed, so the hold
+always ends. With N of 3 or more and three lanes the pass of average A reads line
+304 at about 4870 cycles after its last frame started, while average A+1 reaches
+line 304 after at least 2800 + 2128 cycles, so no vector is held at full rate.
+
+Solver
+------
+
+The solver handles one line per 16-cycle window, with its windows pipelined so that
+the reads of one line, the arithmetic of earlier lines and the output of an earlier
+one overlap. The algorithm, its number formats and its internal schedule are in
+solver.rst.
+
+For each line the solver reads the 18 entries, compares the tag's average with the
+pass's average (a mismatch or an invalid tag makes the line STALE), and computes the
+results defined in interface.rst. The singular tests (D > 0 with two references,
+G11 > 0 with one, g1 /= 0 for each H2, Gyy > 0 for each coherence) are made on exact
+integer values. D is a difference of two nearly equal products when the references
+are nearly coherent, so it is computed exactly from the 32-bit sums.
+
+Truncated sums do not obey the Cauchy-Schwarz inequality, so a computed coherence can
+reach or exceed 1.0. With one reference at N = 1, x1 = (30, -20) and y = (-10, 30)
+give 4/3, and x1 = (1, 17) and y = (15, -16) give 8. Coherence is
+therefore an unsigned 1.31 fraction saturated at 1.0 with a flag. For the same
+reason no bound from Gxx and Gyy holds for the coefficients, so the solver holds a
+line's coefficients and takes the exponent from their largest magnitude.
+
+Solver accuracy
+~~~~~~~~~~~~~~~
+
+Each sent value r is compared with the exact value r* from the definitions in
+interface.rst, evaluated in rational arithmetic on the accumulated sums. With
+e = 2^-12 and one mantissa LSB u = 2^EXP of the value's group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Result
+     - Bound on |r - r*|, for the real and the imaginary part alike
+   * - h1 (two references)
+     - e (G22 |g1| + |G12| |g2|) / D + 2u
+   * - h2 (two references)
+     - e (G11 |g2| + |G12| |g1|) / D + 2u
+   * - coherence (two references)
+     - e (|g1| B1 + |g2| B2) / Gyy + 2^-30, with B1 and B2 the two bounds above
+       without their e and u
+   * - H1 (one reference)
+     - e |g1| / G11 + 2u
+   * - H2 (one reference)
+     - e Gyy / |g1| + 2u
+   * - coherence (one reference)
+     - e |g1|^2 / (G11 Gyy) + 2^-30
+
+A coherence is compared after both values are limited to the range 0 to 1.0. COH_SAT must be set
+when r* exceeds 1.0 by more than the bound, and clear when r* is below 1.0 by more
+than the bound. Between the two either is correct.
+
+Results
+-------
+
+The solver's output stage holds a finished line and sends its 16 words, one per cycle
+while res_ready is high. The solver's windows advance only when that stage is free, so
+backpressure on res_ready stops the solver, which stops its reads, and the held lines
+stop the input through the hold above. Nothing is lost.
+
+Control and registers
+---------------------
+
+The AHB-Lite slave and the register file are on hclk. The configuration (RUN, ONE_REF,
+N and a sticky stop flag) crosses to the core by a four-phase request and acknowledge
+handshake with held data. The status copy crosses back every 16 clk cycles by a second
+one. The held data registers have no reset, only the request and acknowledge flops
+do, so a reset of either side in mid-transfer cannot load a mixture. After rst_n the
+core asks for a fresh copy through a synchronized flag, and after ahb_hresetn the
+register file sends its reset values, so each side always ends up with the register
+file's values.
+
+Clocks, resets and test
+-----------------------
+
+Coarse clock gates sit at the first level of the clk tree: one for the input data
+register and the lanes, one for the bank slices with the SRAM clock pins, and one for
+the solver and the result output. Each is enabled from ungated control flops, or from
+its own domain's busy flags once running. The control flops, the synchronizers and
+the handshakes stay ungated, so the idle block clocks only the tree's root, a few
+hundred flops and leakage. test_mode forces every gate open.
+
+rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
+bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
+address phase after the release, which a release synchronizer would miss. Every
+crossing between clk and hclk goes through frf_sync or a handshake whose data is held.
+
+Scan uses eight chains, 0 to 6 on clk and 7 on hclk, so no chain crosses a clock and
+none needs a lockup latch. No chain ends on a synchronizer's first stage. The SRAMs'
+BIST inputs are tied inactive, A_BM high and A_DLY to 1.
