@@ -1,0 +1,25 @@
+#!/bin/sh
+# Builds and runs the frf_solver unit testbench and checks its results against the model
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+dir=$root/build/solver/bench
+mkdir -p "$dir"
+
+python3 "$root/tests/solver/solver_cases.py" generate "$dir" || { echo "FAIL: case generation"; exit 1; }
+
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module frf_solver_tb -Mdir "$dir/obj" \
+    "$root/rtl/frf_pkg.sv" "$root/rtl/frf_fp_mul.sv" "$root/rtl/frf_fp_sum.sv" "$root/rtl/frf_fp_div.sv" \
+    "$root/rtl/frf_fp_from_int.sv" "$root/rtl/frf_solver_det.sv" "$root/rtl/frf_solver.sv" \
+    "$root/tests/solver/frf_solver_tb.sv" > "$dir/build.log" 2>&1; then
+  echo "FAIL: build, see $dir/build.log"
+  exit 1
+fi
+
+"$dir/obj/Vfrf_solver_tb" +dir="$dir" > "$dir/sim.log" 2>&1
+grep -E "^(ERROR|RATE|BENCH)" "$dir/sim.log" | head -20
+status=0
+grep -q "^BENCH PASS$" "$dir/sim.log" || status=1
+python3 "$root/tests/solver/solver_cases.py" check "$dir" || status=1
+[ $status -eq 0 ] && echo "SOLVER BENCH PASS" || echo "SOLVER BENCH FAIL"
+exit $status
