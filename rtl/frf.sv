@@ -137,7 +137,7 @@ module frf
 
   frf_clock_gate u_solver_gate (
     .clk(clk),
-    .enable(pass_active | sol_busy),
+    .enable(pass_active | sol_busy | clear_counts),
     .test_mode(test_mode),
     .gated(solver_clk)
   );

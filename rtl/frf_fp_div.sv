@@ -1,8 +1,8 @@
 // Floating-point divider, two quotient bits per cycle
 //
 // Restoring division of the mantissas, 20 quotient bits in 10 cycles, truncated to
-// 18. A start that arrives while the engine is busy is kept and begins when the
-// current division ends, so callers may issue back to back.
+// 18. A new start is taken in the last cycle of a division at the earliest, and the
+// quotient holds until the next division ends.
 module frf_fp_div (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,21 +21,12 @@ module frf_fp_div (
   logic        sign;
   logic [9:0]  exponent;
   logic        zero;
-
-  logic        pending;
-  logic [28:0] pending_dividend;
-  logic [28:0] pending_divisor;
-
-  logic        launch;
-  logic [28:0] launch_dividend;
-  logic [28:0] launch_divisor;
+  logic        finish;
 
   logic [19:0] step_remainder [3];
   logic [19:0] step_bits [3];
 
-  assign launch = (pending || start) && !(busy && count != 4'd9);
-  assign launch_dividend = pending ? pending_dividend : dividend;
-  assign launch_divisor = pending ? pending_divisor : divisor;
+  assign finish = busy && count == 4'd9;
 
   // two restoring steps
   always_comb begin
@@ -58,10 +49,9 @@ module frf_fp_div (
       busy <= 1'b0;
       count <= '0;
       done <= 1'b0;
-      pending <= 1'b0;
     end else begin
-      done <= busy && count == 4'd9;
-      if (launch) begin
+      done <= finish;
+      if (start) begin
         busy <= 1'b1;
         count <= '0;
       end else if (busy) begin
@@ -70,27 +60,18 @@ module frf_fp_div (
           busy <= 1'b0;
         end
       end
-      if (start && !launch) begin
-        pending <= 1'b1;
-      end else if (launch && pending && !start) begin
-        pending <= 1'b0;
-      end
     end
   end
 
   // operands and iteration
   always_ff @(posedge clk) begin
-    if (start && (pending || !launch)) begin
-      pending_dividend <= dividend;
-      pending_divisor <= divisor;
-    end
-    if (launch) begin
-      remainder <= {2'b00, launch_dividend[17:0]};
-      denominator <= launch_divisor[17:0];
+    if (start) begin
+      remainder <= {2'b00, dividend[17:0]};
+      denominator <= divisor[17:0];
       bits <= '0;
-      sign <= launch_dividend[28] ^ launch_divisor[28];
-      exponent <= launch_dividend[27:18] - launch_divisor[27:18];
-      zero <= !launch_dividend[17];
+      sign <= dividend[28] ^ divisor[28];
+      exponent <= dividend[27:18] - divisor[27:18];
+      zero <= !dividend[17];
     end else if (busy) begin
       remainder <= step_remainder[2];
       bits <= step_bits[2];
@@ -99,7 +80,7 @@ module frf_fp_div (
 
   // normalize the finished quotient
   always_ff @(posedge clk) begin
-    if (busy && count == 4'd9) begin
+    if (finish) begin
       if (zero) begin
         quotient <= '0;
       end else if (step_bits[2][19]) begin

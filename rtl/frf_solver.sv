@@ -616,6 +616,26 @@ module frf_solver
     return value[17:0] >= reference[17:0];
   endfunction
 
+  // Candidates of the H2 group and the saturation test, from the token's own buffer.
+  // The stored g1 is looked up one stage ahead of s to keep the read out of the compare path.
+  logic [57:0] s_partner;
+  logic signed [11:0] s_partner_exp;
+  logic s_partner_nonzero;
+  logic signed [11:0] s_candidate;
+  logic s_nonzero;
+  logic c_saturates;
+
+  assign s_partner = store_x1[token[TOKEN_STAGES-2].buffer][token[TOKEN_STAGES-2].index];
+
+  always_ff @(posedge clk) begin
+    s_partner_exp <= largest(s_partner);
+    s_partner_nonzero <= nonzero(s_partner);
+  end
+
+  assign s_candidate = s_partner_exp + exponent(data_s);
+  assign s_nonzero = s_partner_nonzero && data_s[17];
+  assign c_saturates = saturates(data_c, store_reference[token_c.buffer]);
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
       logic signed [11:0] max1;
@@ -671,15 +691,14 @@ module frf_solver
       end
       if (port_s && token_s.buffer == 2'(b)) begin
         store_x2[b][token_s.index] <= {data_s, 29'd0};
-        candidate = largest(store_x1[b][token_s.index]) + exponent(data_s);
-        if (nonzero(store_x1[b][token_s.index]) && data_s[17] && (!max2_valid || candidate > max2)) begin
-          max2 = candidate;
+        if (s_nonzero && (!max2_valid || s_candidate > max2)) begin
+          max2 = s_candidate;
           max2_valid = 1'b1;
         end
       end
       if (port_c && token_c.buffer == 2'(b)) begin
         store_c[b][token_c.index] <= data_c;
-        store_coh_sat[b][token_c.index] <= saturates(data_c, store_reference[b]);
+        store_coh_sat[b][token_c.index] <= c_saturates;
       end
 
       store_max1[b] <= max1;

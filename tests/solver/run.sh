@@ -17,9 +17,21 @@ if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescal
 fi
 
 "$dir/obj/Vfrf_solver_tb" +dir="$dir" > "$dir/sim.log" 2>&1
+
+units=$root/build/solver/units
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+    --top-module solver_units_tb -Mdir "$units/obj" \
+    "$root/rtl/frf_fp_mul.sv" "$root/rtl/frf_fp_div.sv" "$root/rtl/frf_solver_det.sv" \
+    "$root/tests/solver/solver_units_tb.sv" > "$units/build.log" 2>&1; then
+  echo "FAIL: unit build, see $units/build.log"
+  exit 1
+fi
+"$units/obj/Vsolver_units_tb" > "$units/sim.log" 2>&1
+grep -E "^(UNITS|mul|div|det)" "$units/sim.log" | head -10
 grep -E "^(ERROR|RATE|BENCH)" "$dir/sim.log" | head -20
 status=0
 grep -q "^BENCH PASS$" "$dir/sim.log" || status=1
+grep -q "^BENCH PASS$" "$units/sim.log" || { echo "UNITS FAIL"; status=1; }
 python3 "$root/tests/solver/solver_cases.py" check "$dir" || status=1
 [ $status -eq 0 ] && echo "SOLVER BENCH PASS" || echo "SOLVER BENCH FAIL"
 exit $status

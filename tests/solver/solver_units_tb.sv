@@ -1,4 +1,4 @@
-// Unit checks of the exact determinant and the divider
+// Unit checks of the exact determinant, the divider and the multiplier
 module solver_units_tb;
 
   logic clk = 1'b0;
@@ -15,10 +15,14 @@ module solver_units_tb;
   logic        div_done;
   logic [28:0] quotient;
 
+  logic [28:0] mul_a, mul_b;
+  logic [28:0] product;
+
   int errors = 0;
 
   frf_solver_det u_det (.clk, .rst_n, .start(det_start), .g11, .g22, .g12_re, .g12_im, .done(det_done), .det);
   frf_fp_div u_div (.clk, .rst_n, .start(div_start), .dividend, .divisor, .done(div_done), .quotient);
+  frf_fp_mul u_mul (.clk, .a(mul_a), .b(mul_b), .p(product));
 
   function automatic real fp_value(input logic [28:0] f);
     real v;
@@ -60,6 +64,24 @@ module solver_units_tb;
     end
   endtask
 
+  // truncated below the exact product by less than 1.35 of the result's last bit
+  task automatic check_mul(input logic [28:0] a, input logic [28:0] b);
+    real expected, got, unit;
+    mul_a = a; mul_b = b;
+    repeat (2) @(negedge clk);
+    expected = fp_value(a) * fp_value(b);
+    got = fp_value(product);
+    unit = 2.0 ** (real'($signed(product[27:18])) - 17.0);
+    if (expected < 0.0) begin
+      expected = -expected;
+      got = -got;
+    end
+    if (got > expected || got < expected - 1.35 * unit || !product[17] || product[28] != (a[28] ^ b[28])) begin
+      $display("mul mismatch: got %e expected %e", got, expected);
+      errors++;
+    end
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -72,6 +94,10 @@ module solver_units_tb;
     check_div({1'b0, 10'd0, 18'h20000}, {1'b0, 10'd5, 18'h3FFFF});
     check_div({1'b1, 10'd3, 18'h3FFFF}, {1'b0, 10'h3F0, 18'h20001});
     repeat (200) check_div({1'b0, 10'($urandom_range(0, 60)), 1'b1, 17'($urandom)}, {1'b0, 10'($urandom_range(0, 60)), 1'b1, 17'($urandom)});
+    check_mul({1'b0, 10'd0, 18'h3FFFF}, {1'b0, 10'd0, 18'h3FFFF});
+    check_mul({1'b1, 10'd3, 18'h20000}, {1'b0, 10'h3F0, 18'h20000});
+    check_mul({1'b0, 10'd1, 18'h2FFFF}, {1'b1, 10'd2, 18'h2AAAB});
+    repeat (2000) check_mul({1'($urandom), 10'($urandom_range(0, 60)), 1'b1, 17'($urandom)}, {1'($urandom), 10'($urandom_range(0, 60)), 1'b1, 17'($urandom)});
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
