@@ -146,7 +146,7 @@ bin_line, bin_sof and bin_eof stable while bin_valid is high and bin_ready is lo
 and must not withdraw bin_valid before the vector is taken.
 
 bin_ready is low while rst_n is asserted, during the tag sweep that follows every
-release of rst_n (512 cycles), while the previous vector is held (see Stalls), and
+release of rst_n (512 cycles, after which bin_ready rises at the next phase 0), while the previous vector is held (see Stalls), and
 in the phases 1 to I-1 of the interval counter.
 
 Frames and averages
@@ -308,7 +308,8 @@ accumulated sums, is given in plan.rst (Solver accuracy). The singular tests
 AHB-Lite slave and registers
 ----------------------------
 
-The slave has zero wait states and always answers OKAY. Only word transfers
+The slave has zero wait states and always answers OKAY. NONSEQ and SEQ transfers are
+handled alike, and ahb_rdata is zero outside the data phase of a read. Only word transfers
 (ahb_size = 2) write a register. A narrower write completes with no effect, and a
 narrower read returns the whole word. ahb_burst and ahb_prot are not used. Addresses
 not listed read as zero and ignore writes. The register file is on hclk, so no AHB
@@ -371,7 +372,7 @@ A write to CTRL or AVERAGES updates the register at once and sends the whole
 configuration (RUN, ONE_REF, N) to the core by a request and acknowledge handshake
 with held data. A write that arrives while a transfer is in progress is sent by the
 next transfer, which starts when the current one ends, so the core always ends up
-with the last values written. A write that clears RUN also sets a sticky stop flag
+with the last values written. A write to CTRL that clears RUN while it is set also sets a sticky stop flag
 that travels with the next transfer and is cleared when that transfer is
 acknowledged. The core applies the stop (closing the frame, abandoning or finishing
 the average as described above) before it applies the new RUN value, so a quick
@@ -384,7 +385,8 @@ Status snapshot
 STATUS, PROGRESS, SEQ_ERRORS and SINGULAR are copies taken in the core every 16
 clk cycles and carried to hclk by a second handshake with held data. A read returns
 the last copy that arrived. During a core reset the copy holds its last value, with
-CORE_NOT_READY set.
+CORE_NOT_READY set until the first copy after the core's tag sweep. After ahb_hresetn
+the copy reads zero, with CORE_NOT_READY set, until the next copy arrives.
 
 Resets
 ------
