@@ -13,6 +13,10 @@
     "rtl/frf_bank.sv",
     "rtl/frf_sram.sv",
     "rtl/frf_solver.sv",
+    "rtl/frf_solver_output.sv",
+    "rtl/frf_solver_response.sv",
+    "rtl/frf_solver_reference.sv",
+    "rtl/frf_solver_intake.sv",
     "rtl/frf_solver_det.sv",
     "rtl/frf_fp_from_int.sv",
     "rtl/frf_fp_mul.sv",
@@ -24,16 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.5367, "target_ns": 9.5367},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 9.5367,
+      "target_ns": 9.5367
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "frf_tb",
-    "files": ["tb/frf_tb.sv"],
+    "files": [
+      "tb/frf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+case=workload",
@@ -51,9 +77,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/frf_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/frf_func.sdc"]},
-  "goal": {"figure": "bench_bin_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bin_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

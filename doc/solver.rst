@@ -3,33 +3,58 @@ ERGENE-FRF line solver
 
 The solver reads the 18 entries of one spectral line, forms the H1 coefficients
 (or H1 and H2 with one reference) and the coherence of the six responses in
-floating point, and sends the line as 16 result words. It works on one line every
-16 cycles with three lines in flight: one being read, one in the response
-datapath, and one in the output stage. The results are defined in interface.rst
-and their accuracy in plan.rst (Solver accuracy).
+floating point, and sends the line as 16 result words. It takes one line every 16
+cycles. The results are defined in interface.rst and their accuracy in plan.rst
+(Solver accuracy).
+
+The solver is split into five modules:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Function
+   * - frf_solver
+     - Window control, read requests, pass progress and the two line slots
+   * - frf_solver_intake
+     - Two buffers of converted read returns, tag check
+   * - frf_solver_reference
+     - Exact determinant, reference value, singular test and r = 1/D or 1/G11
+   * - frf_solver_response
+     - Nine multipliers, three sum units, six dividers and the park
+   * - frf_solver_output
+     - Three result stores and the output stage
 
 Algorithm
 ---------
 
-We keep the division by D out of the response datapath. With two references the
-datapath forms, for each response with g1 = G1y and g2 = G2y, the numerators
+With two references the datapath forms, for each response with g1 = G1y and
+g2 = G2y, the numerators
 
     n1 = G22 g1 - G12 g2,     n2 = G11 g2 - conj(G12) g1
 
-and Q = Re(conj(g1) n1 + conj(g2) n2). Then h1 = n1 r, h2 = n2 r and the
-coherence is Q (1/Gyy) r, with r = 1/D. Because r is common to all twelve
-coefficients and all six coherences of a line, the output stage applies it as
-each word is sent. The datapath therefore never waits for D, whose exact
-computation and reciprocal take about 20 cycles.
+and Q = Re(conj(g1) n1 + conj(g2) n2). Then h1 = n1 r, h2 = n2 r and the coherence
+is (Q/Gyy) r with r = 1/D. The datapath writes n1, n2 and Q/Gyy to the result
+store, and the output stage multiplies each of them by r as the word is sent.
 
-With one reference the datapath forms Q = abs(g1)^2 and Gyy^2 for each response,
-then P = Q Gyy and Q^2, and divides R = 1/P. This gives s = Gyy^2 R = Gyy / Q and
-Q^2 R = Q / Gyy, so each response needs one division, as with two references.
-The output stage sends H1 = g1 r with r = 1/G11, H2 = g1 s and the coherence
-(Q^2 R) r.
+We cannot scale by r earlier. The read engine may return C0 and P0 last, 14 cycles
+into the intake window, and D, its conversion and the division then take another
+23 cycles. The responses could then start only in the second window after the
+intake, so the intake would need a third buffer, and the line would still occupy a
+result store for more than 32 cycles. Starting the numerators at once and applying r at the output costs two
+18 x 18 mantissa multipliers instead.
+
+With one reference the datapath forms Q = abs(g1)^2, P = Q Gyy, Q^2 and Gyy^2 for
+each response, divides R = 1/P and then forms s = Gyy^2 R = Gyy / Q and
+Q^2 R = Q / Gyy. The output stage sends H1 = g1 r, H2 = g1 s and the coherence
+(Q^2 R) r with r = 1/G11. Each response needs one division, as with two
+references.
 
 The singular tests use the integer sums: D > 0 from the exact 66-bit determinant,
-G11 > 0, Gyy > 0 and g1 /= 0 from the 32-bit words, so they are exact.
+G11 > 0, Gyy > 0 and g1 /= 0 from the 32-bit words, so they are exact. Converting a
+word keeps its sign and whether it is zero, so Gyy > 0 and g1 /= 0 are read from the
+intake.
 
 A coherence saturates when its numerator before r (Q / Gyy) is at or above D (two
 references) or G11 (one reference), compared in floating point when the numerator
@@ -46,6 +71,11 @@ Number formats
    * - Quantity
      - Width
      - Format
+   * - Intake value
+     - 24 bits
+     - Sign (bit 23), exponent (bits 22..18, the position of the leading one of the
+       32-bit magnitude), mantissa m (bits 17..0) with its leading one at bit 17.
+       Zero has m = 0.
    * - Floating value
      - 29 bits
      - Sign (bit 28), exponent e (bits 27..18, two's complement), mantissa m
@@ -62,23 +92,101 @@ Number formats
      - Partial products below bit 12 left out, result truncated to 18 bits
    * - Division
      - 20 bits
-     - Restoring quotient of the mantissas, truncated to 18
+     - Restoring quotient of the mantissas, two bits per cycle, truncated to 18
    * - Output mantissa
      - 32 bits
      - Exact product of two 18-bit mantissas, shifted right into the word
 
-The exponent covers every intermediate value. Sums are at most 2^31 in magnitude
-and at least 1 when nonzero, so D lies in [1, 2^64), r in (2^-64, 1], the
-numerators below 2^65, and the smallest nonzero numerator residue after
-alignment is above 2^-5.
+An intake value widens to a floating value by zero-extending its exponent. The
+exponent covers every intermediate value. Sums are at most 2^31 in magnitude and at
+least 1 when nonzero, so D lies in [1, 2^64), r in (2^-64, 1], the numerators below
+2^65, and the smallest nonzero numerator residue after alignment is above 2^-5.
 
-Each conversion, sum normalization and division truncates, so its relative error
-is below d = 2^-17. A sum of terms adds at most 2^-21 of each term's magnitude in
-alignment. The floating-point multiplier leaves out the 78 partial-product bits
-in columns 0 to 11, whose sum is at most 11 x 2^12 + 1, below 0.35 of the
-result's last bit (2^17 or 2^18 of the full product). A product is therefore low
-by less than 1.35 d. This saves about 400 cells in each of the ten multipliers and
-shortens the array by a few adder levels.
+Schedule
+--------
+
+The windows of 16 cycles advance together when the read of the next line is
+complete and the next result store is free. In each window the intake fills one
+buffer with the returns of the next line, and the line in the other buffer starts in
+the datapath. A line in the datapath has a slot, and its age counts the cycles
+since its window started. Every step of a line is fixed by its age, so a line
+finishes on time when a later window is delayed by backpressure. Two slots are
+enough because a line completes at age 29 and windows start at least 16 cycles
+apart.
+
+Operands are read in place from the intake. The intake ports are addressed from the
+slot ages of the next cycle and registered, so the multipliers start from flops.
+The last read of a line is at age 16, and the returns of the line after next can
+arrive from age 16 on, written at the end of the cycle, so the buffer is never read
+after it is overwritten.
+
+.. list-table:: Two references, response k (k = 0 to 5)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Age
+     - Work
+   * - 2k+1
+     - Six products of n1 (G22 g1, G12 g2). 1/Gyy starts on divider k.
+   * - 2k+2
+     - Six products of n2 (G11 g2, conj(G12) g1)
+   * - 2k+3, 2k+4
+     - Products into the two three-term sums
+   * - 2k+6
+     - n1 out of the sums, into the store write register. g1 n1 products start.
+   * - 2k+7
+     - n2 out of the sums and into the write register, g2 n2 products start
+   * - 2k+9
+     - Four products into the four-term sum
+   * - 2k+12
+     - Q out, Q (1/Gyy) starts (1/Gyy is ready at the same cycle)
+   * - 2k+14
+     - Q/Gyy into the write register with its saturation test
+
+.. list-table:: One reference, response k (k = 0 to 5)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Age
+     - Work
+   * - k
+     - g1r^2 and g1i^2
+   * - k+2
+     - Both into a sum
+   * - k+5
+     - Q out. P = Q Gyy, Q^2 and Gyy^2 start. g1 into the write register.
+   * - k+7
+     - R = 1/P starts on divider k. Q^2 and Gyy^2 wait in the park, entry k.
+   * - k+18
+     - R ready. Gyy^2 R starts on multiplier 8, Q^2 R on multiplier 6 for k = 0 to
+       3 and on multiplier 8 at ages 24 and 25 for k = 4 and 5.
+   * - k+20
+     - s into the write register (Q^2 R at k+20, or 26 and 27)
+
+The line values take the same path in both modes. The determinant (or G11) starts at
+age 0 and is ready at 10. The singular test and the value are registered at 11, the
+floating-point value at 12, and r = 1/D (or 1/G11) is ready at 23. The value is
+converted without taking its magnitude, because a line whose D (or G11) is not
+positive is singular and its results are zeroed. Every result passes through a write
+register before it reaches the store, and the store is complete at age 29.
+
+A line uses each multiplier, sum, divider, intake port and store write port in a
+fixed set of ages, and the next line uses the same set shifted by at least 16. We
+placed the steps so that the two sets never meet, also when a line with one
+reference follows a line with two references or the other way round. For the
+dividers this is the tightest case: after a change from one reference to two, divider
+0 is started again on the last cycle of its division with one reference, which the
+divider accepts. The n2 writes of a line with two references meet the s writes of a
+line with one reference, so the store has separate write paths for the two.
+
+The output stage fetches one word per cycle from the oldest complete store into
+registers, computes the shifts in the next cycle, multiplies x by y with two
+mantissa multipliers (real and imaginary halves) in the third, and shifts the
+product into the 32-bit field and registers the word for res_data in the fourth. A fetch is
+made only while the output register is empty or taken, so a stalled word holds and
+nothing is lost. A store is busy from its window's advance until its last word has
+been fetched, which at full rate is at age 45. The window that reuses it starts at age
+48, so three stores keep the rate of one line every 16 cycles.
 
 Group exponent
 --------------
@@ -92,69 +200,19 @@ in [2^29, 2^31), which the specification allows, and no value needs a second
 pass. A group of zeros sends EXP = 0. EXP stays within -100 and 36 for all sums
 of the range above, so the 8-bit field never saturates.
 
-The largest exponent of each group is kept as a running maximum while the buffer
-fills. For the H2 group the stored g1 of the response is looked up one cycle
-before s is written, so that the buffer read and the maximum compare fall in
-different cycles.
-
-Schedule
---------
-
-Steps count the cycles of a 16-cycle window from the advance. All stages advance
-together when the read of the next line is complete and a result buffer is free.
-The read buffer takes the read returns of the next line while the window copy
-holds the current line for the datapath.
-
-With two references the window issues twelve half-responses, n1 of response k at
-step 2k + 1 and n2 at step 2k + 2, through one set of six numerator multipliers
-and two three-term sums. The stages below count from the issue of a
-half-response.
-
-.. list-table:: Two references
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Stage
-     - Work
-   * - 0
-     - Convert g1 (or g2) and, for n1, Gyy. G12 and G22 are converted at step 0 and
-       G11 at step 2.
-   * - 2
-     - Six numerator products. For n1, 1/Gyy starts on divider k.
-   * - 4 to 6
-     - Two three-term sums, real and imaginary part
-   * - 7
-     - n1 or n2 written to the result buffer. Two products conj(g) n for Q.
-   * - 9 to 11
-     - Four-term sum of both halves' products (n2 only)
-   * - 12
-     - Q times 1/Gyy
-   * - 14
-     - Coherence numerator written, saturation decided
-
-With one reference response k is issued at step k. g1 is written at stage 3, Q and
-Gyy^2 come out of the sums at stage 7, P and Q^2 at stage 9, where 1/P starts on
-divider k. s and Q^2 R are written at stage 22, after 13 and 11 stages in delay
-lines. The line values take the same path in both modes: the determinant starts
-at step 0 and is converted at step 8 (G11 with one reference), r = 1/D (or 1/G11)
-starts at step 9 and is written at step 20, and the line is complete at step 28.
-
-The output stage fetches one word per cycle, multiplies x by y with two
-multipliers (real and imaginary halves), shifts the product into the 32-bit
-field and registers the word for res_data. A fetch is made only while the output
-register is empty or taken, so a stalled word holds and nothing is lost. The
-result buffer of a line is busy from its window's advance until its last word has
-been fetched, about 44 cycles, so three result buffers are needed for one line
-every 16 cycles.
-
-Each of the seven dividers takes two quotient bits per cycle and finishes in 10
-cycles. Divider k gets one start per window, at stage 2 of n1 of response k or at
-stage 9 of response k with one reference. After a change from one reference to two
-the new start falls on the last cycle of the old division at the earliest, which
-the divider accepts, so the dividers need no start queue.
+The largest exponent of each group is kept as a running maximum while the store
+fills. For the H2 group the largest part exponent of g1 is kept in the park when g1
+is read, and added to the exponent of s when s is written.
 
 Error analysis
 --------------
+
+Each conversion, sum normalization and division truncates, so its relative error
+is below d = 2^-17. A sum of terms adds at most 2^-21 of each term's magnitude in
+alignment. The floating-point multiplier leaves out the 78 partial-product bits
+in columns 0 to 11, whose sum is at most 11 x 2^12 + 1, below 0.35 of the
+result's last bit (2^17 or 2^18 of the full product). A product is therefore low
+by less than 1.35 d.
 
 Let T1 = G22 abs(g1) + abs(G12) abs(g2) and T2 = G11 abs(g2) + abs(G12) abs(g1),
 the numerators of the specification's bounds. A real or imaginary part of n1 is
@@ -186,9 +244,9 @@ reference Q = abs(g1)^2 is a sum of two squares, and its error is 4.6 d Q.
      - 4 d + u
      - 32 d + 2u
    * - H2
-     - Gyy^2 (conversions 2, product 1.4, sum 1.1), Q 4.6, P (Gyy 1, product
-       1.4), division 1, s product 1.4, g1 conversion and output 2
-     - 15.9 d + u
+     - Gyy^2 (conversions 2, product 1.4), Q 4.6, P (Gyy 1, product 1.4),
+       division 1, s product 1.4, g1 conversion and output 2
+     - 14.8 d + u
      - 32 d + 2u
    * - coherence, one reference
      - Q^2 (2 x 4.6, product 1.4), R (Q 4.6, Gyy 1, product 1.4, division 1),
@@ -206,79 +264,132 @@ total, which is why the mantissa is 18 bits.
 Integration
 -----------
 
-st_singular counts on the solver clock, which the top gates with pass_active or
-sol_busy. clear_counts is a one-cycle pulse from the ungated control and comes when
-RUN is set, normally while the solver is idle, so the counter would miss it. The
-solver clock enable must therefore also include clear_counts. The clock gate
-samples its enable while clk is low, so the edge that ends the clear_counts cycle
-reaches the solver.
+st_singular counts on the solver clock, which the top gates with pass_active,
+sol_busy or clear_counts. clear_counts is a one-cycle pulse from the ungated control
+and comes when RUN is set, normally while the solver is idle, so without it in the
+enable the counter would miss the clear. The clock gate samples its enable while clk
+is low, so the edge that ends the clear_counts cycle reaches the solver.
+
+Every control output (rd_req, rd_line, rd_alt, read_line, pass_done, res_valid,
+res_last, st_singular and sol_busy) comes from flops with reset, so none is unknown
+after rst_n.
 
 Size and timing
 ---------------
 
 The solver is synthesized alone by build/solver/synth/run.sh (read_slang, synth
--flatten, abc -D 9000 against the slow Liberty). The steps so far, each checked
-with the unit testbench, are:
+-flatten, abc -D 9000 against the slow Liberty). We also synthesized it with the
+Kogge-Stone carry map that the ORFS synthesis script adds (synth -extra-map
+lcu_kogge_stone.v), because that changes the count by several thousand cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16
+   :widths: 40 15 15 15 15
 
    * - Design
      - Cells
      - Flops
-   * - Dividers with start queue
-     - 69,015
-     - 9,084
-   * - Start queue removed from the dividers
-     - 68,591
-     - 8,877
-   * - Multipliers without the low partial products
-     - 64,316
-     - 8,877
-   * - H2 and saturation candidates from one buffer only
-     - 63,875
-     - 8,877
-   * - Stored g1 of the H2 candidate looked up a cycle early
+     - Cells, Kogge-Stone
+     - Flops, Kogge-Stone
+   * - Previous solver (read buffer, window copy, delay lines)
      - 63,630
      - 8,887
+     - 56,662
+     - 8,924
+   * - This solver
+     - 62,226
+     - 8,377
+     - 63,106
+     - 8,377
 
-The flops are mostly storage: 2,034 in the numerator slots of the three result
-buffers, 522 in their coherence slots, 2,176 in the read buffer and window copy,
-and about 1,190 in the delay lines of the stream. The solver is still about twice
-the size that fits the block's total. The next steps are a schedule that frees a
-result buffer (the output fetch can start at step 21 with two references), fewer
-and shared multipliers, and reading late operands from the intake instead of
-carrying them in delay lines.
+Of the 8,377 flops, 5,340 are storage: 1,908 in the two intake buffers, 3,006 in
+the three result stores and 426 in the park. The rest are the pipeline registers of
+the nine multipliers, three sums, seven dividers and the determinant, the operand
+and write registers and the output stage. The solver is still nearly twice the size
+that fits the block's total. By the syntheses of the single units, the arithmetic
+alone (nine multipliers, three sums, seven dividers, the determinant, five converters
+and the two output multipliers) is about 33,000 cells, so reaching 40,000 needs
+fewer units, not only less storage.
 
-OpenSTA and OpenROAD were run on the synthesized netlist at the slow corner with
-the 9.5367 ns clock, 0.29 ns uncertainty and a 5 % late derate, after repair_design
-had buffered the high-fanout nets (build/solver/synth/sta_buffered.tcl). Without
-placement the buffering is incomplete, so the figures show where logic is deep
-rather than the final slack. Before the last step the worst path ran from a
-buffer select through the stored g1, the exponent sum and the group-maximum
-compare, about 9.8 ns of logic after a 161-load net. After it the worst path
-arrives at 21.5 ns, of which 15.6 ns are two select nets with 612 and 71 loads
-that repair_design left unbuffered, and about 5.9 ns are logic. Paths with less
-fanout and deeper logic have not been separated out, so the 7 ns logic budget is
-not yet shown to hold.
+The path depths below are from OpenSTA at the slow corner (9.5367 ns, 0.29 ns
+uncertainty, 5 % late derate). For single units the netlist is synthesized alone
+with the Kogge-Stone map and timed from register to register without wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Previous
+     - This solver
+   * - frf_fp_div (two quotient bits a cycle)
+     - 10.1 ns
+     - 5.4 ns
+   * - frf_fp_sum, three terms
+     - 9.4 ns
+     - 6.9 ns
+   * - frf_solver_det
+     - 12.0 ns
+     - 8.5 ns
+   * - frf_fp_mul, from operand flops
+     - 6.2 ns
+     - 6.2 ns
+
+For the whole solver the netlist was placed with global_placement at 50 %
+utilization, buffered by repair_design (fanout 16) and timed with placement
+parasitics (build/solver/synth/sta_placed.tcl). The buffers are not sized, so the
+slack is pessimistic; we take the delay of the logic cells on each path, without
+the buffers, as its depth. Of the 400 worst endpoints, 158 have more than 7 ns of
+logic, against 358 in the previous solver, and the worst logic falls from 13.3 ns
+to 9.9 ns.
+
+.. list-table:: Worst paths of this solver (logic delay, cells)
+   :header-rows: 1
+   :widths: 58 14 14
+
+   * - Path
+     - Logic
+     - Cells
+   * - Determinant operand flops to the 32 x 17 product
+     - 9.9 ns
+     - 40
+   * - Multiplier operand selects (half, late index, mode) to the product
+     - 8.8 to 9.7 ns
+     - 38 to 40
+   * - Sum select and exponent tree to the aligned terms
+     - 9.2 ns
+     - 37
+   * - Next-cycle slot context to the intake port registers
+     - 7.1 to 8.6 ns
+     - 19 to 22
+   * - Output store select to the fetch registers
+     - 6.3 ns
+     - 12
+
+The 7 ns budget is therefore not met yet. The multiplier paths need a register
+between the operand selects and the array, which moves every product a cycle later
+and needs a new schedule (the one-reference divider starts then meet the
+two-reference ones on the same divider). The determinant needs its product split
+over two cycles, which the line values can absorb because r is needed only at age
+29.
 
 Verification
 ------------
 
-tests/solver/run.sh builds and runs two benches under Verilator 5.046. The unit
-bench frf_solver_tb drives the read interface from a behavioural read engine that
-returns the 18 entries in random order, up to two a cycle, the last 11 to 15
-cycles after rd_req, and plays the pass protocol. Six passes of 400 lines
-alternate two references and one, with res_ready always high, random at 50 % and
-low 90 % of the time, and with lines that become ready slowly. Every result word
-is compared with model/frf_model.py. The lines cover physical sums, arbitrary sums
-with nonnegative powers, D = 0, D < 0, G11 = 0, g1 = 0, Gyy = 0 and Gyy < 0,
-coherence at and above 1.0, stale tags (invalid and of another average),
-full-scale sums near 2^31 with nearly coherent references, tiny sums and all-zero
-responses. The bench also checks rd_req against pass_ready_line, read_line after
-every line, pass_done, res_last, that a stalled word holds, st_singular, and that
-every rd_req of a full-rate pass follows the previous one by exactly 16 cycles.
+tests/solver/run.sh builds and runs two benches under Verilator 5.046. It takes an
+RTL directory as its argument (rtl by default) and SOLVER_BUILD for its build
+directory. The unit bench frf_solver_tb drives the read interface from a
+behavioural read engine that returns the 18 entries in random order, up to two a
+cycle, the last 11 to 15 cycles after rd_req, and plays the pass protocol. Six
+passes of 400 lines alternate two references and one, with res_ready always high,
+random at 50 % and low 90 % of the time, and with lines that become ready slowly.
+Every result word is compared with model/frf_model.py. The lines cover physical
+sums, arbitrary sums with nonnegative powers, D = 0, D < 0, G11 = 0, g1 = 0, Gyy = 0
+and Gyy < 0, coherence at and above 1.0, stale tags (invalid and of another
+average), full-scale sums near 2^31 with nearly coherent references, tiny sums and
+all-zero responses. The bench also checks rd_req against pass_ready_line, read_line
+after every line, pass_done, res_last, that a stalled word holds, st_singular, and
+that every rd_req of a full-rate pass follows the previous one by exactly 16 cycles.
 All 2,400 lines pass.
 
 For power sums below zero, which the lanes cannot produce, the model's coefficient
@@ -287,8 +398,12 @@ bounds are negative, so the bench takes their magnitude.
 solver_units_tb checks frf_solver_det exactly against 66-bit integer arithmetic
 (extreme values and 200 random sets), frf_fp_div against real division
 (truncation below one part in 2^17, 203 cases) and frf_fp_mul against the real
-product (low by less than 1.35 of the last bit, with the sign, 2,003 cases). The
-multiplier check fails when three more partial-product columns are left out.
-frf_fp_sum and frf_fp_from_int are checked only through the unit bench. The
-clear_counts case with the solver clock stopped is not simulated, because the
-bench has no clock gate.
+product (low by less than 1.35 of the last bit, with the sign, 2,003 cases).
+frf_fp_sum and frf_fp_from_int are checked only through the unit bench.
+
+The block's testbench tb/frf_tb.sv passes all eleven cases (workload,
+backpressure, one_ref, full_scale, coherence, sequence, config, run_stop, resets,
+rates and random) with this solver under Verilator, and scripts/four_state.sh
+passes (12,894 checks). The clear_counts case with the solver clock stopped is not
+simulated, because the unit bench has no clock gate. Sign-off and the place and
+route flow have not been run on this solver.

@@ -13,51 +13,69 @@ module frf_fp_sum #(
   localparam int SUM_W = ALIGN_W + 3;
 
   logic [9:0]  maximum;
-  logic [28:0] held [N];
-  logic [9:0]  held_max;
-  logic [9:0]  distance [N];
+  logic [ALIGN_W-1:0] aligned [N];
+  logic [N-1:0] negative;
+  logic [9:0]  aligned_max;
   logic signed [SUM_W-1:0] total;
   logic [9:0]  total_max;
 
-  // largest exponent of the nonzero terms
+  // largest exponent of the nonzero terms, as a tree
+  function automatic logic [10:0] larger(input logic [10:0] a, input logic [10:0] b);
+    if (!a[10] || (b[10] && $signed(b[9:0]) > $signed(a[9:0]))) begin
+      return b;
+    end
+    return a;
+  endfunction
+
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    maximum = '0;
-    for (int i = 0; i < N; i++) begin
-      if (term[i][17] && (!seen || $signed(term[i][27:18]) > $signed(maximum))) begin
-        maximum = term[i][27:18];
-        seen = 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    held <= term;
-    held_max <= maximum;
-    for (int i = 0; i < N; i++) begin
-      distance[i] <= maximum - term[i][27:18];
-    end
-  end
-
-  // align and add
-  always_ff @(posedge clk) begin
-    logic signed [SUM_W-1:0] accumulate;
-    logic [ALIGN_W-1:0] aligned;
-    accumulate = '0;
-    for (int i = 0; i < N; i++) begin
-      aligned = {held[i][17:0], {GUARD{1'b0}}} >> distance[i];
-      if (distance[i] >= 10'(ALIGN_W)) begin
-        aligned = '0;
-      end
-      if (held[i][28]) begin
-        accumulate = accumulate - $signed({3'b000, aligned});
+    logic [10:0] pair [(N + 1) / 2];
+    logic [10:0] top;
+    for (int i = 0; i < N; i += 2) begin
+      if (i + 1 < N) begin
+        pair[i / 2] = larger({term[i][17], term[i][27:18]}, {term[i + 1][17], term[i + 1][27:18]});
       end else begin
-        accumulate = accumulate + $signed({3'b000, aligned});
+        pair[i / 2] = {term[i][17], term[i][27:18]};
       end
+    end
+    top = pair[0];
+    for (int i = 1; i < (N + 1) / 2; i++) begin
+      top = larger(top, pair[i]);
+    end
+    maximum = top[10] ? top[9:0] : 10'd0;
+  end
+
+  // align to the largest exponent
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N; i++) begin
+      logic [9:0] distance;
+      distance = maximum - term[i][27:18];
+      if (distance >= 10'(ALIGN_W)) begin
+        aligned[i] <= '0;
+      end else begin
+        aligned[i] <= {term[i][17:0], {GUARD{1'b0}}} >> distance;
+      end
+      negative[i] <= term[i][28];
+    end
+    aligned_max <= maximum;
+  end
+
+  // add, as a tree of signed terms
+  always_ff @(posedge clk) begin
+    logic signed [SUM_W-1:0] signed_term [N];
+    logic signed [SUM_W-1:0] pair [(N + 1) / 2];
+    logic signed [SUM_W-1:0] accumulate;
+    for (int i = 0; i < N; i++) begin
+      signed_term[i] = negative[i] ? -$signed({3'b000, aligned[i]}) : $signed({3'b000, aligned[i]});
+    end
+    for (int i = 0; i < (N + 1) / 2; i++) begin
+      pair[i] = 2 * i + 1 < N ? signed_term[2 * i] + signed_term[2 * i + 1] : signed_term[2 * i];
+    end
+    accumulate = '0;
+    for (int i = 0; i < (N + 1) / 2; i++) begin
+      accumulate = accumulate + pair[i];
     end
     total <= accumulate;
-    total_max <= held_max;
+    total_max <= aligned_max;
   end
 
   // normalize

@@ -2,7 +2,8 @@
 //
 // One 32 x 17 signed multiplier forms the six half products in turn, and a 66-bit
 // accumulator adds them, so D is exact also when the references are nearly
-// coherent. D is ready 8 cycles after start.
+// coherent. The operands are registered before the multiplier, and D is ready 10
+// cycles after start.
 module frf_solver_det (
   input  logic               clk,
   input  logic               rst_n,
@@ -12,7 +13,7 @@ module frf_solver_det (
   input  logic [31:0]        g12_re,
   input  logic [31:0]        g12_im,
   output logic               done,
-  output logic signed [65:0] det
+  output logic [65:0]        det
 );
 
   logic [2:0] count;
@@ -25,7 +26,24 @@ module frf_solver_det (
   logic signed [48:0] product;
   logic signed [31:0] left;
   logic signed [16:0] right;
+  logic signed [31:0] left_q;
+  logic signed [16:0] right_q;
+  logic       operand_valid;
+  logic       operand_last;
+  logic       operand_upper;
+  logic       operand_first;
+  logic       operand_negate;
   logic signed [65:0] term;
+  logic       upper_last;
+  logic [65:0] addend;
+  logic [33:0] lower_sum;
+  logic [32:0] lower;
+  logic [32:0] upper;
+  logic [32:0] upper_addend;
+  logic        upper_carry;
+  logic        upper_first;
+  logic        upper_valid;
+
 
   // operand select
   always_comb begin
@@ -44,8 +62,12 @@ module frf_solver_det (
     if (!rst_n) begin
       running <= 1'b0;
       count <= '0;
+      operand_valid <= 1'b0;
+      operand_last <= 1'b0;
       product_valid <= 1'b0;
       product_last <= 1'b0;
+      upper_valid <= 1'b0;
+      upper_last <= 1'b0;
       done <= 1'b0;
     end else begin
       if (start) begin
@@ -57,33 +79,47 @@ module frf_solver_det (
           running <= 1'b0;
         end
       end
-      product_valid <= running;
-      product_last <= running && count == 3'd5;
-      done <= product_last;
+      operand_valid <= running;
+      operand_last <= running && count == 3'd5;
+      product_valid <= operand_valid;
+      product_last <= operand_last;
+      upper_valid <= product_valid;
+      upper_last <= product_last;
+      done <= upper_last;
     end
   end
 
-  // multiply
+  // operands, then multiply
   always_ff @(posedge clk) begin
-    product <= left * right;
-    product_upper <= count[0];
-    product_first <= count == 3'd0;
-    product_negate <= count != 3'd0 && count != 3'd1;
+    left_q <= left;
+    right_q <= right;
+    operand_upper <= count[0];
+    operand_first <= count == 3'd0;
+    operand_negate <= count != 3'd0 && count != 3'd1;
+    product <= left_q * right_q;
+    product_upper <= operand_upper;
+    product_first <= operand_first;
+    product_negate <= operand_negate;
   end
 
-  // accumulate
+  // accumulate in two halves, the upper one a cycle later with the carry of the lower
+
   assign term = product_upper ? (66'(product) <<< 16) : 66'(product);
+  assign addend = product_negate ? ~term : term;
+  assign lower_sum = {1'b0, product_first ? 33'd0 : lower} + {1'b0, addend[32:0]} + 34'(product_negate);
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      if (product_first) begin
-        det <= term;
-      end else if (product_negate) begin
-        det <= det - term;
-      end else begin
-        det <= det + term;
-      end
+      lower <= lower_sum[32:0];
+    end
+    upper_addend <= addend[65:33];
+    upper_carry <= lower_sum[33];
+    upper_first <= product_first;
+    if (upper_valid) begin
+      upper <= (upper_first ? 33'd0 : upper) + upper_addend + 33'(upper_carry);
     end
   end
+
+  assign det = {upper, lower};
 
 endmodule

@@ -2,15 +2,16 @@
 # Builds and runs the frf_solver unit testbench and checks its results against the model
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-dir=$root/build/solver/bench
+rtl=${1:-$root/rtl}
+build=${SOLVER_BUILD:-$root/build/solver}
+dir=$build/bench
 mkdir -p "$dir"
 
 python3 "$root/tests/solver/solver_cases.py" generate "$dir" || { echo "FAIL: case generation"; exit 1; }
 
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module frf_solver_tb -Mdir "$dir/obj" \
-    "$root/rtl/frf_pkg.sv" "$root/rtl/frf_fp_mul.sv" "$root/rtl/frf_fp_sum.sv" "$root/rtl/frf_fp_div.sv" \
-    "$root/rtl/frf_fp_from_int.sv" "$root/rtl/frf_solver_det.sv" "$root/rtl/frf_solver.sv" \
+    "$rtl/frf_pkg.sv" "$rtl"/frf_fp_*.sv "$rtl"/frf_solver*.sv \
     "$root/tests/solver/frf_solver_tb.sv" > "$dir/build.log" 2>&1; then
   echo "FAIL: build, see $dir/build.log"
   exit 1
@@ -18,10 +19,11 @@ fi
 
 "$dir/obj/Vfrf_solver_tb" +dir="$dir" > "$dir/sim.log" 2>&1
 
-units=$root/build/solver/units
+units=$build/units
+mkdir -p "$units"
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module solver_units_tb -Mdir "$units/obj" \
-    "$root/rtl/frf_fp_mul.sv" "$root/rtl/frf_fp_div.sv" "$root/rtl/frf_solver_det.sv" \
+    "$rtl/frf_fp_mul.sv" "$rtl/frf_fp_div.sv" "$rtl/frf_solver_det.sv" \
     "$root/tests/solver/solver_units_tb.sv" > "$units/build.log" 2>&1; then
   echo "FAIL: unit build, see $units/build.log"
   exit 1
