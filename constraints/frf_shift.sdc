@@ -1,0 +1,13 @@
+# Mode shift: both clocks at 25 MHz from the tester
+set frf_clk_period 40.0
+set frf_hclk_period 40.0
+source constraints/frf_clocks.sdc
+
+# Shift: test_mode holds the clock gates open and bypasses the reset synchronizer
+set_case_analysis 1 [get_ports test_mode]
+# Shift: scan_en selects the scan input of every flop
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/frf_ports.sdc
+source constraints/frf_sram.sdc
+source constraints/frf_crossings.sdc

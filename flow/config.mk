@@ -1,0 +1,59 @@
+export DESIGN_NAME = frf
+export DESIGN_NICKNAME = frf
+export PLATFORM = ihp-sg13g2
+
+FRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FRF_FLOW := $(FRF_ROOT)/flow
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(FRF_ROOT)/rtl/frf_pkg.sv \
+  $(filter-out %/frf_pkg.sv,$(sort $(wildcard $(FRF_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(FRF_ROOT)/constraints/frf_flow.sdc
+export FRF_SDC = $(SDC_FILE)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9536.7
+export REMOVE_ABC_BUFFERS = 1
+
+# SRAM macro and corners. The Liberty views are run-time copies made by the
+# top Makefile, with A_DOUT's max_capacitance written in pF.
+FRF_SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
+FRF_SRAM_LIBS = $(FRF_ROOT)/build/flow/lib
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(FRF_SRAM).lef
+export ADDITIONAL_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_fast_1p32V_m55C.lib
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.05
+
+# Floorplan: the core is sized from the synthesized area in the first hook
+export FRF_UTILIZATION = 0.46
+export FRF_ASPECT_RATIO = 1.3
+export FRF_CORE_MARGIN = 10
+export FRF_MACRO = $(FRF_SRAM)
+export FRF_MACRO_HALO = 10
+export FRF_MACRO_CHANNEL = 100
+# Column gaps widened from the planned 80 um: the first placement overflowed by
+# 17,573 global-route edges, mostly vertical Metal2/Metal4 between macro rows,
+# and 140 um gaps brought that to 5,648 (runs/02_column_gaps.rst)
+export FRF_MACRO_GAP = 140
+export PRE_FLOORPLAN_TCL = $(FRF_FLOW)/core_size.tcl
+export FOOTPRINT_TCL = $(FRF_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FRF_FLOW)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FRF_FLOW)/floorplan.tcl
+export PDN_TCL = $(FRF_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FRF_FLOW)/pdn_check.tcl
+export MAKE_TRACKS = $(FRF_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(FRF_FLOW)/fastroute.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FRF_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FRF_FLOW)/place_check.tcl
