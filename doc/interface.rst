@@ -138,7 +138,8 @@ Bin input
 ---------
 
 The block runs a free-running interval counter of I cycles, where I is the
-bin-vector interval (7 with the three product lanes of this revision). bin_ready is
+bin-vector interval (11 cycles with the two product lanes of this revision, 7 with
+three and 6 with four). bin_ready is
 high only in phase 0 of that counter, and only when the block can take a vector, so
 a vector is taken at most once every I cycles. A vector is taken at a rising edge of
 clk where bin_valid and bin_ready are both high. The source must hold bin_data,
@@ -191,10 +192,10 @@ Stalls
 A vector of a new average is not started while the solver has not yet read the
 previous average's sums for that line from the same location. The block then keeps
 the vector and holds bin_ready low until the line has been read, then continues
-without loss. With I = 7 and N of 3 or more no such stall occurs at full rate. With
-N = 1 the input is limited to one vector every 16 cycles, and with N = 2 to one
-every 8 cycles, because every average needs a whole solver pass of 400 lines at 16
-cycles a line. A vector with bin_sof that is taken always closes the open frame at
+without loss. With I = 11 and N of 2 or more no such stall occurs at full rate,
+because an average then takes at least 8,800 cycles and a solver pass 6,400. With
+N = 1 the input is limited to one vector every 16 cycles, because every average
+needs a whole solver pass of 400 lines at 16 cycles a line. A vector with bin_sof that is taken always closes the open frame at
 once, so a frame without bin_eof never waits for itself.
 
 The solver queue holds one active and one pending pass. A stream that would start a

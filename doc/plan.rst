@@ -57,9 +57,11 @@ Sizing
 
 The lane count sets the bin-vector interval I = ceil(21 / LANES): 11 cycles with two
 lanes, 7 with three and 6 with four. The front end replays recorded tests from DRAM
-at one bin-vector every 7 cycles, so three lanes are planned. The first synthesis
-counts the cells at LANES = 2, 3 and 4, and LANES is set to the count nearest the
-planned 32,000 cells (runs/ keeps the counts).
+at one bin-vector every 7 cycles, so three lanes were planned. The first synthesis
+counted the cells at LANES = 2, 3 and 4, and LANES is set to the count nearest the
+planned 32,000 cells. Every count was above 100,000 cells, so LANES is 2 and the
+interval is 11 cycles (runs/sizing.rst). The tables below cover all three values,
+and the RTL and the bench work at each.
 
 Interval counter and pipeline
 -----------------------------
@@ -421,6 +423,11 @@ of an older average are ever waited for, and those frames are closed, so the hol
 always ends. With N of 3 or more and three lanes the pass of average A reads line
 304 at about 4870 cycles after its last frame started, while average A+1 reaches
 line 304 after at least 2800 + 2128 cycles, so no vector is held at full rate.
+
+With two lanes a frame takes 4,400 cycles, and the next average reaches line L at
+4400 + 11 L cycles, which stays ahead of the solver's 16 L for every line. No
+vector is then held at full rate for N of 2 or more, and the alternate region is
+kept because it costs only address logic and serves three and four lanes.
 
 Solver
 ------

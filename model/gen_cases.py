@@ -822,7 +822,7 @@ CASE_BUILDERS = {
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", type=pathlib.Path, default=CASES)
     args = parser.parse_args()
     names = args.names or list(CASE_BUILDERS)

@@ -1,7 +1,7 @@
 // Sizes and static tables of ERGENE-FRF
 package frf_pkg;
 
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int INTERVAL = (21 + LANES - 1) / LANES;
   localparam int PHASE_W = 4;
   localparam int LINES = 400;
