@@ -40,7 +40,7 @@ store, and the output stage multiplies each of them by r as the word is sent.
 
 We cannot scale by r earlier. The read engine may return C0 and P0 last, 14 cycles
 into the intake window, and D, its conversion and the division then take another
-23 cycles. The responses could then start only in the second window after the
+25 cycles. The responses could then start only in the second window after the
 intake, so the intake would need a third buffer, and the line would still occupy a
 result store for more than 32 cycles. Starting the numerators at once and applying r at the output costs two
 18 x 18 mantissa multipliers instead.
@@ -83,13 +83,15 @@ Number formats
        (-1)^s m 2^(e-17). Zero has m = 0.
    * - D
      - 66 bits
-     - Exact two's complement
+     - Exact two's complement, from a 32 x 17 product formed over three cycles
+       (six 32 x 3 partial products, three pair sums, the sum)
    * - Sum alignment
      - 22 + 3 bits
      - Mantissa with 4 guard bits, plus sign and growth for four terms
    * - Product
      - 18 x 18
-     - Partial products below bit 12 left out, result truncated to 18 bits
+     - Partial products below bit 12 left out, two half arrays of nine rows added
+       in the next cycle, result truncated to 18 bits
    * - Division
      - 20 bits
      - Restoring quotient of the mantissas, two bits per cycle, truncated to 18
@@ -111,14 +113,25 @@ buffer with the returns of the next line, and the line in the other buffer start
 the datapath. A line in the datapath has a slot, and its age counts the cycles
 since its window started. Every step of a line is fixed by its age, so a line
 finishes on time when a later window is delayed by backpressure. Two slots are
-enough because a line completes at age 29 and windows start at least 16 cycles
-apart.
+enough because the last step of a line is at age 30 and windows start at least 16
+cycles apart.
 
-Operands are read in place from the intake. The intake ports are addressed from the
-slot ages of the next cycle and registered, so the multipliers start from flops.
-The last read of a line is at age 16, and the returns of the line after next can
-arrive from age 16 on, written at the end of the cycle, so the buffer is never read
-after it is overwritten.
+Operands are read in place from the intake. Each intake port has an address
+register, decoded from the slot context of the next cycle for the age after it, and
+a port register behind the multiplexer. Decode and multiplexer therefore get a
+cycle each. A line allocated in the next cycle cannot be decoded yet, so port A
+points at the first response of the buffer being filled whenever no line claims
+it, which is what a line with one reference reads at age 0. The last read of a line
+is at age 18, and the returns of the line after next can arrive from age 16 on,
+written at the end of the cycle. A port register loaded at the end of age 17 of
+one line is never loaded from the same buffer as those returns, because the returns
+go to the other buffer until that line's window ends at age 16 of the next line.
+
+A product is said to start at the age at which its operands are selected. The
+multiplier registers the selected operands, forms two half arrays in its second
+cycle and adds and normalizes them in its third, so the product is ready three
+cycles after it starts. A sum takes four cycles (largest exponent, align, add,
+normalize).
 
 .. list-table:: Two references, response k (k = 0 to 5)
    :header-rows: 1
@@ -127,20 +140,20 @@ after it is overwritten.
    * - Age
      - Work
    * - 2k+1
-     - Six products of n1 (G22 g1, G12 g2). 1/Gyy starts on divider k.
+     - Six products of n1 (G22 g1, G12 g2)
    * - 2k+2
      - Six products of n2 (G11 g2, conj(G12) g1)
-   * - 2k+3, 2k+4
-     - Products into the two three-term sums
-   * - 2k+6
+   * - 2k+4, 2k+5
+     - Products into the two three-term sums. 1/Gyy starts on divider k at 2k+5.
+   * - 2k+8
      - n1 out of the sums, into the store write register. g1 n1 products start.
-   * - 2k+7
-     - n2 out of the sums and into the write register, g2 n2 products start
    * - 2k+9
-     - Four products into the four-term sum
+     - n2 out of the sums and into the write register, g2 n2 products start
    * - 2k+12
+     - Four products into the four-term sum
+   * - 2k+16
      - Q out, Q (1/Gyy) starts (1/Gyy is ready at the same cycle)
-   * - 2k+14
+   * - 2k+19
      - Q/Gyy into the write register with its saturation test
 
 .. list-table:: One reference, response k (k = 0 to 5)
@@ -151,38 +164,54 @@ after it is overwritten.
      - Work
    * - k
      - g1r^2 and g1i^2
-   * - k+2
+   * - k+3
      - Both into a sum
-   * - k+5
-     - Q out. P = Q Gyy, Q^2 and Gyy^2 start. g1 into the write register.
    * - k+7
-     - R = 1/P starts on divider k. Q^2 and Gyy^2 wait in the park, entry k.
-   * - k+18
-     - R ready. Gyy^2 R starts on multiplier 8, Q^2 R on multiplier 6 for k = 0 to
-       3 and on multiplier 8 at ages 24 and 25 for k = 4 and 5.
+     - Q out. P = Q Gyy, Q^2 and Gyy^2 start. g1 into the write register.
+   * - k+9
+     - R = 1/P starts on divider k, with P taken before the multiplier's output
+       register
+   * - k+10
+     - Q^2 and Gyy^2 wait in the park, entry k
    * - k+20
-     - s into the write register (Q^2 R at k+20, or 26 and 27)
+     - R ready. Gyy^2 R starts on multiplier 8, Q^2 R on multiplier 6 for k = 0 to
+       3 and on multiplier 8 at ages 26 and 27 for k = 4 and 5.
+   * - k+23
+     - s into the write register (Q^2 R at k+23, or 29 and 30)
 
 The line values take the same path in both modes. The determinant (or G11) starts at
-age 0 and is ready at 10. The singular test and the value are registered at 11, the
-floating-point value at 12, and r = 1/D (or 1/G11) is ready at 23. The value is
+age 0 and is ready at 12. The singular test and the value are registered at 13, the
+floating-point value at 14, and r = 1/D (or 1/G11) is ready at 25. The value is
 converted without taking its magnitude, because a line whose D (or G11) is not
 positive is singular and its results are zeroed. Every result passes through a write
-register before it reaches the store, and the store is complete at age 29.
+register before it reaches the store. The store is marked complete at age 29,
+although the last coherences of a line with one reference enter the write register
+at ages 29 and 30. This is safe because the output sends the words in order. The
+header, which carries the COH_SAT flags, is formatted five cycles after the store
+is marked complete, and the store has the last coherence two cycles before that.
+Every numerator and g1 write, which set the group exponents, is in the store by
+age 21.
 
 A line uses each multiplier, sum, divider, intake port and store write port in a
 fixed set of ages, and the next line uses the same set shifted by at least 16. We
 placed the steps so that the two sets never meet, also when a line with one
 reference follows a line with two references or the other way round. For the
-dividers this is the tightest case: after a change from one reference to two, divider
-0 is started again on the last cycle of its division with one reference, which the
-divider accepts. The n2 writes of a line with two references meet the s writes of a
-line with one reference, so the store has separate write paths for the two.
+dividers the tightest case is a change from one reference to two: divider 0 ends
+its division with one reference at age 19 and starts again at age 21 (age 5 of the
+next line). Multipliers 6 and 7 are free for the Q^2 R products of a line with one
+reference only up to age 23, because the next line with two references starts its
+Q products there. This is why R = 1/P takes P a cycle early and why the last two
+Q^2 R products go to multiplier 8. The n2 writes of a line with two references
+meet the s writes of a line with one reference, so the store has separate write
+paths for the two.
 
 The output stage fetches one word per cycle from the oldest complete store into
 registers, computes the shifts in the next cycle, multiplies x by y with two
-mantissa multipliers (real and imaginary halves) in the third, and shifts the
-product into the 32-bit field and registers the word for res_data in the fourth. A fetch is
+mantissa multipliers (real and imaginary halves) over the third and fourth, each as
+two 18 x 9 partial products added in the fourth, and shifts the product into the
+32-bit field and registers the word for res_data in the fifth. The word decode
+(response index, coherence, upper half) is registered for the next word, so only
+flops drive the store multiplexers. A fetch is
 made only while the output register is empty or taken, so a stalled word holds and
 nothing is lost. A store is busy from its window's advance until its last word has
 been fetched, which at full rate is at age 45. The window that reuses it starts at age
@@ -296,7 +325,7 @@ lcu_kogge_stone.v), because that changes the count by several thousand cells.
      - 8,887
      - 56,662
      - 8,924
-   * - This solver
+   * - Solver before pipelining
      - 62,226
      - 8,377
      - 63,106
@@ -321,7 +350,7 @@ with the Kogge-Stone map and timed from register to register without wires:
 
    * - Unit
      - Previous
-     - This solver
+     - Before pipelining
    * - frf_fp_div (two quotient bits a cycle)
      - 10.1 ns
      - 5.4 ns
@@ -335,43 +364,94 @@ with the Kogge-Stone map and timed from register to register without wires:
      - 6.2 ns
      - 6.2 ns
 
-For the whole solver the netlist was placed with global_placement at 50 %
-utilization, buffered by repair_design (fanout 16) and timed with placement
-parasitics (build/solver/synth/sta_placed.tcl). The buffers are not sized, so the
-slack is pessimistic; we take the delay of the logic cells on each path, without
-the buffers, as its depth. Of the 400 worst endpoints, 158 have more than 7 ns of
-logic, against 358 in the previous solver, and the worst logic falls from 13.3 ns
-to 9.9 ns.
+For the whole solver, build/solver3/timing.sh synthesizes the netlist with the
+Kogge-Stone map and abc -D 9000, places it with global_placement at 50 %
+utilization, buffers it by repair_design (fanout 16) and times it with placement
+parasitics. The buffers are not sized, so the slack is pessimistic. We take the
+delay of the logic cells on each path, without the buffers, as its depth, over the
+3,000 worst register-to-register endpoints. The budget is 7 ns, which leaves room
+for the scan flops (about 0.35 ns of setup) and for the wires.
 
-.. list-table:: Worst paths of this solver (logic delay, cells)
+The long paths were cut as follows:
+
+* The multiplier registers its selected operands and splits the array into two
+  halves of nine rows, added in the normalize cycle. Every product is ready three
+  cycles after it starts instead of two, and the schedule above was moved to suit.
+* The sum has a cycle of its own for the largest exponent, before the alignment.
+* The determinant forms six 32 x 3 partial products, adds them in pairs, and adds
+  the three pairs, a cycle more than before (r is ready at 25 and first read at
+  31).
+* The intake ports decode their addresses a cycle ahead into address registers.
+* The output multipliers form two 18 x 9 partial products each and add them in the
+  next stage, and the word decode of the fetch is registered.
+
+.. list-table:: Worst logic delay by path (cells on the worst path)
    :header-rows: 1
-   :widths: 58 14 14
+   :widths: 52 24 24
 
    * - Path
-     - Logic
-     - Cells
-   * - Determinant operand flops to the 32 x 17 product
-     - 9.9 ns
-     - 40
-   * - Multiplier operand selects (half, late index, mode) to the product
-     - 8.8 to 9.7 ns
-     - 38 to 40
-   * - Sum select and exponent tree to the aligned terms
-     - 9.2 ns
-     - 37
-   * - Next-cycle slot context to the intake port registers
-     - 7.1 to 8.6 ns
-     - 19 to 22
+     - Before
+     - After
+   * - Determinant operands to the 32 x 17 product
+     - 9.9 ns (38)
+     - 8.3 ns (34)
+   * - Multiplier operand selects (half, late index, mode) to the array
+     - 8.8 to 9.6 ns (36 to 38)
+     - 7.2 to 7.5 ns (30 to 34), from the operand registers to the half arrays
+   * - Multiplier half arrays to the normalized product
+     - (one cycle with the array)
+     - 8.0 ns (33)
+   * - Multiplier 2, whole array in one cycle
+     - (as the others)
+     - 7.5 ns (34)
+   * - Product and sum select to the aligned terms
+     - 9.1 to 9.2 ns (35 to 38)
+     - 5.7 ns (26), alignment from the largest exponent
+   * - Slot context to the intake port registers
+     - 8.5 ns (20)
+     - 5.9 ns (8), from the address registers
+   * - Output multipliers
+     - 8.5 ns (38)
+     - 7.3 ns (34)
+   * - Output format (shift into the 32-bit field)
+     - 7.3 ns (32)
+     - 7.8 ns (32)
    * - Output store select to the fetch registers
-     - 6.3 ns
-     - 12
+     - 6.3 ns (10)
+     - not among the 3,000 worst endpoints
+   * - Divider iteration
+     - 7.0 ns (32)
+     - 7.3 ns (28)
 
-The 7 ns budget is therefore not met yet. The multiplier paths need a register
-between the operand selects and the array, which moves every product a cycle later
-and needs a new schedule (the one-reference divider starts then meet the
-two-reference ones on the same divider). The determinant needs its product split
-over two cycles, which the line values can absorb because r is needed only at age
-29.
+Of the 3,000 worst endpoints, 144 still have more than 7 ns of logic, against 406
+before, and the worst logic falls from 9.9 ns to 8.3 ns. The worst slack with the
+unsized buffers is -5.1 ns (-6.5 ns before), on the intake port multiplexers, whose
+address registers drive several hundred loads through repair_design's buffer
+trees. The remaining paths above 7 ns are the determinant partial products and
+pair sums (7.4 to 8.3 ns), the second multiplier stage (up to 8.0 ns), the output
+format (7.8 ns), and the operand registers into the arrays, the dividers and the
+output multipliers (7.0 to 7.5 ns). The same run with abc -D 7000 gave the same
+cell count and the same paths, so a tighter abc target does not help and these
+paths need more RTL work.
+
+.. list-table:: Size (Kogge-Stone map, abc -D 9000)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Design
+     - Cells
+     - Flops
+   * - Before pipelining
+     - 63,106
+     - 8,377
+   * - Pipelined
+     - 64,263
+     - 9,806
+
+The 1,429 extra flops are the multiplier operand registers and second half arrays,
+the held terms of the sums, the determinant's partial products and pair sums, the
+output partial products, the kept g1 and g2 of the last response and the intake
+address registers.
 
 Verification
 ------------
@@ -380,7 +460,11 @@ tests/solver/run.sh builds and runs two benches under Verilator 5.046. It takes 
 RTL directory as its argument (rtl by default) and SOLVER_BUILD for its build
 directory. The unit bench frf_solver_tb drives the read interface from a
 behavioural read engine that returns the 18 entries in random order, up to two a
-cycle, the last 11 to 15 cycles after rd_req, and plays the pass protocol. Six
+cycle, the first as early as the cycle after rd_req and the last 11 to 15 cycles
+after it, and plays the pass protocol. The early returns overwrite the intake
+buffer from age 16 of the line that is still being read, so a late intake read
+fails the bench (a version that read g1 and g2 of the last response at ages 17 and
+18 failed on 30 of 2,400 lines). Six
 passes of 400 lines alternate two references and one, with res_ready always high,
 random at 50 % and low 90 % of the time, and with lines that become ready slowly.
 Every result word is compared with model/frf_model.py. The lines cover physical
@@ -401,9 +485,9 @@ solver_units_tb checks frf_solver_det exactly against 66-bit integer arithmetic
 product (low by less than 1.35 of the last bit, with the sign, 2,003 cases).
 frf_fp_sum and frf_fp_from_int are checked only through the unit bench.
 
-The block's testbench tb/frf_tb.sv passes all eleven cases (workload,
-backpressure, one_ref, full_scale, coherence, sequence, config, run_stop, resets,
-rates and random) with this solver under Verilator, and scripts/four_state.sh
-passes (12,894 checks). The clear_counts case with the solver clock stopped is not
-simulated, because the unit bench has no clock gate. Sign-off and the place and
-route flow have not been run on this solver.
+With the pipelined solver, the sign-off stages lock, design and bench pass (all 15
+bench items, including the block testbench tb/frf_tb.sv). scripts/four_state.sh was
+last run before the pipelining (12,894 checks passed) and has not been rerun. The
+clear_counts case with the solver clock stopped is not simulated, because the unit
+bench has no clock gate. The other sign-off stages and the place and route flow
+have not been run on this solver.

@@ -1,4 +1,4 @@
-// Floating-point sum of N terms in three stages: align, add, normalize
+// Floating-point sum of N terms in four stages: largest exponent, align, add, normalize
 module frf_fp_sum #(
   parameter int N = 3
 ) (
@@ -13,6 +13,8 @@ module frf_fp_sum #(
   localparam int SUM_W = ALIGN_W + 3;
 
   logic [9:0]  maximum;
+  logic [28:0] held [N];
+  logic [9:0]  held_max;
   logic [ALIGN_W-1:0] aligned [N];
   logic [N-1:0] negative;
   logic [9:0]  aligned_max;
@@ -44,19 +46,25 @@ module frf_fp_sum #(
     maximum = top[10] ? top[9:0] : 10'd0;
   end
 
+  // terms wait a cycle with their largest exponent
+  always_ff @(posedge clk) begin
+    held <= term;
+    held_max <= maximum;
+  end
+
   // align to the largest exponent
   always_ff @(posedge clk) begin
     for (int i = 0; i < N; i++) begin
       logic [9:0] distance;
-      distance = maximum - term[i][27:18];
+      distance = held_max - held[i][27:18];
       if (distance >= 10'(ALIGN_W)) begin
         aligned[i] <= '0;
       end else begin
-        aligned[i] <= {term[i][17:0], {GUARD{1'b0}}} >> distance;
+        aligned[i] <= {held[i][17:0], {GUARD{1'b0}}} >> distance;
       end
-      negative[i] <= term[i][28];
+      negative[i] <= held[i][28];
     end
-    aligned_max <= maximum;
+    aligned_max <= held_max;
   end
 
   // add, as a tree of signed terms

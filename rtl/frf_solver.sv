@@ -37,8 +37,8 @@ module frf_solver
 );
 
   localparam logic [4:0] AGE_LAST = 5'd31;
-  localparam logic [4:0] AGE_REFERENCE = 5'd12;
-  localparam logic [4:0] AGE_RECIPROCAL = 5'd23;
+  localparam logic [4:0] AGE_REFERENCE = 5'd14;
+  localparam logic [4:0] AGE_RECIPROCAL = 5'd25;
   localparam logic [4:0] AGE_COMPLETE = 5'd29;
 
   // Window control
@@ -317,6 +317,7 @@ module frf_solver
     .ahead_one_ref(ahead_one_ref),
     .ahead_age(ahead_age),
     .ahead_intake(ahead_intake),
+    .fill(fill),
     .value(value),
     .x1_write(x1_write),
     .x1_store(x1_store),

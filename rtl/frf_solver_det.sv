@@ -2,8 +2,8 @@
 //
 // One 32 x 17 signed multiplier forms the six half products in turn, and a 66-bit
 // accumulator adds them, so D is exact also when the references are nearly
-// coherent. The operands are registered before the multiplier, and D is ready 10
-// cycles after start.
+// coherent. The operands are registered before the multiplier, the product takes
+// three cycles, and D is ready 12 cycles after start.
 module frf_solver_det (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,6 +24,18 @@ module frf_solver_det (
   logic       product_first;
   logic       product_negate;
   logic signed [48:0] product;
+  logic signed [35:0] partial [6];
+  logic signed [41:0] pair [3];
+  logic       pair_valid;
+  logic       pair_last;
+  logic       pair_upper;
+  logic       pair_first;
+  logic       pair_negate;
+  logic       partial_valid;
+  logic       partial_last;
+  logic       partial_upper;
+  logic       partial_first;
+  logic       partial_negate;
   logic signed [31:0] left;
   logic signed [16:0] right;
   logic signed [31:0] left_q;
@@ -64,6 +76,10 @@ module frf_solver_det (
       count <= '0;
       operand_valid <= 1'b0;
       operand_last <= 1'b0;
+      partial_valid <= 1'b0;
+      partial_last <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_last <= 1'b0;
       product_valid <= 1'b0;
       product_last <= 1'b0;
       upper_valid <= 1'b0;
@@ -81,25 +97,43 @@ module frf_solver_det (
       end
       operand_valid <= running;
       operand_last <= running && count == 3'd5;
-      product_valid <= operand_valid;
-      product_last <= operand_last;
+      partial_valid <= operand_valid;
+      partial_last <= operand_last;
+      pair_valid <= partial_valid;
+      pair_last <= partial_last;
+      product_valid <= pair_valid;
+      product_last <= pair_last;
       upper_valid <= product_valid;
       upper_last <= product_last;
       done <= upper_last;
     end
   end
 
-  // operands, then multiply
+  // operands, then multiply in three cycles: six partial products, three pair
+  // sums, product
   always_ff @(posedge clk) begin
     left_q <= left;
     right_q <= right;
     operand_upper <= count[0];
     operand_first <= count == 3'd0;
     operand_negate <= count != 3'd0 && count != 3'd1;
-    product <= left_q * right_q;
-    product_upper <= operand_upper;
-    product_first <= operand_first;
-    product_negate <= operand_negate;
+    partial[5] <= left_q * $signed(right_q[16:15]);
+    for (int i = 0; i < 5; i++) begin
+      partial[i] <= left_q * $signed({1'b0, right_q[3 * i +: 3]});
+    end
+    partial_upper <= operand_upper;
+    partial_first <= operand_first;
+    partial_negate <= operand_negate;
+    for (int i = 0; i < 3; i++) begin
+      pair[i] <= (42'(partial[2 * i + 1]) <<< 3) + 42'(partial[2 * i]);
+    end
+    pair_upper <= partial_upper;
+    pair_first <= partial_first;
+    pair_negate <= partial_negate;
+    product <= (49'(pair[2]) <<< 12) + (49'(pair[1]) <<< 6) + 49'(pair[0]);
+    product_upper <= pair_upper;
+    product_first <= pair_first;
+    product_negate <= pair_negate;
   end
 
   // accumulate in two halves, the upper one a cycle later with the carry of the lower

@@ -240,19 +240,44 @@ module frf_solver_output (
   assign issue = move && complete[out_store];
   assign issue_last = issue && out_word == 4'd15;
   assign ob = out_store;
-  assign coherence = out_word >= 4'd13;
-  assign coh_index = 3'(2 * (out_word - 4'd13));
+
+  // Word decode, registered for the next word so that only flops drive the wide
+  // store multiplexers
+  logic [3:0] next_word;
+  logic       upper;
+  logic       next_upper;
+  logic       next_coherence;
+  logic [2:0] next_response;
+  logic [2:0] next_coh_index;
+
+  assign next_word = out_word + 4'd1;
+  assign next_coherence = next_word >= 4'd13;
+  assign next_upper = next_word >= 4'd7 && next_word < 4'd13;
+  assign next_response = next_word >= 4'd7 ? 3'(next_word - 4'd7) : 3'(next_word - 4'd1);
+  assign next_coh_index = 3'(2 * (next_word - 4'd13));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coherence <= 1'b0;
+      upper <= 1'b0;
+      response <= '0;
+      coh_index <= '0;
+    end else if (issue) begin
+      coherence <= next_coherence;
+      upper <= next_upper;
+      response <= next_response;
+      coh_index <= next_coh_index;
+    end
+  end
 
   always_comb begin
-    response = 3'(out_word - 4'd1);
     word_x = store_x1[ob][response];
     word_y = store_r[ob];
     group_max = store_max1[ob];
     group_valid = store_max1_valid[ob];
     if (coherence) begin
       word_x = {store_c[ob][coh_index], store_c[ob][coh_index + 3'd1]};
-    end else if (out_word >= 4'd7) begin
-      response = 3'(out_word - 4'd7);
+    end else if (upper) begin
       if (store_one_ref[ob]) begin
         word_x = store_x1[ob][response];
         word_y = store_x2[ob][response][57:29];
@@ -290,7 +315,7 @@ module frf_solver_output (
       f_header <= out_word == 4'd0;
       f_last <= out_word == 4'd15;
       f_coherence <= coherence;
-      f_scaled <= store_one_ref[ob] && out_word >= 4'd7;
+      f_scaled <= store_one_ref[ob] && (upper || coherence);
       f_store <= ob;
       f_x <= word_x;
       f_y <= word_y;
@@ -358,7 +383,47 @@ module frf_solver_output (
     end
   end
 
-  // Stage 2: mantissa products
+  // Stage 2: partial products
+  logic m_valid;
+  logic m_header;
+  logic m_last;
+  logic m_coherence;
+  logic [1:0] m_store;
+  logic [26:0] m_low [2];
+  logic [26:0] m_high [2];
+  logic [5:0] m_shift [2];
+  logic [1:0] m_negative;
+  logic [1:0] m_zero;
+  logic [1:0] m_big;
+  logic [1:0] m_sat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+    end else if (move) begin
+      m_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      m_header <= s1_header;
+      m_last <= s1_last;
+      m_coherence <= s1_coherence;
+      m_store <= s1_store;
+      for (int i = 0; i < 2; i++) begin
+        m_low[i] <= s1_a[i] * s1_b[8:0];
+        m_high[i] <= s1_a[i] * s1_b[17:9];
+      end
+      m_shift <= s1_shift;
+      m_negative <= s1_negative;
+      m_zero <= s1_zero;
+      m_big <= s1_big;
+      m_sat <= s1_sat;
+    end
+  end
+
+  // Stage 3: mantissa products
   logic s2_valid;
   logic s2_header;
   logic s2_last;
@@ -375,27 +440,28 @@ module frf_solver_output (
     if (!rst_n) begin
       s2_valid <= 1'b0;
     end else if (move) begin
-      s2_valid <= s1_valid;
+      s2_valid <= m_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      s2_header <= s1_header;
-      s2_last <= s1_last;
-      s2_coherence <= s1_coherence;
-      s2_store <= s1_store;
-      s2_product[0] <= s1_a[0] * s1_b;
-      s2_product[1] <= s1_a[1] * s1_b;
-      s2_shift <= s1_shift;
-      s2_negative <= s1_negative;
-      s2_zero <= s1_zero;
-      s2_big <= s1_big;
-      s2_sat <= s1_sat;
+      s2_header <= m_header;
+      s2_last <= m_last;
+      s2_coherence <= m_coherence;
+      s2_store <= m_store;
+      for (int i = 0; i < 2; i++) begin
+        s2_product[i] <= (36'(m_high[i]) << 9) + 36'(m_low[i]);
+      end
+      s2_shift <= m_shift;
+      s2_negative <= m_negative;
+      s2_zero <= m_zero;
+      s2_big <= m_big;
+      s2_sat <= m_sat;
     end
   end
 
-  // Stage 3: format
+  // Stage 4: format
   logic [31:0] part [2];
   logic [63:0] header;
   logic [1:0] hb;
@@ -481,6 +547,6 @@ module frf_solver_output (
     end
   end
 
-  assign busy = |taken || s1_valid || s2_valid || res_valid;
+  assign busy = |taken || s1_valid || m_valid || s2_valid || res_valid;
 
 endmodule

@@ -17,6 +17,7 @@ module frf_solver_response (
   input  logic [1:0]  ahead_one_ref,
   input  logic [4:0]  ahead_age [2],
   input  logic [1:0]  ahead_intake,
+  input  logic        fill,
   input  logic [23:0] value [2][34],
   output logic        x1_write,
   output logic [1:0]  x1_store,
@@ -70,21 +71,23 @@ module frf_solver_response (
       a = slot_age[j];
       two = slot_valid[j] && !slot_one_ref[j];
       one = slot_valid[j] && slot_one_ref[j];
-      two_n1[j] = two && a >= 5'd6 && a <= 5'd16 && !a[0];
-      two_n2[j] = two && a >= 5'd7 && a <= 5'd17 && a[0];
-      two_write_c[j] = two && a >= 5'd14 && a <= 5'd24 && !a[0];
-      one_power[j] = one && a >= 5'd5 && a <= 5'd10;
-      one_divide[j] = one && a >= 5'd7 && a <= 5'd12;
-      one_write_s[j] = one && a >= 5'd20 && a <= 5'd25;
-      one_write_c[j] = one && a >= 5'd20 && a <= 5'd23;
-      one_write_c_tail[j] = one && (a == 5'd26 || a == 5'd27);
+      two_n1[j] = two && a >= 5'd8 && a <= 5'd18 && !a[0];
+      two_n2[j] = two && a >= 5'd9 && a <= 5'd19 && a[0];
+      two_write_c[j] = two && a >= 5'd19 && a <= 5'd29 && a[0];
+      one_power[j] = one && a >= 5'd7 && a <= 5'd12;
+      one_divide[j] = one && a >= 5'd10 && a <= 5'd15;
+      one_write_s[j] = one && a >= 5'd23 && a <= 5'd28;
+      one_write_c[j] = one && a >= 5'd23 && a <= 5'd26;
+      one_write_c_tail[j] = one && (a == 5'd29 || a == 5'd30);
     end
   end
 
   // Intake reads: port A (h products), port B (Q products, one-reference g1),
-  // port C (Gyy) and the reference values. Each port is addressed from the slot
-  // context of the next cycle and registered, so that the multipliers start from
-  // flops.
+  // port C (Gyy) and the reference values. The port addresses are decoded from the
+  // slot context of the next cycle for the age after it and registered, so that both
+  // the decode and the port multiplexers get a cycle of their own. Port A defaults to
+  // the first response of the buffer being filled, which a line allocated in the
+  // next cycle reads at age 0.
   logic       a_buffer;
   logic [2:0] a_index;
   logic       b_buffer;
@@ -95,48 +98,109 @@ module frf_solver_response (
   logic       half_ahead;
 
   always_comb begin
-    a_buffer = ahead_intake[0];
+    a_buffer = fill;
     a_index = '0;
-    b_buffer = ahead_intake[0];
+    b_buffer = fill;
     b_term = '0;
-    gyy_buffer = ahead_intake[0];
+    gyy_buffer = fill;
     gyy_index = '0;
-    ref_buffer = ahead_intake[0];
-    half_ahead = 1'b0;
+    ref_buffer = fill;
     for (int j = 0; j < 2; j++) begin
-      logic [4:0] a;
+      logic [5:0] a;
       logic two;
       logic one;
-      a = ahead_age[j];
+      a = 6'(ahead_age[j]) + 6'd1;
       two = ahead_valid[j] && !ahead_one_ref[j];
       one = ahead_valid[j] && ahead_one_ref[j];
-      if (two && a >= 5'd1 && a <= 5'd12) begin
+      if (two && a >= 6'd1 && a <= 6'd12) begin
         a_buffer = ahead_intake[j];
-        a_index = 3'((a - 5'd1) >> 1);
-        gyy_buffer = ahead_intake[j];
-        gyy_index = 3'((a - 5'd1) >> 1);
+        a_index = 3'((a - 6'd1) >> 1);
         ref_buffer = ahead_intake[j];
-        half_ahead = !a[0];
       end
-      if (one && a <= 5'd5) begin
+      if (two && a >= 6'd5 && a <= 6'd15 && a[0]) begin
+        gyy_buffer = ahead_intake[j];
+        gyy_index = 3'((a - 6'd5) >> 1);
+      end
+      if (one && a <= 6'd5) begin
         a_buffer = ahead_intake[j];
         a_index = 3'(a);
       end
-      if (two && a >= 5'd6 && a <= 5'd16 && !a[0]) begin
+      if (two && a >= 6'd8 && a <= 6'd16 && !a[0]) begin
         b_buffer = ahead_intake[j];
-        b_term = 4'((a - 5'd6) >> 1);
+        b_term = 4'((a - 6'd8) >> 1);
       end
-      if (two && a >= 5'd7 && a <= 5'd17 && a[0]) begin
+      if (two && a >= 6'd9 && a <= 6'd17 && a[0]) begin
         b_buffer = ahead_intake[j];
-        b_term = 4'd6 + 4'((a - 5'd7) >> 1);
+        b_term = 4'd6 + 4'((a - 6'd9) >> 1);
       end
-      if (one && a >= 5'd5 && a <= 5'd10) begin
+      if (one && a >= 6'd7 && a <= 6'd12) begin
         b_buffer = ahead_intake[j];
-        b_term = 4'(a - 5'd5);
+        b_term = 4'(a - 6'd7);
         gyy_buffer = ahead_intake[j];
-        gyy_index = 3'(a - 5'd5);
+        gyy_index = 3'(a - 6'd7);
       end
     end
+  end
+
+  always_comb begin
+    half_ahead = 1'b0;
+    for (int j = 0; j < 2; j++) begin
+      if (ahead_valid[j] && !ahead_one_ref[j] && ahead_age[j] >= 5'd1 && ahead_age[j] <= 5'd12) begin
+        half_ahead = !ahead_age[j][0];
+      end
+    end
+  end
+
+  // The intake buffer may be refilled from age 16, so g1 and g2 of the last
+  // response are kept from their port A read at age 12 for the Q products at 18 and
+  // 19.
+  logic       late_capture;
+  logic       late_g1;
+  logic       late_g2;
+  logic [57:0] late_g1_value;
+  logic [57:0] late_g2_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_capture <= 1'b0;
+      late_g1 <= 1'b0;
+      late_g2 <= 1'b0;
+    end else begin
+      late_capture <= 1'b0;
+      late_g1 <= 1'b0;
+      late_g2 <= 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        if (ahead_valid[j] && !ahead_one_ref[j]) begin
+          if (ahead_age[j] == 5'd12) begin
+            late_capture <= 1'b1;
+          end
+          if (ahead_age[j] == 5'd17) begin
+            late_g1 <= 1'b1;
+          end
+          if (ahead_age[j] == 5'd18) begin
+            late_g2 <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic       a_buffer_q;
+  logic [2:0] a_index_q;
+  logic       b_buffer_q;
+  logic [3:0] b_term_q;
+  logic       gyy_buffer_q;
+  logic [2:0] gyy_index_q;
+  logic       ref_buffer_q;
+
+  always_ff @(posedge clk) begin
+    a_buffer_q <= a_buffer;
+    a_index_q <= a_index;
+    b_buffer_q <= b_buffer;
+    b_term_q <= b_term;
+    gyy_buffer_q <= gyy_buffer;
+    gyy_index_q <= gyy_index;
+    ref_buffer_q <= ref_buffer;
   end
 
   logic [28:0] g1_re;
@@ -153,17 +217,27 @@ module frf_solver_response (
   logic        half;
 
   always_ff @(posedge clk) begin
-    g1_re <= widen(value[a_buffer][2 + 2 * a_index]);
-    g1_im <= widen(value[a_buffer][3 + 2 * a_index]);
-    g2_re <= widen(value[a_buffer][14 + 2 * a_index]);
-    g2_im <= widen(value[a_buffer][15 + 2 * a_index]);
-    b_re <= widen(value[b_buffer][2 + 2 * b_term]);
-    b_im <= widen(value[b_buffer][3 + 2 * b_term]);
-    gyy <= widen(value[gyy_buffer][28 + gyy_index]);
-    g12_re <= widen(value[ref_buffer][0]);
-    g12_im <= widen(value[ref_buffer][1]);
-    g11 <= widen(value[ref_buffer][26]);
-    g22 <= widen(value[ref_buffer][27]);
+    g1_re <= widen(value[a_buffer_q][2 + 2 * a_index_q]);
+    g1_im <= widen(value[a_buffer_q][3 + 2 * a_index_q]);
+    g2_re <= widen(value[a_buffer_q][14 + 2 * a_index_q]);
+    g2_im <= widen(value[a_buffer_q][15 + 2 * a_index_q]);
+    if (late_g1) begin
+      {b_re, b_im} <= late_g1_value;
+    end else if (late_g2) begin
+      {b_re, b_im} <= late_g2_value;
+    end else begin
+      b_re <= widen(value[b_buffer_q][2 + 2 * b_term_q]);
+      b_im <= widen(value[b_buffer_q][3 + 2 * b_term_q]);
+    end
+    if (late_capture) begin
+      late_g1_value <= {g1_re, g1_im};
+      late_g2_value <= {g2_re, g2_im};
+    end
+    gyy <= widen(value[gyy_buffer_q][28 + gyy_index_q]);
+    g12_re <= widen(value[ref_buffer_q][0]);
+    g12_im <= widen(value[ref_buffer_q][1]);
+    g11 <= widen(value[ref_buffer_q][26]);
+    g22 <= widen(value[ref_buffer_q][27]);
     half <= half_ahead;
   end
 
@@ -197,19 +271,19 @@ module frf_solver_response (
           if (a <= 5'd5) begin
             select_one_issue <= 1'b1;
           end
-          if (a >= 5'd5 && a <= 5'd10) begin
+          if (a >= 5'd7 && a <= 5'd12) begin
             select_one_power <= 1'b1;
           end
-          if (a >= 5'd2 && a <= 5'd7) begin
+          if (a >= 5'd3 && a <= 5'd8) begin
             select_one_sum <= 1'b1;
           end
-          if (a >= 5'd18 && a <= 5'd21) begin
+          if (a >= 5'd20 && a <= 5'd23) begin
             select_late_q <= 1'b1;
           end
-          if (a >= 5'd18 && a <= 5'd23) begin
+          if (a >= 5'd20 && a <= 5'd25) begin
             select_late_s <= 1'b1;
           end
-          if (a == 5'd24 || a == 5'd25) begin
+          if (a == 5'd26 || a == 5'd27) begin
             select_late_q_tail <= 1'b1;
           end
         end
@@ -221,6 +295,7 @@ module frf_solver_response (
   logic [28:0] mul_a [9];
   logic [28:0] mul_b [9];
   logic [28:0] product [9];
+  logic [28:0] product_next [9];
   logic [28:0] sum_re;
   logic [28:0] sum_im;
   logic [28:0] q_sum;
@@ -308,23 +383,24 @@ module frf_solver_response (
       a = ahead_age[j];
       two = ahead_valid[j] && !ahead_one_ref[j];
       one = ahead_valid[j] && ahead_one_ref[j];
-      if (two && a >= 5'd12 && a <= 5'd22 && !a[0]) begin
-        late_s_index <= 3'((a - 5'd12) >> 1);
+      if (two && a >= 5'd16 && a <= 5'd26 && !a[0]) begin
+        late_s_index <= 3'((a - 5'd16) >> 1);
       end
-      if (one && a >= 5'd18 && a <= 5'd23) begin
-        late_s_index <= 3'(a - 5'd18);
-      end
-      if (one && (a == 5'd24 || a == 5'd25)) begin
+      if (one && a >= 5'd20 && a <= 5'd25) begin
         late_s_index <= 3'(a - 5'd20);
       end
-      if (one && a >= 5'd18 && a <= 5'd21) begin
-        late_q_index <= 3'(a - 5'd18);
+      if (one && (a == 5'd26 || a == 5'd27)) begin
+        late_s_index <= 3'(a - 5'd22);
+      end
+      if (one && a >= 5'd20 && a <= 5'd23) begin
+        late_q_index <= 3'(a - 5'd20);
       end
     end
   end
 
+  // multipliers, the one forming P unsplit
   for (genvar i = 0; i < 9; i++) begin : g_multiply
-    frf_fp_mul u_multiply (.clk(clk), .a(mul_a[i]), .b(mul_b[i]), .p(product[i]));
+    frf_fp_mul #(.SPLIT(i != 2)) u_multiply (.clk(clk), .a(mul_a[i]), .b(mul_b[i]), .p(product[i]), .p_next(product_next[i]));
   end
 
   // Numerator sums, or Q = |g1|^2
@@ -376,18 +452,20 @@ module frf_solver_response (
       for (int j = 0; j < 2; j++) begin
         logic [4:0] a;
         a = ahead_age[j];
-        if (ahead_valid[j] && !ahead_one_ref[j] && a >= 5'd1 && a <= 5'd11 && a[0]) begin
-          divide_start[3'((a - 5'd1) >> 1)] <= 1'b1;
+        if (ahead_valid[j] && !ahead_one_ref[j] && a >= 5'd5 && a <= 5'd15 && a[0]) begin
+          divide_start[3'((a - 5'd5) >> 1)] <= 1'b1;
         end
-        if (ahead_valid[j] && ahead_one_ref[j] && a >= 5'd7 && a <= 5'd12) begin
-          divide_start[3'(a - 5'd7)] <= 1'b1;
+        if (ahead_valid[j] && ahead_one_ref[j] && a >= 5'd9 && a <= 5'd14) begin
+          divide_start[3'(a - 5'd9)] <= 1'b1;
           divide_power <= 1'b1;
         end
       end
     end
   end
 
-  assign divide_divisor = divide_power ? product[2] : gyy;
+  // P is taken from the last multiplier stage before its register, which lets R
+  // reach the late products a cycle earlier.
+  assign divide_divisor = divide_power ? product_next[2] : gyy;
 
   for (genvar k = 0; k < 6; k++) begin : g_divide
     frf_fp_div u_divide (
@@ -415,12 +493,12 @@ module frf_solver_response (
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
       if (one_divide[j]) begin
-        park_gyy2[3'(slot_age[j] - 5'd7)] <= product[4];
-        park_q2[3'(slot_age[j] - 5'd7)] <= product[3];
+        park_gyy2[3'(slot_age[j] - 5'd10)] <= product[4];
+        park_q2[3'(slot_age[j] - 5'd10)] <= product[3];
       end
       if (one_power[j]) begin
-        park_exponent[3'(slot_age[j] - 5'd5)] <= largest(b_re, b_im);
-        park_nonzero[3'(slot_age[j] - 5'd5)] <= b_re[17] || b_im[17];
+        park_exponent[3'(slot_age[j] - 5'd7)] <= largest(b_re, b_im);
+        park_nonzero[3'(slot_age[j] - 5'd7)] <= b_re[17] || b_im[17];
       end
     end
   end
@@ -468,39 +546,39 @@ module frf_solver_response (
       if (two_n1[j]) begin
         x1_write_next = 1'b1;
         x1_store_next = slot_store[j];
-        x1_index_next = 3'((a - 5'd6) >> 1);
+        x1_index_next = 3'((a - 5'd8) >> 1);
       end
       if (one_power[j]) begin
         x1_write_next = 1'b1;
         x1_store_next = slot_store[j];
-        x1_index_next = 3'(a - 5'd5);
+        x1_index_next = 3'(a - 5'd7);
         x1_data_next = {b_re, b_im};
       end
       if (two_n2[j]) begin
         x2_write_next = 1'b1;
         x2_store_next = slot_store[j];
-        x2_index_next = 3'((a - 5'd7) >> 1);
+        x2_index_next = 3'((a - 5'd9) >> 1);
       end
       if (one_write_s[j]) begin
         s_write_next = 1'b1;
         s_store_next = slot_store[j];
-        s_index_next = 3'(a - 5'd20);
+        s_index_next = 3'(a - 5'd23);
       end
       if (two_write_c[j]) begin
         c_write_next = 1'b1;
         c_store_next = slot_store[j];
-        c_index_next = 3'((a - 5'd14) >> 1);
+        c_index_next = 3'((a - 5'd19) >> 1);
       end
       if (one_write_c[j]) begin
         c_write_next = 1'b1;
         c_store_next = slot_store[j];
-        c_index_next = 3'(a - 5'd20);
+        c_index_next = 3'(a - 5'd23);
         c_data_next = product[6];
       end
       if (one_write_c_tail[j]) begin
         c_write_next = 1'b1;
         c_store_next = slot_store[j];
-        c_index_next = 3'(a - 5'd22);
+        c_index_next = 3'(a - 5'd25);
       end
     end
   end

@@ -74,7 +74,7 @@ module frf_solver_tb
     slots[read_last - cycle] = 1;
     count = 1;
     while (count < ENTRIES) begin
-      int c = $urandom_range(3, read_last - cycle);
+      int c = $urandom_range(1, read_last - cycle);
       if (slots[c] < 2) begin
         slots[c]++;
         count++;

@@ -68,7 +68,7 @@ module solver_units_tb;
   task automatic check_mul(input logic [28:0] a, input logic [28:0] b);
     real expected, got, unit;
     mul_a = a; mul_b = b;
-    repeat (2) @(negedge clk);
+    repeat (3) @(negedge clk);
     expected = fp_value(a) * fp_value(b);
     got = fp_value(product);
     unit = 2.0 ** (real'($signed(product[27:18])) - 17.0);
