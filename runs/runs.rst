@@ -1,0 +1,42 @@
+Runs
+====
+
+One row per flow run that decided something. WNS and TNS are the slow corner in
+mode func after detailed placement (ideal clocks), overflow is the global-route
+estimate. Hold, DRC and the later stages have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core (um)
+     - Cells
+   * - `01 <01_trial_place.rst>`_
+     - working tree after f39dc03 (three lanes)
+     - placement
+     - -2.24
+     - -361.9
+     - not run
+     - 17,573
+     - not run
+     - 3,395 x 2,608
+     - 143,017
+   * - `02 <02_two_lanes.rst>`_
+     - dc81f3b
+     - placement
+     - -2.04
+     - -1969.3
+     - not run
+     - 9,988
+     - not run
+     - 3,400 x 2,616
+     - 105,852 logic
+
+Sizing synthesis: `sizing.rst`.
