@@ -60,7 +60,8 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
      - The next average's first frame would wait for the solver from line 310 on,
        which costs up to 819 cycles an average.
      - Odd averages keep lines 305 to 399 in the spare words above address 800.
-     - case=workload (FIGURE bin_interval_cycles)
+     - case=workload (FIGURE bin_interval_cycles): 7.000 at three lanes
+       (commit 2003ff1), 11 at the two lanes that sizing chose
    * - R7
      - medium
      - rst_n alone would clear the core's copy of RUN while the register file still
@@ -79,7 +80,7 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        about seven multipliers.
      - The first synthesis counts cells at LANES = 2, 3 and 4, and LANES is set
        nearest to 32,000 cells.
-     - runs/sizing.rst
+     - runs/sizing.rst (every count above 100,000, LANES = 2)
    * - R10
      - medium
      - Gating only the write enable for a rejected frame still counts it and can

@@ -27,7 +27,7 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - 17,573
      - not run
      - 3,395 x 2,608
-     - 143,017
+     - 104,878 logic
    * - `02 <02_two_lanes.rst>`_
      - dc81f3b
      - placement
