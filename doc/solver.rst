@@ -40,7 +40,7 @@ store, and the output stage multiplies each of them by r as the word is sent.
 
 We cannot scale by r earlier. The read engine may return C0 and P0 last, 14 cycles
 into the intake window, and D, its conversion and the division then take another
-25 cycles. The responses could then start only in the second window after the
+28 cycles. The responses could then start only in the second window after the
 intake, so the intake would need a third buffer, and the line would still occupy a
 result store for more than 32 cycles. Starting the numerators at once and applying r at the output costs two
 18 x 18 mantissa multipliers instead.
@@ -180,8 +180,10 @@ normalize).
      - s into the write register (Q^2 R at k+23, or 29 and 30)
 
 The line values take the same path in both modes. The determinant (or G11) starts at
-age 0 and is ready at 12. The singular test and the value are registered at 13, the
-floating-point value at 14, and r = 1/D (or 1/G11) is ready at 25. The value is
+age 0 and is ready at 15. The singular test and the value are registered at 16, the
+floating-point value at 17, and r = 1/D (or 1/G11) is ready at 28. The coherence
+saturation test reads the value from the store at age 19 at the earliest, and the
+output reads r after age 31. The value is
 converted without taking its magnitude, because a line whose D (or G11) is not
 positive is singular and its results are zeroed. Every result passes through a write
 register before it reaches the store. The store is marked complete at age 29,
@@ -208,8 +210,10 @@ paths for the two.
 The output stage fetches one word per cycle from the oldest complete store into
 registers, computes the shifts in the next cycle, multiplies x by y with two
 mantissa multipliers (real and imaginary halves) over the third and fourth, each as
-two 18 x 9 partial products added in the fourth, and shifts the product into the
-32-bit field and registers the word for res_data in the fifth. The word decode
+two 18 x 9 partial products added in the fourth, shifts the product into the
+32-bit field in the fifth, and saturates or negates it and registers the word for
+res_data in the sixth. The header is formed in the fifth stage and passes the
+sixth unchanged. The word decode
 (response index, coherence, upper half) is registered for the next word, so only
 flops drive the store multiplexers. A fetch is
 made only while the output register is empty or taken, so a stalled word holds and
@@ -364,8 +368,8 @@ with the Kogge-Stone map and timed from register to register without wires:
      - 6.2 ns
      - 6.2 ns
 
-For the whole solver, build/solver3/timing.sh synthesizes the netlist with the
-Kogge-Stone map and abc -D 9000, places it with global_placement at 50 %
+For the whole solver, build/solver4/timing.sh (a copy of build/solver3/timing.sh)
+synthesizes the netlist with the Kogge-Stone map and abc -D 9000, places it with global_placement at 50 %
 utilization, buffers it by repair_design (fanout 16) and times it with placement
 parasitics. The buffers are not sized, so the slack is pessimistic. We take the
 delay of the logic cells on each path, without the buffers, as its depth, over the
@@ -379,60 +383,92 @@ The long paths were cut as follows:
   cycles after it starts instead of two, and the schedule above was moved to suit.
 * The sum has a cycle of its own for the largest exponent, before the alignment.
 * The determinant forms six 32 x 3 partial products, adds them in pairs, and adds
-  the three pairs, a cycle more than before (r is ready at 25 and first read at
-  31).
+  the three pairs. Each partial product is formed from the two 16-bit halves of
+  the left operand and joined in the next cycle, and the pair sums and the final
+  sum are each split at bit 21 or 24 with the carry registered, so the product
+  takes six cycles and r is ready at 28 (first read at 31).
 * The intake ports decode their addresses a cycle ahead into address registers.
 * The output multipliers form two 18 x 9 partial products each and add them in the
-  next stage, and the word decode of the fetch is registered.
+  next stage, and the word decode of the fetch is registered. The shift into the
+  32-bit field and the saturation and negation have a stage each.
+* In the normalize cycle of frf_fp_mul the lower half array is below 2^27, so only
+  bits 12 to 26 of the two halves are added, and the upper bits are taken from the
+  upper half or its increment, formed beside that add. This keeps the multiplier at
+  three cycles.
 
 .. list-table:: Worst logic delay by path (cells on the worst path)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Path
-     - Before
-     - After
+     - Before pipelining
+     - Pipelined, first cut
+     - Now
    * - Determinant operands to the 32 x 17 product
      - 9.9 ns (38)
-     - 8.3 ns (34)
-   * - Multiplier operand selects (half, late index, mode) to the array
-     - 8.8 to 9.6 ns (36 to 38)
-     - 7.2 to 7.5 ns (30 to 34), from the operand registers to the half arrays
+     - 8.3 ns (33)
+     - 6.1 ns (25), over six cycles
+   * - Determinant product to the accumulator
+     - (with the product)
+     - 7.5 ns (34)
+     - 7.2 ns (32)
+   * - Multiplier operand registers to the half arrays
+     - 8.8 to 9.6 ns (36 to 38), from the selects
+     - 7.8 ns (33)
+     - 7.3 ns (32)
    * - Multiplier half arrays to the normalized product
      - (one cycle with the array)
-     - 8.0 ns (33)
+     - 7.6 ns (32)
+     - 7.3 ns (31)
    * - Multiplier 2, whole array in one cycle
      - (as the others)
-     - 7.5 ns (34)
+     - 7.3 ns (34)
+     - 7.5 ns (32)
    * - Product and sum select to the aligned terms
      - 9.1 to 9.2 ns (35 to 38)
      - 5.7 ns (26), alignment from the largest exponent
+     - (unchanged)
    * - Slot context to the intake port registers
      - 8.5 ns (20)
      - 5.9 ns (8), from the address registers
+     - (unchanged)
    * - Output multipliers
      - 8.5 ns (38)
-     - 7.3 ns (34)
-   * - Output format (shift into the 32-bit field)
+     - 7.4 ns (34)
+     - 7.1 ns (32)
+   * - Output format
      - 7.3 ns (32)
-     - 7.8 ns (32)
-   * - Output store select to the fetch registers
-     - 6.3 ns (10)
-     - not among the 3,000 worst endpoints
+     - 7.5 ns (34)
+     - 6.2 ns (26) for saturation and negation, the shift is not among the 3,000
+       worst endpoints
    * - Divider iteration
      - 7.0 ns (32)
-     - 7.3 ns (28)
+     - 8.3 ns (30)
+     - 7.0 ns (28)
 
-Of the 3,000 worst endpoints, 144 still have more than 7 ns of logic, against 406
-before, and the worst logic falls from 9.9 ns to 8.3 ns. The worst slack with the
-unsized buffers is -5.1 ns (-6.5 ns before), on the intake port multiplexers, whose
-address registers drive several hundred loads through repair_design's buffer
-trees. The remaining paths above 7 ns are the determinant partial products and
-pair sums (7.4 to 8.3 ns), the second multiplier stage (up to 8.0 ns), the output
-format (7.8 ns), and the operand registers into the arrays, the dividers and the
-output multipliers (7.0 to 7.5 ns). The same run with abc -D 7000 gave the same
-cell count and the same paths, so a tighter abc target does not help and these
-paths need more RTL work.
+The middle column is the earlier pipelined RTL timed again by the same script
+before this change. That run gave 114 endpoints above 7 ns and 8.3 ns of logic at
+worst, where the first run of the same RTL had given 144 and 8.3 ns. The divider
+moved from 7.3 ns to 8.3 ns and back to 7.0 ns without any change to it, so the
+placement alone moves a path by up to 1 ns and single tenths mean little.
+
+Of the 3,000 worst endpoints, 16 now have more than 7 ns of logic (114 before this
+change, 406 before pipelining), and the worst logic is 7.5 ns (8.3 ns). All 16 are
+the multiplier arrays and normalize cycles, the determinant accumulator, an output
+multiplier and a divider, between 7.0 and 7.5 ns. An earlier run with abc -D 7000
+gave the same cell count and the same paths, so a tighter abc target does not
+help with these. The worst slack with the unsized
+buffers is -4.8 ns, on the output store select (out_store, about 370 loads) into
+the fetch registers, followed by the intake port address registers at -4.6 ns
+(a_buffer_q and b_buffer_q drive about 500 and 830 loads).
+
+Duplicating the port address registers does not help with the present synthesis.
+Yosys 0.69 merges flops of identical function in opt_merge, and a keep attribute
+on the register, on the always_ff block or on the $dff cells does not stop it, as
+small test modules showed. The copies come back as one flop, so the RTL keeps one
+address register per port. The select fanout has to be handled in the physical
+flow, by repair_design and the sizing of its buffer trees, or by a synthesis step
+that keeps the copies apart.
 
 .. list-table:: Size (Kogge-Stone map, abc -D 9000)
    :header-rows: 1
@@ -447,11 +483,21 @@ paths need more RTL work.
    * - Pipelined
      - 64,263
      - 9,806
+   * - Pipelined, timed again
+     - 64,110
+     - 9,806
+   * - Determinant, multiplier and output splits
+     - 64,849
+     - 10,382
 
-The 1,429 extra flops are the multiplier operand registers and second half arrays,
-the held terms of the sums, the determinant's partial products and pair sums, the
-output partial products, the kept g1 and g2 of the last response and the intake
-address registers.
+The 1,429 flops of the first cut are the multiplier operand registers and second
+half arrays, the held terms of the sums, the determinant's partial products and
+pair sums, the output partial products, the kept g1 and g2 of the last response and
+the intake address registers. The 576 of the second are almost all in the
+determinant (the half products, the split pair sums and the split product), with
+the output's format register. The normalize cycle of the eight split multipliers
+lost nine flops each, because the upper bits of the lower half array are now known
+to be zero.
 
 Verification
 ------------
@@ -485,9 +531,10 @@ solver_units_tb checks frf_solver_det exactly against 66-bit integer arithmetic
 product (low by less than 1.35 of the last bit, with the sign, 2,003 cases).
 frf_fp_sum and frf_fp_from_int are checked only through the unit bench.
 
-With the pipelined solver, the sign-off stages lock, design and bench pass (all 15
-bench items, including the block testbench tb/frf_tb.sv). scripts/four_state.sh was
-last run before the pipelining (12,894 checks passed) and has not been rerun. The
+With the present solver, tests/solver/run.sh passes all 2,400 lines and the unit
+bench, with no request interval other than 16 cycles. The sign-off stages lock,
+design and bench pass (2, 14 and 15 items, the bench including the block testbench
+tb/frf_tb.sv), and scripts/four_state.sh passes 12,993 checks. The
 clear_counts case with the solver clock stopped is not simulated, because the unit
 bench has no clock gate. The other sign-off stages and the place and route flow
 have not been run on this solver.

@@ -18,10 +18,12 @@ module frf_fp_mul #(
   logic [28:0] a_q;
   logic [28:0] b_q;
   logic [35:0] partial [18];
-  logic [35:0] total_low;
+  logic [26:0] total_low;
   logic [35:0] total_high;
   logic [35:0] low;
   logic [35:0] high;
+  logic [27:0] bottom;
+  logic [8:0]  top;
   logic [35:0] product;
   logic        sign;
   logic [9:0]  exponent;
@@ -41,21 +43,25 @@ module frf_fp_mul #(
     total_low = '0;
     total_high = '0;
     for (int i = 0; i < 9; i++) begin
-      total_low = total_low + partial[i];
+      total_low = total_low + partial[i][26:0];
       total_high = total_high + partial[i + 9];
     end
   end
 
   // Without SPLIT the halves are added in the array cycle, which keeps p_next short
   always_ff @(posedge clk) begin
-    low <= SPLIT ? total_low : total_low + total_high;
+    low <= SPLIT ? 36'(total_low) : 36'(total_low) + total_high;
     high <= SPLIT ? total_high : '0;
     sign <= a_q[28] ^ b_q[28];
     exponent <= a_q[27:18] + b_q[27:18];
     zero <= !a_q[17] || !b_q[17];
   end
 
-  assign product = low + high;
+  // The lower half is below 2^27 (18 by 9 bits), so above bit 26 the sum is the
+  // upper half or its increment, which is formed beside the lower add.
+  assign bottom = {1'b0, low[26:0]} + {1'b0, high[26:0]};
+  assign top = bottom[27] ? low[35:27] + high[35:27] + 9'd1 : low[35:27] + high[35:27];
+  assign product = {top, bottom[26:0]};
 
   // normalize by one bit, truncate
   always_comb begin

@@ -37,8 +37,8 @@ module frf_solver
 );
 
   localparam logic [4:0] AGE_LAST = 5'd31;
-  localparam logic [4:0] AGE_REFERENCE = 5'd14;
-  localparam logic [4:0] AGE_RECIPROCAL = 5'd25;
+  localparam logic [4:0] AGE_REFERENCE = 5'd17;
+  localparam logic [4:0] AGE_RECIPROCAL = 5'd28;
   localparam logic [4:0] AGE_COMPLETE = 5'd29;
 
   // Window control

@@ -3,7 +3,7 @@
 // One 32 x 17 signed multiplier forms the six half products in turn, and a 66-bit
 // accumulator adds them, so D is exact also when the references are nearly
 // coherent. The operands are registered before the multiplier, the product takes
-// three cycles, and D is ready 12 cycles after start.
+// six cycles, and D is ready 15 cycles after start.
 module frf_solver_det (
   input  logic               clk,
   input  logic               rst_n,
@@ -24,8 +24,34 @@ module frf_solver_det (
   logic       product_first;
   logic       product_negate;
   logic signed [48:0] product;
+  logic signed [19:0] partial_low [6];
+  logic signed [19:0] partial_high [6];
   logic signed [35:0] partial [6];
+  logic [20:0] pair_low [3];
+  logic        pair_carry [3];
+  logic signed [17:0] pair_odd [3];
+  logic signed [14:0] pair_even [3];
   logic signed [41:0] pair [3];
+  logic [23:0] join_low;
+  logic [1:0]  join_carry;
+  logic [24:0] join_two;
+  logic signed [23:0] join_one;
+  logic signed [17:0] join_zero;
+  logic       join_valid;
+  logic       join_last;
+  logic       join_upper;
+  logic       join_first;
+  logic       join_negate;
+  logic       half_valid;
+  logic       half_last;
+  logic       half_upper;
+  logic       half_first;
+  logic       half_negate;
+  logic       sum_valid;
+  logic       sum_last;
+  logic       sum_upper;
+  logic       sum_first;
+  logic       sum_negate;
   logic       pair_valid;
   logic       pair_last;
   logic       pair_upper;
@@ -76,10 +102,16 @@ module frf_solver_det (
       count <= '0;
       operand_valid <= 1'b0;
       operand_last <= 1'b0;
+      half_valid <= 1'b0;
+      half_last <= 1'b0;
       partial_valid <= 1'b0;
       partial_last <= 1'b0;
+      sum_valid <= 1'b0;
+      sum_last <= 1'b0;
       pair_valid <= 1'b0;
       pair_last <= 1'b0;
+      join_valid <= 1'b0;
+      join_last <= 1'b0;
       product_valid <= 1'b0;
       product_last <= 1'b0;
       upper_valid <= 1'b0;
@@ -97,43 +129,77 @@ module frf_solver_det (
       end
       operand_valid <= running;
       operand_last <= running && count == 3'd5;
-      partial_valid <= operand_valid;
-      partial_last <= operand_last;
-      pair_valid <= partial_valid;
-      pair_last <= partial_last;
-      product_valid <= pair_valid;
-      product_last <= pair_last;
+      half_valid <= operand_valid;
+      half_last <= operand_last;
+      partial_valid <= half_valid;
+      partial_last <= half_last;
+      sum_valid <= partial_valid;
+      sum_last <= partial_last;
+      pair_valid <= sum_valid;
+      pair_last <= sum_last;
+      join_valid <= pair_valid;
+      join_last <= pair_last;
+      product_valid <= join_valid;
+      product_last <= join_last;
       upper_valid <= product_valid;
       upper_last <= product_last;
       done <= upper_last;
     end
   end
 
-  // operands, then multiply in three cycles: six partial products, three pair
-  // sums, product
+  // operands, then multiply in six cycles: six partial products from two halves of
+  // the left operand, three pair sums in two halves, product in two halves
   always_ff @(posedge clk) begin
     left_q <= left;
     right_q <= right;
     operand_upper <= count[0];
     operand_first <= count == 3'd0;
     operand_negate <= count != 3'd0 && count != 3'd1;
-    partial[5] <= left_q * $signed(right_q[16:15]);
+
+    partial_low[5] <= $signed({1'b0, left_q[15:0]}) * $signed(right_q[16:15]);
+    partial_high[5] <= $signed(left_q[31:16]) * $signed(right_q[16:15]);
     for (int i = 0; i < 5; i++) begin
-      partial[i] <= left_q * $signed({1'b0, right_q[3 * i +: 3]});
+      partial_low[i] <= $signed({1'b0, left_q[15:0]}) * $signed({1'b0, right_q[3 * i +: 3]});
+      partial_high[i] <= $signed(left_q[31:16]) * $signed({1'b0, right_q[3 * i +: 3]});
     end
-    partial_upper <= operand_upper;
-    partial_first <= operand_first;
-    partial_negate <= operand_negate;
+    half_upper <= operand_upper;
+    half_first <= operand_first;
+    half_negate <= operand_negate;
+
+    for (int i = 0; i < 6; i++) begin
+      partial[i] <= (36'(partial_high[i]) <<< 16) + 36'(partial_low[i]);
+    end
+    partial_upper <= half_upper;
+    partial_first <= half_first;
+    partial_negate <= half_negate;
+
     for (int i = 0; i < 3; i++) begin
-      pair[i] <= (42'(partial[2 * i + 1]) <<< 3) + 42'(partial[2 * i]);
+      {pair_carry[i], pair_low[i]} <= {partial[2 * i + 1][17:0], 3'd0} + {1'b0, partial[2 * i][20:0]};
+      pair_odd[i] <= partial[2 * i + 1][35:18];
+      pair_even[i] <= partial[2 * i][35:21];
     end
-    pair_upper <= partial_upper;
-    pair_first <= partial_first;
-    pair_negate <= partial_negate;
-    product <= (49'(pair[2]) <<< 12) + (49'(pair[1]) <<< 6) + 49'(pair[0]);
-    product_upper <= pair_upper;
-    product_first <= pair_first;
-    product_negate <= pair_negate;
+    sum_upper <= partial_upper;
+    sum_first <= partial_first;
+    sum_negate <= partial_negate;
+
+    for (int i = 0; i < 3; i++) begin
+      pair[i] <= {21'(pair_odd[i]) + 21'(pair_even[i]) + 21'(pair_carry[i]), pair_low[i]};
+    end
+    pair_upper <= sum_upper;
+    pair_first <= sum_first;
+    pair_negate <= sum_negate;
+    {join_carry, join_low} <= {2'd0, pair[2][11:0], 12'd0} + {2'd0, pair[1][17:0], 6'd0} + {2'd0, pair[0][23:0]};
+    join_two <= pair[2][36:12];
+    join_one <= pair[1][41:18];
+    join_zero <= pair[0][41:24];
+    join_upper <= pair_upper;
+    join_first <= pair_first;
+    join_negate <= pair_negate;
+
+    product <= {join_two + 25'(join_one) + 25'(join_zero) + 25'(join_carry), join_low};
+    product_upper <= join_upper;
+    product_first <= join_first;
+    product_negate <= join_negate;
   end
 
   // accumulate in two halves, the upper one a cycle later with the carry of the lower

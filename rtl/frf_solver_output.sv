@@ -4,8 +4,8 @@
 // filled in place by the response datapath and the line values, and marked complete
 // 29 cycles later. The output stage then fetches one word per cycle while res_ready
 // allows, multiplies the stored value by its factor (r, or s for H2 with one
-// reference), shifts it to the group exponent and registers the word. A store is
-// freed when its last word is fetched.
+// reference), shifts it to the group exponent, saturates or negates it and registers
+// the word. A store is freed when its last word is fetched.
 module frf_solver_output (
   input  logic               clk,
   input  logic               rst_n,
@@ -461,31 +461,17 @@ module frf_solver_output (
     end
   end
 
-  // Stage 4: format
-  logic [31:0] part [2];
+  // Stage 4: shift to the group exponent, or take the header
   logic [63:0] header;
   logic [1:0] hb;
   logic signed [11:0] exp1;
   logic signed [11:0] exp2;
   logic header_zeroed;
   logic [5:0] coh_sat_flags;
+  logic [35:0] shifted [2];
 
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      logic [35:0] shifted;
-      shifted = s2_product[i] >> s2_shift[i];
-      if (s2_zero[i]) begin
-        part[i] = '0;
-      end else if (s2_coherence && s2_sat[i]) begin
-        part[i] = 32'h8000_0000;
-      end else if (s2_coherence && (s2_big[i] || shifted[35:31] != '0)) begin
-        part[i] = 32'h7FFF_FFFF;
-      end else if (s2_negative[i]) begin
-        part[i] = -shifted[31:0];
-      end else begin
-        part[i] = shifted[31:0];
-      end
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_shift
+    assign shifted[i] = s2_product[i] >> s2_shift[i];
   end
 
   assign hb = s2_store;
@@ -516,19 +502,75 @@ module frf_solver_output (
     end
   end
 
+  logic s3_valid;
+  logic s3_header;
+  logic s3_last;
+  logic s3_coherence;
+  logic [31:0] s3_word [2];
+  logic [1:0] s3_over;
+  logic [1:0] s3_negative;
+  logic [1:0] s3_zero;
+  logic [1:0] s3_big;
+  logic [1:0] s3_sat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_last <= 1'b0;
+      s3_valid <= 1'b0;
     end else if (move) begin
-      res_valid <= s2_valid;
-      res_last <= s2_valid && s2_last;
+      s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      res_data <= s2_header ? header : {part[0], part[1]};
+      s3_header <= s2_header;
+      s3_last <= s2_last;
+      s3_coherence <= s2_coherence;
+      for (int i = 0; i < 2; i++) begin
+        s3_word[i] <= s2_header ? header[32 * (1 - i) +: 32] : shifted[i][31:0];
+        s3_over[i] <= shifted[i][35:31] != '0;
+      end
+      s3_negative <= s2_negative;
+      s3_zero <= s2_zero;
+      s3_big <= s2_big;
+      s3_sat <= s2_sat;
+    end
+  end
+
+  // Stage 5: saturate and negate
+  logic [31:0] part [2];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      if (s3_header) begin
+        part[i] = s3_word[i];
+      end else if (s3_zero[i]) begin
+        part[i] = '0;
+      end else if (s3_coherence && s3_sat[i]) begin
+        part[i] = 32'h8000_0000;
+      end else if (s3_coherence && (s3_big[i] || s3_over[i])) begin
+        part[i] = 32'h7FFF_FFFF;
+      end else if (s3_negative[i]) begin
+        part[i] = -s3_word[i];
+      end else begin
+        part[i] = s3_word[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_last <= 1'b0;
+    end else if (move) begin
+      res_valid <= s3_valid;
+      res_last <= s3_valid && s3_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      res_data <= {part[0], part[1]};
     end
   end
 
@@ -547,6 +589,6 @@ module frf_solver_output (
     end
   end
 
-  assign busy = |taken || s1_valid || m_valid || s2_valid || res_valid;
+  assign busy = |taken || s1_valid || m_valid || s2_valid || s3_valid || res_valid;
 
 endmodule

@@ -1,9 +1,9 @@
 // Line values of the solver: reference value, singular test and reciprocal
 //
-// The exact determinant starts with the line and is ready 12 cycles later. D (or
-// G11 with one reference) and the singular test are registered at cycle 13, the
-// floating-point value at cycle 14, and the reciprocal r = 1/D (or 1/G11) follows at
-// cycle 25. The outputs hold until the same cycles of the next line.
+// The exact determinant starts with the line and is ready 15 cycles later. D (or
+// G11 with one reference) and the singular test are registered at cycle 16, the
+// floating-point value at cycle 17, and the reciprocal r = 1/D (or 1/G11) follows at
+// cycle 28. The outputs hold until the same cycles of the next line.
 module frf_solver_reference (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +18,7 @@ module frf_solver_reference (
 
   localparam logic [28:0] FP_ONE = {1'b0, 10'd0, 18'h20000};
 
-  logic [13:0] timing;
+  logic [16:0] timing;
   logic        line_one_ref;
   logic [65:0] determinant;
   logic [65:0] reference_in;
@@ -29,7 +29,7 @@ module frf_solver_reference (
     if (!rst_n) begin
       timing <= '0;
     end else begin
-      timing <= {timing[12:0], start};
+      timing <= {timing[15:0], start};
     end
   end
 
@@ -51,23 +51,23 @@ module frf_solver_reference (
     .det(determinant)
   );
 
-  // cycle 12: singular test. A line that is not singular has a positive D (or G11),
+  // cycle 15: singular test. A line that is not singular has a positive D (or G11),
   // so the value is converted without taking its magnitude, and the reference of a
   // singular line, whose results are zeroed, is never used.
   assign reference_in = line_one_ref ? 66'(signed'(power0[63:32])) : determinant;
 
   always_ff @(posedge clk) begin
-    if (timing[11]) begin
+    if (timing[14]) begin
       magnitude <= reference_in[64:0];
       singular <= reference_in[65] || reference_in == '0;
     end
   end
 
-  // cycle 13: floating-point value
+  // cycle 16: floating-point value
   frf_fp_from_int #(.WIDTH(66)) u_convert (.value({1'b0, magnitude}), .result(magnitude_convert));
 
   always_ff @(posedge clk) begin
-    if (timing[12]) begin
+    if (timing[15]) begin
       reference <= magnitude_convert;
     end
   end
@@ -75,7 +75,7 @@ module frf_solver_reference (
   frf_fp_div u_divide (
     .clk(clk),
     .rst_n(rst_n),
-    .start(timing[13]),
+    .start(timing[16]),
     .dividend(FP_ONE),
     .divisor(reference),
     .done(),
