@@ -52,3 +52,8 @@ name = "ahb_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 10.0]
+
+# Package tables
+[[coverage.exclude]]
+module = "frf_pkg"
+reason = "static slot and bank tables, called only with constant arguments (phases and lanes unrolled in generate loops), so Verilator folds every call and no point in them is reached at run time; the rows for LANES = 2 are exercised through the lanes and banks that use them"
