@@ -39,4 +39,15 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - 3,400 x 2,616
      - 105,852 logic
 
+   * - `03 <03_solver_stages.rst>`_
+     - 11fc615
+     - placement
+     - -1.81
+     - -1799.9
+     - not run
+     - 7,368
+     - not run
+     - 3,415 x 2,627
+     - 106,695 logic
+
 Sizing synthesis: `sizing.rst`.
