@@ -671,6 +671,35 @@ def case_run_stop():
         case.frame(range(30), system.vector)
     case.drain()
     case.counters()
+
+    # SINGULAR cleared by a restart
+    case.write(CTRL, 0)
+    case.idle(100)
+    case.configure(1, False)
+    case.frame(range(5), lambda line: [(0, 0)] * 8)
+    case.drain()
+    case.counters()
+    case.write(CTRL, 0)
+    case.idle(100)
+    case.write(CTRL, 1)
+    case.drain()
+    case.counters()
+
+    # Stops and restarts at every phase of the interval
+    case.configure(3, False)
+    for offset in range(24):
+        case.frame(range(20), system.vector)
+        case.vector(LINES + offset, system.vector(offset))
+        case.frame(range(10), system.vector, eof=False)
+        case.idle(100 + offset)
+        case.write(CTRL, 0)
+        case.drain()
+        case.counters()
+        case.idle(offset)
+        case.write(CTRL, 1)
+        case.drain()
+        case.counters()
+    case.drain()
     case.end()
     return case
 
