@@ -520,3 +520,39 @@ crossing between clk and hclk goes through frf_sync or a handshake whose data is
 Scan uses eight chains, 0 to 6 on clk and 7 on hclk, so no chain crosses a clock and
 none needs a lockup latch. No chain ends on a synchronizer's first stage. The SRAMs'
 BIST inputs are tied inactive, A_BM high and A_DLY to 1.
+
+Floorplan
+---------
+
+The core is a rectangle of aspect ratio 1.3, sized by flow/core_size.tcl from
+the synthesized netlist so that standard cells (counted as their scan versions)
+plus the nine macros fill 46% of it, which is how OpenROAD reports utilization.
+With 1.756 mm2 of cells and 2.376 mm2 of SRAM this gives 8.96 mm2, a core of
+3,415 x 2,627 um (run 03). The plan's 6.7 mm2 assumed 0.70 mm2 of cells.
+
+The nine SRAMs (784 x 336 um each) form a 3 x 3 array in the south-east corner,
+each flipped (MX) so that its pin edge faces north onto a channel of 100 um that
+holds the slices of its row. The columns stand 140 um apart with 10 um halos.
+The plan's 80 um gaps overflowed in global routing (17,573 edges, nearly all
+vertical demand between the macro rows), and 140 um brought that to 5,648
+(runs/01_trial_place.rst). The rest of the width, about 880 um, is the west
+column with the bin input register and the lanes next to the bin pins. The
+solver, the result path and the AHB slave sit north of the array, with res_ and
+ahb_ pins on the north edge and clk, hclk and the resets near its middle. Test
+pins are on the west edge below the bins. Signals use Metal2 to Metal5. Over the
+macros only Metal5 is free, so vertical buses pass through the gaps or the west
+column.
+
+Power grid
+----------
+
+Metal1 rails follow the rows. Metal5 straps run east-west (2.2 um wide, 75.6 um
+pitch) and TopMetal1 straps north-south (2.2 um, 50.4 um pitch), and the
+TopMetal1 straps are the block's supply pins. The 50.4 um pitch puts a strap of
+each net over the 120 um rails between macro columns. A Metal5 macro grid at a
+20 um pitch crosses the SRAMs' Metal4 pins (VDD! and VDDARRAY! on VDD, VSS!).
+TopMetal2 is left to the chip. The chip's TopMetal2 grid is taken to be horizontal
+straps at a 75.6 um pitch, and static IR drop (3% per rail, 36 mV) is judged with
+feed points where they cross our TopMetal1 straps (signoff/frf_power.toml,
+written by ``make power-sources``). IR drop has not been run yet.
+
