@@ -71,7 +71,7 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
      - case=resets
    * - R8
      - medium
-     - A cut at bits 32..9 leaves 23 significant bits and loses |x|^2 = 256.
+     - A cut at bits 32..9 leaves 23 significant bits and loses abs(x)^2 = 256.
      - Cut at bits 31..8 with a clamp of +2^31 to 2^23-1.
      - case=full_scale
    * - R9

@@ -27,6 +27,6 @@ Ports
 -----
 
 Port timing assumes the budgets of the specification, counted from the mean clock
-arrival at the block's registers: bin_ 3.8 ns, res_ 5.2 ns, AHB 9 ns in and
+arrival at the block's registers: ``bin_`` 3.8 ns, ``res_`` 5.2 ns, AHB 9 ns in and
 10 ns out. bin_ovl is not read by this revision. The interface is described in
 interface.rst.

@@ -294,13 +294,13 @@ zero, in which case the exponent is zero. Coherence is an unsigned 1.31 fraction
 (0x8000_0000 is 1.0). A coherence that reaches 1.0 is sent as 0x8000_0000 with its
 COH_SAT bit set, and one that comes out below zero through rounding is sent as zero.
 
-The definitions, with Gab the accumulated sum of conj(a) b and D = G11 G22 - |G12|^2:
+The definitions, with Gab the accumulated sum of conj(a) b and D = G11 G22 - abs(G12)^2:
 
 * Two references, for each response y with g1 = G1y, g2 = G2y:
   h1 = (G22 g1 - G12 g2) / D, h2 = (G11 g2 - conj(G12) g1) / D, and the multiple
   coherence Re(conj(g1) h1 + conj(g2) h2) / Gyy.
 * One reference: H1 = g1 / G11, H2 = Gyy / conj(g1), and the ordinary coherence
-  |g1|^2 / (G11 Gyy).
+  abs(g1)^2 / (G11 Gyy).
 
 The accuracy of every result against these definitions, evaluated exactly on the
 accumulated sums, is given in plan.rst (Solver accuracy). The singular tests

@@ -463,20 +463,20 @@ e = 2^-12 and one mantissa LSB u = 2^EXP of the value's group:
    :widths: 28 72
 
    * - Result
-     - Bound on |r - r*|, for the real and the imaginary part alike
+     - Bound on abs(r - r*), for the real and the imaginary part alike
    * - h1 (two references)
-     - e (G22 |g1| + |G12| |g2|) / D + 2u
+     - e (G22 abs(g1) + abs(G12) abs(g2)) / D + 2u
    * - h2 (two references)
-     - e (G11 |g2| + |G12| |g1|) / D + 2u
+     - e (G11 abs(g2) + abs(G12) abs(g1)) / D + 2u
    * - coherence (two references)
-     - e (|g1| B1 + |g2| B2) / Gyy + 2^-30, with B1 and B2 the two bounds above
+     - e (abs(g1) B1 + abs(g2) B2) / Gyy + 2^-30, with B1 and B2 the two bounds above
        without their e and u
    * - H1 (one reference)
-     - e |g1| / G11 + 2u
+     - e abs(g1) / G11 + 2u
    * - H2 (one reference)
-     - e Gyy / |g1| + 2u
+     - e Gyy / abs(g1) + 2u
    * - coherence (one reference)
-     - e |g1|^2 / (G11 Gyy) + 2^-30
+     - e abs(g1)^2 / (G11 Gyy) + 2^-30
 
 A coherence is compared after both values are limited to the range 0 to 1.0. COH_SAT must be set
 when r* exceeds 1.0 by more than the bound, and clear when r* is below 1.0 by more
@@ -537,8 +537,8 @@ The plan's 80 um gaps overflowed in global routing (17,573 edges, nearly all
 vertical demand between the macro rows), and 140 um brought that to 5,648
 (runs/01_trial_place.rst). The rest of the width, about 880 um, is the west
 column with the bin input register and the lanes next to the bin pins. The
-solver, the result path and the AHB slave sit north of the array, with res_ and
-ahb_ pins on the north edge and clk, hclk and the resets near its middle. Test
+solver, the result path and the AHB slave sit north of the array, with ``res_`` and
+``ahb_`` pins on the north edge and clk, hclk and the resets near its middle. Test
 pins are on the west edge below the bins. Signals use Metal2 to Metal5. Over the
 macros only Metal5 is free, so vertical buses pass through the gaps or the west
 column.

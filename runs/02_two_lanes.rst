@@ -1,5 +1,5 @@
 Run 02: two lanes, wider column gaps, pipelined solver
-=====================================================
+======================================================
 
 Three changes went in after run 01: LANES = 2 from the sizing synthesis
 (runs/sizing.rst), column gaps of 140 um in place of 80 um, and a solver whose
