@@ -512,6 +512,16 @@ its own domain's busy flags once running. The control flops, the synchronizers a
 the handshakes stay ungated, so the idle block clocks only the tree's root, a few
 hundred flops and leakage. test_mode forces every gate open.
 
+Below the solver's coarse gate, the wide storage of the solver has gates of its own:
+one for each term of each intake buffer (34 gates of 48 flops) and one for each
+entry and write port of the result stores (72 gates of 29 or 58 flops). A register
+that is written only now and then needs a hold multiplexer on every bit when it runs
+on the free clock, and with the gates the netlist has about 10,000 fewer cells
+(runs/05_clock_gates.rst).
+The gates use the same wrapper. They are forced open by scan_en rather than
+test_mode, so that they shift with the chains but a capture cycle goes through their
+real enables, whose logic would otherwise never be observed by scan.
+
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
 address phase after the release, which a release synchronizer would miss. Every
@@ -531,12 +541,20 @@ With 1.756 mm2 of cells and 2.376 mm2 of SRAM this gives 8.96 mm2, a core of
 3,415 x 2,627 um (run 03). The plan's 6.7 mm2 assumed 0.70 mm2 of cells.
 
 The nine SRAMs (784 x 336 um each) form a 3 x 3 array in the south-east corner,
-each flipped (MX) so that its pin edge faces north onto a channel of 100 um that
-holds the slices of its row. The columns stand 140 um apart with 10 um halos.
+each flipped (MX) so that its pin edge faces north onto a channel of 140 um that
+holds the slices of its row. The plan's 100 um channels overflowed where the gaps
+cross the channel between the top and middle rows, which carries the product bus
+in and the middle row's read buses out (runs/06_booth_gaps.rst). The columns stand 180 um apart with 10 um halos.
 The plan's 80 um gaps overflowed in global routing (17,573 edges, nearly all
 vertical demand between the macro rows), and 140 um brought that to 5,648
-(runs/01_trial_place.rst). The rest of the width, about 880 um, is the west
-column with the bin input register and the lanes next to the bin pins. The
+(runs/01_trial_place.rst). Later runs filled the gaps with logic, and the read
+buses from the two lower channels then found no vertical track beside the macros
+and crossed the top row, where only Metal5 runs, so it is horizontal
+(runs/05_clock_gates.rst). The gaps are therefore 180 um wide and carry soft
+placement blockages from the core's south edge to the top of the array, which keep
+global placement out of them while buffers and clock cells can still be legalized
+there. The rest of the width, about 700 um, is the west column with the bin input
+register and the lanes next to the bin pins. The
 solver, the result path and the AHB slave sit north of the array, with ``res_`` and
 ``ahb_`` pins on the north edge and clk, hclk and the resets near its middle. Test
 pins are on the west edge below the bins. Signals use Metal2 to Metal5. Over the

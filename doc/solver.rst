@@ -52,9 +52,8 @@ Q^2 R = Q / Gyy. The output stage sends H1 = g1 r, H2 = g1 s and the coherence
 references.
 
 The singular tests use the integer sums: D > 0 from the exact 66-bit determinant,
-G11 > 0, Gyy > 0 and g1 /= 0 from the 32-bit words, so they are exact. Converting a
-word keeps its sign and whether it is zero, so Gyy > 0 and g1 /= 0 are read from the
-intake.
+G11 > 0, Gyy > 0 and g1 /= 0 from the 32-bit words, so they are exact. The intake
+takes the Gyy and g1 flags from the raw words as they arrive.
 
 A coherence saturates when its numerator before r (Q / Gyy) is at or above D (two
 references) or G11 (one reference), compared in floating point when the numerator
@@ -107,6 +106,16 @@ least 1 when nonzero, so D lies in [1, 2^64), r in (2^-64, 1], the numerators be
 Schedule
 --------
 
+Each read return is registered at the solver's edge and converted to the intake
+format in the next cycle, so the return bus from the slices and the conversion
+(a leading-one search and a shift) each get a cycle. A buffer entry is therefore
+written two edges after its return leaves the slice's read register. The raw C0 and P0
+words, the tag and the flags that the header needs at the window's advance (Gyy at
+or below zero, g1 equal to zero) are taken directly from the return bus.
+The only intake read that can meet a write in the same cycle is that of g1 of the
+first response by a line with one reference, which is made in the cycle of the
+advance. The intake forwards the converted g1 to port A in that case.
+
 The windows of 16 cycles advance together when the read of the next line is
 complete and the next result store is free. In each window the intake fills one
 buffer with the returns of the next line, and the line in the other buffer starts in
@@ -121,11 +130,14 @@ register, decoded from the slot context of the next cycle for the age after it, 
 a port register behind the multiplexer. Decode and multiplexer therefore get a
 cycle each. A line allocated in the next cycle cannot be decoded yet, so port A
 points at the first response of the buffer being filled whenever no line claims
-it, which is what a line with one reference reads at age 0. The last read of a line
-is at age 18, and the returns of the line after next can arrive from age 16 on,
-written at the end of the cycle. A port register loaded at the end of age 17 of
-one line is never loaded from the same buffer as those returns, because the returns
-go to the other buffer until that line's window ends at age 16 of the next line.
+it, which is what a line with one reference reads at age 0. With two buffers, the
+line after next fills the buffer that a line is still reading, and its returns can
+arrive from age 16 of that line. A line with two references reads its buffer for the
+last time when port B takes g2 of response 4, loaded at the end of age 16, and g1
+and g2 of response 5 come from the copy that port A kept at age 12. The first write
+of the line after next comes at the end of age 17 at the earliest (a return at age
+16, registered and then converted), and at age 19 with the slices' read engine,
+whose first return leaves three cycles after the request.
 
 A product is said to start at the age at which its operands are selected. The
 multiplier registers the selected operands, forms two half arrays in its second
@@ -215,9 +227,13 @@ two 18 x 9 partial products added in the fourth, shifts the product into the
 res_data in the sixth. The header is formed in the fifth stage and passes the
 sixth unchanged. The word decode
 (response index, coherence, upper half) is registered for the next word, so only
-flops drive the store multiplexers. A fetch is
-made only while the output register is empty or taken, so a stalled word holds and
-nothing is lost. A store is busy from its window's advance until its last word has
+flops drive the store multiplexers. Behind the output register sits a skid
+register of one word. The fetch and the five stages move only while the skid
+register is empty, and a word that reaches the end of the stages while the output
+register is held by res_ready low goes into the skid register, which stops the
+stages in the next cycle. A stalled word therefore holds and nothing is lost, and
+res_ready, which arrives 5.2 ns into the cycle, drives only the output and skid
+registers instead of every stage enable. A store is busy from its window's advance until its last word has
 been fetched, which at full rate is at age 45. The window that reuses it starts at age
 48, so three stores keep the rate of one line every 16 cycles.
 

@@ -12,6 +12,9 @@ export VERILOG_FILES = $(FRF_ROOT)/rtl/frf_pkg.sv \
 export SDC_FILE = $(FRF_ROOT)/constraints/frf_flow.sdc
 export FRF_SDC = $(SDC_FILE)
 export ABC_AREA = 1
+# Booth-encoded multipliers: 91,751 logic cells against 97,490 with the plain
+# array, so the netlist stays under 1.5 x the specification's 64,000 (runs/06_booth_gaps.rst)
+export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 9536.7
 export REMOVE_ABC_BUFFERS = 1
 
@@ -34,11 +37,17 @@ export FRF_ASPECT_RATIO = 1.3
 export FRF_CORE_MARGIN = 10
 export FRF_MACRO = $(FRF_SRAM)
 export FRF_MACRO_HALO = 10
-export FRF_MACRO_CHANNEL = 100
+# Channels widened from the planned 100 um: with free gaps, run 06 still
+# overflowed by 3,219 edges, mostly horizontal Metal3 and Metal5 where the gaps
+# cross the channel between the top and middle rows (runs/06_booth_gaps.rst)
+export FRF_MACRO_CHANNEL = 140
 # Column gaps widened from the planned 80 um: the first placement overflowed by
 # 17,573 global-route edges, mostly vertical Metal2/Metal4 between macro rows,
-# and 140 um gaps brought that to 5,648 (runs/02_column_gaps.rst)
-export FRF_MACRO_GAP = 140
+# and 140 um gaps brought that to 5,648 in trials (runs/02_two_lanes.rst). With
+# the gaps still filled with logic, run 05 overflowed by 7,980 edges, mostly
+# vertical wires forced over the top row of macros, so the gaps are now 180 um
+# and kept free of cells by soft blockages (runs/05_clock_gates.rst)
+export FRF_MACRO_GAP = 180
 export PRE_FLOORPLAN_TCL = $(FRF_FLOW)/core_size.tcl
 export FOOTPRINT_TCL = $(FRF_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FRF_FLOW)/scan_replace.tcl
@@ -57,3 +66,4 @@ export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FRF_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FRF_FLOW)/place_check.tcl
+

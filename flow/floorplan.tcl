@@ -64,3 +64,19 @@ foreach name $macros {
 
 # Keep-out around each macro
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Soft blockages over the two column gaps, from the core's south edge to the top
+# of the array, keep global placement out of them. The gaps carry the vertical
+# buses from the lower channels to the solver, and with logic placed in them the
+# global router ran out of room at their mouths and crossed the macros instead.
+set first [[$block findInst [lindex $macros 0]] getBBox]
+set array_top [$first yMax]
+set halo_dbu [ord::microns_to_dbu $halo]
+foreach column {0 1} {
+  set left [[$block findInst [lindex $macros $column]] getBBox]
+  set right [[$block findInst [lindex $macros [expr {$column + 1}]]] getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$left xMax] + $halo_dbu}] [$core yMin] \
+    [expr {[$right xMin] - $halo_dbu}] $array_top]
+  $blockage setSoft
+}
+utl::info FLW 726 "Soft placement blockages over the two column gaps"

@@ -124,21 +124,21 @@ module frf
   frf_clock_gate u_lanes_gate (
     .clk(clk),
     .enable(bin_valid | in_busy),
-    .test_mode(test_mode),
+    .test_enable(test_mode),
     .gated(lanes_clk)
   );
 
   frf_clock_gate u_banks_gate (
     .clk(clk),
     .enable(in_busy | bank_busy | rd_req),
-    .test_mode(test_mode),
+    .test_enable(test_mode),
     .gated(banks_clk)
   );
 
   frf_clock_gate u_solver_gate (
     .clk(clk),
     .enable(pass_active | sol_busy | clear_counts),
-    .test_mode(test_mode),
+    .test_enable(test_mode),
     .gated(solver_clk)
   );
 
@@ -219,6 +219,7 @@ module frf
   frf_solver u_solver (
     .clk(solver_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .pass_active(pass_active),
     .pass_one_ref(pass_one_ref),
     .pass_alt(pass_alt),

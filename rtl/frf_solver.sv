@@ -11,6 +11,7 @@ module frf_solver
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               pass_active,
   input  logic               pass_one_ref,
   input  logic               pass_alt,
@@ -145,9 +146,17 @@ module frf_solver
   logic [63:0] power0 [2];
   logic [1:0] stale;
   logic [8:0] frames [2];
+  logic early_valid;
+  logic early_buffer;
+  logic [23:0] early_re;
+  logic [23:0] early_im;
+  logic [5:0] power_low [2];
+  logic [5:0] g1_zero [2];
 
   frf_solver_intake u_intake (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
     .fill(fill),
     .average(fill_avg),
     .rd_valid(rd_valid),
@@ -156,10 +165,16 @@ module frf_solver
     .rd_data0(rd_data0),
     .rd_data1(rd_data1),
     .value(value),
+    .early_valid(early_valid),
+    .early_buffer(early_buffer),
+    .early_re(early_re),
+    .early_im(early_im),
     .cross0(cross0),
     .power0(power0),
     .stale(stale),
-    .frames(frames)
+    .frames(frames),
+    .power_low(power_low),
+    .g1_zero(g1_zero)
   );
 
   // Line flags from the filled buffer, taken into the store at the advance
@@ -169,18 +184,8 @@ module frf_solver
 
   assign allocate = advance && fill_valid;
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      logic [23:0] power;
-      logic [23:0] g1_re;
-      logic [23:0] g1_im;
-      power = value[fill][28 + k];
-      g1_re = value[fill][2 + 2 * k];
-      g1_im = value[fill][3 + 2 * k];
-      coh_zero[k] = power[23] || !power[17];
-      h2_zero[k] = fill_one_ref && !g1_re[17] && !g1_im[17];
-    end
-  end
+  assign coh_zero = power_low[fill];
+  assign h2_zero = fill_one_ref ? g1_zero[fill] : '0;
 
   // Slots: a line in the datapath, by age since its window started. The ahead
   // values are the slot registers of the next cycle.
@@ -319,6 +324,10 @@ module frf_solver
     .ahead_intake(ahead_intake),
     .fill(fill),
     .value(value),
+    .early_valid(early_valid),
+    .early_buffer(early_buffer),
+    .early_re(early_re),
+    .early_im(early_im),
     .x1_write(x1_write),
     .x1_store(x1_store),
     .x1_index(x1_index),
@@ -343,6 +352,7 @@ module frf_solver
   frf_solver_output u_output (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .allocate(allocate),
     .alloc_store(alloc_store),
     .alloc_free(alloc_free),

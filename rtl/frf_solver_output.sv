@@ -9,6 +9,7 @@
 module frf_solver_output (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               allocate,
   output logic [1:0]         alloc_store,
   output logic               alloc_free,
@@ -111,6 +112,79 @@ module frf_solver_output (
   logic signed [11:0] store_max2 [STORES];
   logic store_max2_valid [STORES];
 
+  // Store entries. Each entry and write port has its own clock gate, so the wide
+  // entries need no hold multiplexers. s writes only the upper half of x2.
+  for (genvar b = 0; b < STORES; b++) begin : g_store
+    for (genvar r = 0; r < 6; r++) begin : g_entry
+      logic x1_hit;
+      logic x2_hit;
+      logic s_hit;
+      logic c_hit;
+      logic x1_clk;
+      logic x2_upper_clk;
+      logic x2_lower_clk;
+      logic c_clk;
+
+      assign x1_hit = x1_write && x1_store == 2'(b) && x1_index == 3'(r);
+      assign x2_hit = x2_write && x2_store == 2'(b) && x2_index == 3'(r);
+      assign s_hit = s_write && s_store == 2'(b) && s_index == 3'(r);
+      assign c_hit = c_write && c_store == 2'(b) && c_index == 3'(r);
+
+      frf_clock_gate u_x1_gate (
+        .clk(clk),
+        .enable(x1_hit),
+        .test_enable(scan_en),
+        .gated(x1_clk)
+      );
+
+      frf_clock_gate u_x2_upper_gate (
+        .clk(clk),
+        .enable(x2_hit || s_hit),
+        .test_enable(scan_en),
+        .gated(x2_upper_clk)
+      );
+
+      frf_clock_gate u_x2_lower_gate (
+        .clk(clk),
+        .enable(x2_hit),
+        .test_enable(scan_en),
+        .gated(x2_lower_clk)
+      );
+
+      frf_clock_gate u_c_gate (
+        .clk(clk),
+        .enable(c_hit),
+        .test_enable(scan_en),
+        .gated(c_clk)
+      );
+
+      logic [57:0] x1_entry;
+      logic [28:0] x2_upper;
+      logic [28:0] x2_lower;
+      logic [28:0] c_entry;
+
+      always_ff @(posedge x1_clk) begin
+        x1_entry <= x1_data;
+      end
+
+      always_ff @(posedge x2_upper_clk) begin
+        x2_upper <= s_hit ? s_data : x2_data[57:29];
+      end
+
+      always_ff @(posedge x2_lower_clk) begin
+        x2_lower <= x2_data[28:0];
+      end
+
+      always_ff @(posedge c_clk) begin
+        c_entry <= c_data;
+      end
+
+      assign store_x1[b][r] = x1_entry;
+      assign store_x2[b][r] = {x2_upper, x2_lower};
+      assign store_c[b][r] = c_entry;
+    end
+  end
+
   logic c_saturates;
 
   assign c_saturates = saturates(c_data, store_reference[c_store]);
@@ -149,7 +223,6 @@ module frf_solver_output (
       end
 
       if (x1_write && x1_store == 2'(b)) begin
-        store_x1[b][x1_index] <= x1_data;
         candidate = largest(x1_data);
         if (nonzero(x1_data) && (!max1_valid || candidate > max1)) begin
           max1 = candidate;
@@ -157,7 +230,6 @@ module frf_solver_output (
         end
       end
       if (x2_write && x2_store == 2'(b)) begin
-        store_x2[b][x2_index] <= x2_data;
         candidate = largest(x2_data);
         if (nonzero(x2_data) && (!max1_valid || candidate > max1)) begin
           max1 = candidate;
@@ -165,14 +237,12 @@ module frf_solver_output (
         end
       end
       if (s_write && s_store == 2'(b)) begin
-        store_x2[b][s_index][57:29] <= s_data;
         if (s_nonzero && (!max2_valid || s_candidate > max2)) begin
           max2 = s_candidate;
           max2_valid = 1'b1;
         end
       end
       if (c_write && c_store == 2'(b)) begin
-        store_c[b][c_index] <= c_data;
         store_coh_sat[b][c_index] <= c_saturates;
       end
 
@@ -236,7 +306,11 @@ module frf_solver_output (
   logic coherence;
   logic [2:0] coh_index;
 
-  assign move = !res_valid || res_ready;
+  logic skid_valid;
+
+  // The fetch and the stages below move only while the skid register is empty, so
+  // res_ready reaches no register but the output and skid registers.
+  assign move = !skid_valid;
   assign issue = move && complete[out_store];
   assign issue_last = issue && out_word == 4'd15;
   assign ob = out_store;
@@ -558,19 +632,34 @@ module frf_solver_output (
     end
   end
 
+  // Output and skid registers
+  logic out_free;
+  logic skid_last;
+  logic [63:0] skid_data;
+
+  assign out_free = !res_valid || res_ready;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_last <= 1'b0;
-    end else if (move) begin
-      res_valid <= s3_valid;
-      res_last <= s3_valid && s3_last;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      res_valid <= skid_valid || s3_valid;
+      res_last <= skid_valid ? skid_last : s3_valid && s3_last;
+      skid_valid <= 1'b0;
+    end else if (s3_valid) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (move) begin
-      res_data <= {part[0], part[1]};
+    if (out_free) begin
+      res_data <= skid_valid ? skid_data : {part[0], part[1]};
+    end
+    if (!skid_valid) begin
+      skid_data <= {part[0], part[1]};
+      skid_last <= s3_last;
     end
   end
 
@@ -589,6 +678,6 @@ module frf_solver_output (
     end
   end
 
-  assign busy = |taken || s1_valid || m_valid || s2_valid || s3_valid || res_valid;
+  assign busy = |taken || s1_valid || m_valid || s2_valid || s3_valid || skid_valid || res_valid;
 
 endmodule

@@ -19,6 +19,10 @@ module frf_solver_response (
   input  logic [1:0]  ahead_intake,
   input  logic        fill,
   input  logic [23:0] value [2][34],
+  input  logic        early_valid,
+  input  logic        early_buffer,
+  input  logic [23:0] early_re,
+  input  logic [23:0] early_im,
   output logic        x1_write,
   output logic [1:0]  x1_store,
   output logic [2:0]  x1_index,
@@ -216,9 +220,18 @@ module frf_solver_response (
   logic [28:0] g12_im;
   logic        half;
 
+  logic early_take;
+
+  assign early_take = early_valid && early_buffer == a_buffer_q && a_index_q == '0;
+
   always_ff @(posedge clk) begin
-    g1_re <= widen(value[a_buffer_q][2 + 2 * a_index_q]);
-    g1_im <= widen(value[a_buffer_q][3 + 2 * a_index_q]);
+    if (early_take) begin
+      g1_re <= widen(early_re);
+      g1_im <= widen(early_im);
+    end else begin
+      g1_re <= widen(value[a_buffer_q][2 + 2 * a_index_q]);
+      g1_im <= widen(value[a_buffer_q][3 + 2 * a_index_q]);
+    end
     g2_re <= widen(value[a_buffer_q][14 + 2 * a_index_q]);
     g2_im <= widen(value[a_buffer_q][15 + 2 * a_index_q]);
     if (late_g1) begin

@@ -47,7 +47,7 @@ on the return bus at the solver's edge ahead of the conversion, and more solver
 stages (next run). The overflow halved with the wider gaps and is now spread over
 Metal2 to Metal5, so the floorplan is kept.
 
-.. image:: images/place_03.png
+.. image:: images/place_02.png
    :width: 600
 
 Not checked: hold, the test modes and everything after placement.

@@ -39,5 +39,5 @@ out of the arrival cycle, by storing the raw sums and converting them as they ar
 read, since a register on the return bus would push the last return past the
 16-cycle window.
 
-.. image:: images/place_04.png
+.. image:: images/place_03.png
    :width: 600

@@ -38,7 +38,6 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - not run
      - 3,400 x 2,616
      - 105,852 logic
-
    * - `03 <03_solver_stages.rst>`_
      - 11fc615
      - placement
@@ -49,5 +48,35 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - not run
      - 3,415 x 2,627
      - 106,695 logic
+   * - `04 <04_return_register.rst>`_
+     - working tree after c186749
+     - placement
+     - -1.01
+     - -14.4
+     - not run
+     - 6,615
+     - not run
+     - 3,425 x 2,635
+     - 107,476 logic
+   * - `05 <05_clock_gates.rst>`_
+     - working tree after c186749
+     - placement
+     - -0.26
+     - -10.4
+     - not run
+     - 7,980
+     - not run
+     - 3,396 x 2,612
+     - 97,490 logic
+   * - `06 <06_booth_gaps.rst>`_
+     - working tree after c186749
+     - placement
+     - -1.41
+     - -22.0
+     - not run
+     - 3,219
+     - not run
+     - 3,371 x 2,593
+     - 91,751 logic
 
 Sizing synthesis: `sizing.rst`.

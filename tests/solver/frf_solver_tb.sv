@@ -8,6 +8,7 @@ module frf_solver_tb
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
   always #5 clk = ~clk;
 
   logic pass_active;

@@ -11,8 +11,8 @@ python3 "$root/tests/solver/solver_cases.py" generate "$dir" || { echo "FAIL: ca
 
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module frf_solver_tb -Mdir "$dir/obj" \
-    "$rtl/frf_pkg.sv" "$rtl"/frf_fp_*.sv "$rtl"/frf_solver*.sv \
-    "$root/tests/solver/frf_solver_tb.sv" > "$dir/build.log" 2>&1; then
+    "$rtl/frf_pkg.sv" "$rtl"/frf_fp_*.sv "$rtl"/frf_solver*.sv "$rtl/frf_clock_gate.sv" \
+    "$root/tests/models/sg13g2_slgcp_1.v" "$root/tests/solver/frf_solver_tb.sv" > "$dir/build.log" 2>&1; then
   echo "FAIL: build, see $dir/build.log"
   exit 1
 fi
