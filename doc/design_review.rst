@@ -129,3 +129,46 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
      - A sticky stop flag travels with the next transfer and is applied before
        the new RUN value.
      - case=run_stop
+   * - R13
+     - medium
+     - The fine clock gates on the solver's storage make 4,206 flops capture 0.13 to
+       0.37 ns after the write registers that feed them directly. Hold slack on
+       ideal clocks at the fast corner is 0.23 ns on D and 0.17 ns on the scan
+       input, so the late capture can leave it negative.
+     - Hold repair at the fast corner after the clock tree, in modes func and
+       shift.
+     - sign-off hold slack in every mode at the fast corner (open until routed)
+   * - R14
+     - medium
+     - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
+       storage, which are already among the latest sinks. The plan gave no
+       insertion or skew figure per level.
+     - Insertion and skew are measured on every sink of the built tree against
+       2.7 ns and 0.6 ns.
+     - scripts/clock_tree.tcl on the CTS and final databases (open)
+   * - R15
+     - medium
+     - With test_mode holding the fine gates open, a capture cycle never observes
+       their enables, so a stuck enable (one coherence word lost in every third
+       line) passes scan.
+     - The fine gates take scan_en as their test enable, so capture goes through
+       the real enables.
+     - RTL of commit 5aae6d2, scripts/scan_shift.sh for the shift itself
+   * - R16
+     - low
+     - The argument for refilling the intake said that the returns of the line
+       after next go to the other buffer. With two buffers they go to the buffer
+       still being read.
+     - doc/solver.rst gives the ages: last read of the buffer at the end of age 16,
+       first write of the line after next at the end of age 17 at the earliest.
+     - tests/solver/run.sh, whose read engine returns from the cycle after rd_req
+       (a copy without the g1 forwarding failed 91 of 2,400 lines)
+   * - R17
+     - medium
+     - The solver's coarse gate takes its enable from the solver's own flops, which
+       launch at the solver's leaf latency, while the gate sits beside the root.
+       With 6.1 ns of arrival on ideal clocks the path fails once the tree's
+       latency is added.
+     - Judged on the built tree first. If it fails, the enable is registered on
+       the free clock beside the gate.
+     - clock-gating checks after the clock tree stage (open)

@@ -12,6 +12,9 @@ SWEEP_CYCLES = 512
 SETTLE_CYCLES = 100
 DRAIN_TAIL = 64
 AHB_CYCLES = 5
+CLK_NS = 9.5367
+HCLK_NS = 20.0
+STATUS_READ_HCLK = 3
 
 ERROR = 2.0 ** -12
 COHERENCE_ULP = 2.0 ** -30
@@ -81,6 +84,9 @@ class CoreReset:
     length: int = 4
     both: bool = False
     sync: int = 0
+    status_after: int = 0
+    expected: int = None
+    mask: int = None
 
 
 @dataclass
@@ -513,6 +519,22 @@ class Model:
     def _core_reset(self, command):
         if command.sync == 0:
             raise CaseError("a core reset needs a sync id")
+
+        # STATUS read while rst_n is low: the last copy, with CORE_NOT_READY set. CFG_BUSY
+        # is left out because the core's request for a fresh configuration starts a
+        # transfer that waits for the release.
+        command.expected, command.mask = 0, 0
+        if command.status_after:
+            if command.both:
+                raise CaseError("a status read during a core reset needs ahb_hresetn high")
+            if HCLK_NS * (command.status_after + STATUS_READ_HCLK) > CLK_NS * command.length:
+                raise CaseError(f"status read {command.status_after} hclk cycles into a rst_n pulse of "
+                                f"{command.length} cycles ends after the release")
+            if not self.ready or not self.drained or self.quiet < SETTLE_CYCLES:
+                raise CaseError("status read during a core reset without WAIT_READY, DRAIN and quiet cycles")
+            value, _ = self.read_register(STATUS)
+            command.expected, command.mask = value | 0x8, 0xF
+
         self.records.append(SyncMarker(command.sync))
         if command.both:
             self.ctrl = 0

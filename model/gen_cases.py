@@ -113,9 +113,9 @@ class Case:
         for address in (STATUS, PROGRESS, SEQ_ERRORS, SINGULAR):
             self.read(address)
 
-    def core_reset(self, length=4, both=False):
+    def core_reset(self, length=4, both=False, status_after=0):
         self.sync += 1
-        self.add(CoreReset(length, both, self.sync))
+        self.add(CoreReset(length, both, self.sync, status_after))
 
     def ahb_reset(self, length=2, marker=True):
         if marker:
@@ -198,7 +198,8 @@ def encode(command):
         return 0x05 << 312 | bits(command.timeout, 32)
     if isinstance(command, CoreReset):
         return (0x06 << 312 | bits(command.length, 16) | int(command.both) << 16
-                | bits(command.sync, 16) << 32)
+                | bits(command.sync, 16) << 32 | bits(command.status_after, 16) << 48
+                | bits(command.expected, 32) << 64 | bits(command.mask, 32) << 96)
     if isinstance(command, AhbReset):
         return 0x07 << 312 | bits(command.length, 16) | bits(command.sync, 16) << 32
     if isinstance(command, WaitReady):
@@ -758,6 +759,14 @@ def case_resets():
             case.read(CTRL)
             case.read(AVERAGES)
             case.counters()
+
+    # STATUS read during rst_n, at every phase of the status snapshot
+    case.write(CTRL, 1)
+    case.idle(100)
+    for step in range(16):
+        case.idle(step)
+        case.core_reset(20, status_after=4)
+        case.add(WaitReady())
 
     # The core still follows the register file
     case.configure(2, False)

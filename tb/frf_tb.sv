@@ -711,7 +711,8 @@ module frf_tb;
   endtask
 
   // Resets
-  task automatic core_reset(input int cycles, input logic both, input int sync_id);
+  task automatic core_reset(input int cycles, input logic both, input int sync_id, input int status_after = 0,
+                            input logic [31:0] status_want = 32'd0, input logic [31:0] status_mask = 32'd0);
     if (cycles < CoreResetMinimum) begin
       fail($sformatf("case asks for a rst_n pulse of %0d cycles, below the minimum of %0d", cycles, CoreResetMinimum));
     end
@@ -744,12 +745,34 @@ module frf_tb;
       ahb_aligned = 1'b1;
       clk_aligned = 1'b0;
     end else begin
-      repeat (cycles) @(posedge clk);
-      #(clk_drive);
-      rst_n = 1'b1;
-      release_cycle = clk_cycle;
+      fork
+        begin
+          repeat (cycles) @(posedge clk);
+          #(clk_drive);
+          rst_n = 1'b1;
+          release_cycle = clk_cycle;
+        end
+        if (status_after > 0) begin
+          status_in_reset(status_after, status_want, status_mask);
+        end
+      join
       clk_aligned = 1'b1;
       ahb_aligned = 1'b0;
+    end
+  endtask
+
+  // The copy must hold through the reset, also when a snapshot was crossing as it began
+  task automatic status_in_reset(input int after, input logic [31:0] want, input logic [31:0] mask);
+    logic [31:0] status;
+    repeat (after) @(posedge hclk);
+    #(AhbDrive);
+    ahb_aligned = 1'b1;
+    ahb_transfer(1'b0, AddressStatus, 32'd0, status);
+    if (rst_n) begin
+      fail($sformatf("STATUS read %0d hclk cycles into rst_n ended after the release", after));
+    end else if ((status & mask) != want) begin
+      fail($sformatf("STATUS reads %08h %0d hclk cycles into rst_n: expected %08h under mask %08h", status,
+                     after, want, mask));
     end
   endtask
 
@@ -853,7 +876,8 @@ module frf_tb;
           drain(longint'(command[31:0]));
         end
         OpCoreReset: begin
-          core_reset(int'(command[15:0]), command[16], int'(command[47:32]));
+          core_reset(int'(command[15:0]), command[16], int'(command[47:32]), int'(command[63:48]),
+                     command[95:64], command[127:96]);
           if (command[16]) begin
             averages_written = 1;
           end
