@@ -45,24 +45,37 @@ module frf_bank
     end
   end
 
+  // The register loads only at the edges that bring this bank's products and holds
+  // otherwise. Every bank then has its own load phases, which also keeps synthesis
+  // from merging the transport registers of different slices into one flop.
+  localparam int TERM0 = bank_term(BANK, 0);
+  localparam int LOAD0 = (3 + term_slot(TERM0)) % INTERVAL;
+
   logic [47:0] transport;
+  logic first;
+
+  always_ff @(posedge clk) begin
+    first <= phase == PHASE_W'(LOAD0);
+  end
 
   if (TERM1 == TERM_TAG) begin : g_single
     always_ff @(posedge clk) begin
-      transport <= product[0];
+      if (first) begin
+        transport <= product[0];
+      end
     end
   end else begin : g_pair
-    // Entry 1 is loaded at the edge ending phase (4 + slot) mod I. The select is
-    // decoded a cycle early, so the phase bus does not fan out to the whole register.
-    localparam int EARLY = (3 + term_slot(TERM1)) % INTERVAL;
+    // The selects are decoded a cycle early, so the phase bus does not fan out to
+    // the whole register
+    localparam int LOAD1 = (3 + term_slot(TERM1)) % INTERVAL;
 
     logic second;
 
     always_ff @(posedge clk) begin
-      second <= phase == PHASE_W'(EARLY);
+      second <= phase == PHASE_W'(LOAD1);
       if (second) begin
         transport <= product[1];
-      end else begin
+      end else if (first) begin
         transport <= product[0];
       end
     end

@@ -177,15 +177,36 @@ module frf_solver
     .g1_zero(g1_zero)
   );
 
-  // Line flags from the filled buffer, taken into the store at the advance
+  // Line flags from the filled buffer. Its last return can be written at the
+  // advance, so the flags go to the store a cycle after it.
   logic allocate;
+  logic flags_write;
+  logic [1:0] flags_store;
+  logic flags_buffer;
+  logic flags_one_ref;
   logic [5:0] coh_zero;
   logic [5:0] h2_zero;
 
   assign allocate = advance && fill_valid;
 
-  assign coh_zero = power_low[fill];
-  assign h2_zero = fill_one_ref ? g1_zero[fill] : '0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flags_write <= 1'b0;
+    end else begin
+      flags_write <= allocate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      flags_store <= alloc_store;
+      flags_buffer <= fill;
+      flags_one_ref <= fill_one_ref;
+    end
+  end
+
+  assign coh_zero = power_low[flags_buffer];
+  assign h2_zero = flags_one_ref ? g1_zero[flags_buffer] : '0;
 
   // Slots: a line in the datapath, by age since its window started. The ahead
   // values are the slot registers of the next cycle.
@@ -357,10 +378,12 @@ module frf_solver
     .alloc_store(alloc_store),
     .alloc_free(alloc_free),
     .line(fill_line),
-    .frames(frames[fill]),
     .average(fill_avg[7:0]),
     .one_ref(fill_one_ref),
-    .stale(stale[fill]),
+    .flags_write(flags_write),
+    .flags_store(flags_store),
+    .frames(frames[flags_buffer]),
+    .stale(stale[flags_buffer]),
     .coh_zero(coh_zero),
     .h2_zero(h2_zero),
     .reference_write(reference_write),

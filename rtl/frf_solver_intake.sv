@@ -2,10 +2,10 @@
 //
 // Two buffers take turns: one receives the read returns of the next line while the
 // other holds the line that the response datapath reads in place. Each return is
-// registered at the solver's edge and converted to floating point in the next cycle,
-// so the long return bus and the conversion get a cycle each. C0 and P0 are also kept
-// as integers for the exact determinant, and the tag and the sign and zero flags of
-// Gyy and g1 are taken directly on arrival.
+// registered at the solver's edge, so the long return bus has a cycle of its own,
+// and converted to floating point in the next cycle. C0 and P0 are also kept as
+// integers for the exact determinant, with the tag and the sign and zero flags of
+// Gyy and g1 that the line's header needs.
 module frf_solver_intake
   import frf_pkg::*;
 (
@@ -123,15 +123,15 @@ module frf_solver_intake
     end
   end
 
-  // Raw words and flags on arrival
+  // Raw words and flags
   logic [1:0] upper_low;
   logic [1:0] lower_low;
   logic [1:0] word_zero;
 
   for (genvar p = 0; p < 2; p++) begin : g_flag
-    assign upper_low[p] = $signed(data[p][63:32]) <= 0;
-    assign lower_low[p] = $signed(data[p][31:0]) <= 0;
-    assign word_zero[p] = data[p] == '0;
+    assign upper_low[p] = $signed(held_data[p][63:32]) <= 0;
+    assign lower_low[p] = $signed(held_data[p][31:0]) <= 0;
+    assign word_zero[p] = held_data[p] == '0;
   end
 
   localparam logic [4:0] ENTRY_C0 = term_entry(0);
@@ -141,21 +141,21 @@ module frf_solver_intake
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 2; p++) begin
-        if (fill == 1'(b) && rd_valid[p] && entry[p] == ENTRY_C0) begin
-          cross0[b] <= data[p];
+        if (held_buffer == 1'(b) && held_valid[p] && held_entry[p] == ENTRY_C0) begin
+          cross0[b] <= held_data[p];
         end
-        if (fill == 1'(b) && rd_valid[p] && entry[p] == ENTRY_P0) begin
-          power0[b] <= data[p];
+        if (held_buffer == 1'(b) && held_valid[p] && held_entry[p] == ENTRY_P0) begin
+          power0[b] <= held_data[p];
         end
-        if (fill == 1'(b) && rd_valid[p] && entry[p] == ENTRY_TAG) begin
-          stale[b] <= !data[p][63] || data[p][23:0] != average;
-          frames[b] <= data[p][32:24];
+        if (held_buffer == 1'(b) && held_valid[p] && held_entry[p] == ENTRY_TAG) begin
+          stale[b] <= !held_data[p][63] || held_data[p][23:0] != average;
+          frames[b] <= held_data[p][32:24];
         end
         for (int k = 0; k < 6; k++) begin
-          if (fill == 1'(b) && rd_valid[p] && entry[p] == term_entry(TERM_P0 + 1 + k / 2)) begin
+          if (held_buffer == 1'(b) && held_valid[p] && held_entry[p] == term_entry(TERM_P0 + 1 + k / 2)) begin
             power_low[b][k] <= k % 2 == 0 ? upper_low[p] : lower_low[p];
           end
-          if (fill == 1'(b) && rd_valid[p] && entry[p] == term_entry(1 + k)) begin
+          if (held_buffer == 1'(b) && held_valid[p] && held_entry[p] == term_entry(1 + k)) begin
             g1_zero[b][k] <= word_zero[p];
           end
         end

@@ -14,9 +14,11 @@ module frf_solver_output (
   output logic [1:0]         alloc_store,
   output logic               alloc_free,
   input  logic [8:0]         line,
-  input  logic [8:0]         frames,
   input  logic [7:0]         average,
   input  logic               one_ref,
+  input  logic               flags_write,
+  input  logic [1:0]         flags_store,
+  input  logic [8:0]         frames,
   input  logic               stale,
   input  logic [5:0]         coh_zero,
   input  logic [5:0]         h2_zero,
@@ -206,9 +208,12 @@ module frf_solver_output (
         max2_valid = 1'b0;
         store_coh_sat[b] <= '0;
         store_line[b] <= line;
-        store_frames[b] <= frames;
         store_average[b] <= average;
         store_one_ref[b] <= one_ref;
+      end
+
+      if (flags_write && flags_store == 2'(b)) begin
+        store_frames[b] <= frames;
         store_stale[b] <= stale;
         store_coh_zero[b] <= coh_zero;
         store_h2_zero[b] <= h2_zero;
