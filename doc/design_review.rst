@@ -153,7 +153,7 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        line) passes scan.
      - The fine gates take scan_en as their test enable, so capture goes through
        the real enables.
-     - RTL of commit 5aae6d2, scripts/scan_shift.sh for the shift itself
+     - RTL of commit 205453b, scripts/scan_shift.sh for the shift itself
    * - R16
      - low
      - The argument for refilling the intake said that the returns of the line

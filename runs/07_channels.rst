@@ -4,7 +4,7 @@ Run 07: 140 um channels
 Run 06 overflowed by 3,219 edges, mostly horizontal Metal3 and Metal5 where the
 column gaps meet the channel between the top and middle rows. The channels went from
 100 to 140 um. The fine clock gates also took scan_en as their test enable (design
-review row R15), which changed no cell count. Flow of commit 5aae6d2 with
+review row R15), which changed no cell count. Flow of commit 205453b with
 FRF_MACRO_CHANNEL = 140, ``make place NUM_CORES=8`` and ``make place-report``.
 
 .. list-table::

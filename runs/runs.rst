@@ -79,7 +79,7 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - 3,371 x 2,593
      - 91,751 logic
    * - `07 <07_channels.rst>`_
-     - 5aae6d2, channels 140 um
+     - 205453b, channels 140 um
      - placement
      - -1.52
      - -22.2
