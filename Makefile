@@ -20,7 +20,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/tracks.t
 PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_check.tcl \
   flow/supply_check.tcl
 
-.PHONY: all synth constraints floorplan place check place-report power-sources clean
+.PHONY: all synth constraints floorplan place cts grt route final handoff check place-report \
+  power-sources clean
 
 all: place
 
@@ -48,6 +49,44 @@ floorplan: constraints
 place: floorplan
 	$(STAGE) place $(RESULTS)/3_place.odb floorplan -- $(PLACE_INPUTS) -- \
 	  $(ORFS) do-place
+
+# Back end, each stage from the database that the one before saved
+CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
+ROUTE_INPUTS = flow/back_end.mk
+FINAL_INPUTS = flow/back_end.mk
+
+cts: place
+	$(STAGE) cts $(RESULTS)/4_cts.odb place -- $(CTS_INPUTS) -- \
+	  $(ORFS) do-cts
+
+grt: cts
+	$(STAGE) grt $(RESULTS)/5_1_grt.odb cts -- $(GRT_INPUTS) -- \
+	  $(ORFS) do-grt
+
+route: grt
+	$(STAGE) route $(RESULTS)/5_route.odb grt -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(STAGE) final $(RESULTS)/6_final.gds route -- $(FINAL_INPUTS) -- \
+	  $(ORFS) do-finish do-gds
+
+# Hand-off views: GDS, LEF, netlist, the mode constraints, and SPEF and
+# Liberty for each corner, every corner in an openroad session of its own
+HANDOFF = build/handoff
+HANDOFF_INPUTS = flow/handoff.tcl flow/abstract.tcl $(wildcard constraints/*.sdc)
+HANDOFF_ENV = FRF_ODB=$(RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)
+
+handoff: final
+	$(STAGE) handoff $(HANDOFF)/frf.lef final -- $(HANDOFF_INPUTS) -- \
+	  bash -c 'rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/lib $(HANDOFF)/spef $(HANDOFF)/sdc && \
+	    for corner in slow typ fast; do \
+	      $(HANDOFF_ENV) FRF_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/handoff.tcl || exit 1; done && \
+	    cp $(RESULTS)/6_final.gds $(HANDOFF)/frf.gds && \
+	    cp $(RESULTS)/6_final.v $(HANDOFF)/frf.v && \
+	    cp constraints/*.sdc $(HANDOFF)/sdc/ && \
+	    $(HANDOFF_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/abstract.tcl'
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: place

@@ -67,3 +67,6 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FRF_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FRF_FLOW)/place_check.tcl
 
+# Clock tree and later stages, kept apart so that a change there does not
+# restart synthesis
+include $(FRF_FLOW)/back_end.mk

@@ -88,5 +88,15 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - not run
      - 3,371 x 2,593
      - 91,751 logic
+   * - `08 <08_transport.rst>`_
+     - 89e4a87
+     - placement
+     - -0.17
+     - -0.43
+     - not run
+     - 3,551
+     - not run
+     - 3,381 x 2,601
+     - 92,276 logic
 
 Sizing synthesis: `sizing.rst`.

@@ -1,0 +1,25 @@
+# Flow settings from the clock tree on, included by flow/config.mk
+
+# Clock tree. The coarse gates are moved beside the clk pin first, and the
+# SRAM clock pins join their slices' leaves afterwards. The Liberty fanout
+# limit of 8 holds on clock nets too, so clusters stay at 8 sinks or fewer.
+export PRE_CTS_TCL = $(FRF_FLOW)/clock_root.tcl
+export POST_CTS_TCL = $(FRF_FLOW)/cts.tcl
+export CTS_CLUSTER_SIZE = 8
+# Buffers 450 um apart on the Metal4/Metal5 trunk. At 100 um the solver
+# branch was 21 buffers deep, at about 0.13 ns each at the slow corner.
+export CTS_BUF_DISTANCE = 450
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global route. The layer figures and antenna repair are in the hooks, so
+# the stock antenna step is off.
+export PRE_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Detailed route and fill. Decap cells in the fill list break the kit's
+# Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Final. The SRAM layout is merged into the block's GDS.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds

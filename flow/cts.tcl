@@ -1,0 +1,109 @@
+# After the tree: SRAM clocks on their slices' leaves, timing with the built
+# tree, and the trunk's wiring rule
+set block [ord::get_db_block]
+
+# Each SRAM clock pin joins the nearest leaf that clocks flops of its own
+# slice and can take one more load under the fanout limit of 8
+foreach name $::frf_sram_clocks {
+  set macro [$block findInst $name]
+  set slice [string range $name 0 [expr {[string last "u_sram." $name] - 1}]]
+  set clock_pin [$macro findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set best NULL
+  set best_distance 0
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string equal -length [string length $slice] $slice [$inst getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$inst getMaster] getName] eq $::env(FRF_MACRO)} {
+      continue
+    }
+    dict set leaves [[$clock getNet] getName] [$clock getNet]
+  }
+  dict for {leaf_name leaf} $leaves {
+    set loads 0
+    set driver NULL
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8 || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 770 "No leaf of $slice has room for the clock of $name"
+  }
+  $clock_pin connect $best
+  utl::info FLW 771 [format "%s clocked from %s, %.0f um away" $name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Timing with the built tree. The port budgets now count from the tree's
+# mean arrival, so the constraints are read again before repair.
+set ::clock_tree_built 1
+source $::env(FRF_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Trunk nets of clk, from the port down to the last buffer ahead of the
+# leaves, get double width and spacing. The global router keeps them on
+# Metal4 and Metal5.
+proc frf_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                $master eq "sg13g2_slgcp_1"}]
+}
+
+create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \
+  -spacing {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
+set pending [list [[$block findBTerm clk] getNet]]
+set trunk 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set next {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![frf_clock_cell $inst]} {
+      set leaf 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend next [$output getNet]
+      }
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+  lappend pending {*}$next
+}
+utl::info FLW 772 "$trunk clk trunk nets on the double-width rule"
+
+# Tree and slack after repair
+report_clock_latency -clocks clk -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
