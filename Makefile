@@ -21,7 +21,7 @@ PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_chec
   flow/supply_check.tcl
 
 .PHONY: all synth constraints floorplan place cts grt route final handoff check place-report \
-  power-sources clean
+  power-sources signoff clean
 
 all: place
 
@@ -30,6 +30,13 @@ all: place
 build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# The platform's metal fill rules cover TopMetal2, which belongs to the chip,
+# so the final stage reads a copy without that layer
+FILL_RULES = build/flow/lib/fill.json
+$(FILL_RULES): $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["TopMetal2"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # Flow stages. Each one reruns only when the content of its own inputs or of
 # an earlier stage's inputs has changed, and leaves its databases in RESULTS.
@@ -68,7 +75,7 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_route.odb grt -- $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
+final: route $(FILL_RULES)
 	$(STAGE) final $(RESULTS)/6_final.gds route -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
@@ -102,5 +109,23 @@ place-report: place
 power-sources: floorplan
 	FRF_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/power_sources.tcl
 
+# Everything from the checkout: the flow to the hand-off views, the sign-off
+# command and the project's own scripts on the final database. Every step
+# runs, and the target fails at the end if any of them failed.
+FINAL = $(RESULTS)/6_final.odb
+SIGNOFF_STEPS = \
+  "signoff run signoff/frf.toml --out build/signoff/frf" \
+  "sh tests/latency/run.sh" \
+  "sh scripts/four_state.sh" \
+  "scripts/scan_shift.sh $(FINAL) build/gate/scan" \
+  "scripts/idle_power.sh $(FINAL) build/gate/power $(HANDOFF)/spef/frf_typ.spef" \
+  "FRF_ODB=$(FINAL) FRF_SPEF=$(HANDOFF)/spef/frf_slow.spef $(OPENROAD) scripts/clock_tree.tcl" \
+  "FRF_STAGE=final FRF_ODB=$(FINAL) $(OPENROAD) scripts/utilization.tcl"
+
+signoff: handoff
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed
+
 clean:
-	rm -rf build/flow
+	rm -rf build/flow build/handoff

@@ -522,6 +522,18 @@ The gates use the same wrapper. They are forced open by scan_en rather than
 test_mode, so that they shift with the chains but a capture cycle goes through their
 real enables, whose logic would otherwise never be observed by scan.
 
+The clk tree is built by the flow around the coarse gates. flow/clock_root.tcl
+places the three gates in the top row under the clk pin, each followed by a
+sg13g2_buf_16 that drives its branch, because the gate cell itself has the drive of
+a size-1 latch. The tree builder then uses sg13g2_buf_16 only, 450 um apart, with
+clusters of at most 8 sinks (the Liberty fanout limit). The SRAM clock pins are held
+off the tree while it is built and then join the nearest leaf of their own slice.
+Trunk nets that span 400 um or more get double width and spacing on Metal4 and
+Metal5. Insertion delay (at most 2.7 ns at the slow corner at every sink, A_CLK
+included) and skew (at most 0.6 ns) are measured on every sink by
+scripts/clock_tree.tcl. The first tree (run 09) reads 2.58 to 3.83 ns with placement
+parasitics, so both targets are open until the routed figures are in.
+
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
 address phase after the release, which a release synchronizer would miss. Every
@@ -537,8 +549,8 @@ Floorplan
 The core is a rectangle of aspect ratio 1.3, sized by flow/core_size.tcl from
 the synthesized netlist so that standard cells (counted as their scan versions)
 plus the nine macros fill 46% of it, which is how OpenROAD reports utilization.
-With 1.756 mm2 of cells and 2.376 mm2 of SRAM this gives 8.96 mm2, a core of
-3,415 x 2,627 um (run 03). The plan's 6.7 mm2 assumed 0.70 mm2 of cells.
+With 1.670 mm2 of cells and 2.376 mm2 of SRAM this gives 8.79 mm2, a core of
+3,381 x 2,601 um (run 08). The plan's 6.7 mm2 assumed 0.70 mm2 of cells.
 
 The nine SRAMs (784 x 336 um each) form a 3 x 3 array in the south-east corner,
 each flipped (MX) so that its pin edge faces north onto a channel of 140 um that
@@ -567,7 +579,7 @@ Power grid
 Metal1 rails follow the rows. Metal5 straps run east-west (2.2 um wide, 75.6 um
 pitch) and TopMetal1 straps north-south (2.2 um, 50.4 um pitch), and the
 TopMetal1 straps are the block's supply pins. The 50.4 um pitch puts a strap of
-each net over the 120 um rails between macro columns. A Metal5 macro grid at a
+each net over the 160 um rails between macro columns. A Metal5 macro grid at a
 20 um pitch crosses the SRAMs' Metal4 pins (VDD! and VDDARRAY! on VDD, VSS!).
 TopMetal2 is left to the chip. The chip's TopMetal2 grid is taken to be horizontal
 straps at a 75.6 um pitch, and static IR drop (3% per rail, 36 mV) is judged with

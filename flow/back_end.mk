@@ -21,5 +21,8 @@ export SKIP_ANTENNA_REPAIR = 1
 # Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Final. The SRAM layout is merged into the block's GDS.
+# Final. Metal fill on Metal1 to TopMetal1 only, from a run-time copy of the
+# platform's rules made by the top Makefile, and the SRAM layout merged into
+# the block's GDS.
+export FILL_CONFIG = $(FRF_ROOT)/build/flow/lib/fill.json
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds

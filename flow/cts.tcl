@@ -61,8 +61,30 @@ detailed_placement
 estimate_parasitics -placement
 
 # Trunk nets of clk, from the port down to the last buffer ahead of the
-# leaves, get double width and spacing. The global router keeps them on
-# Metal4 and Metal5.
+# leaves, get double width and spacing where they span 400 um or more. The
+# global router keeps them on Metal4 and Metal5. With the rule on all 682
+# such nets, global routing did not converge (runs/09_clock_tree.rst), while
+# the short ones gain little from the lower resistance.
+proc frf_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend xs [[$bpin getBBox] xMin]
+      lappend ys [[$bpin getBBox] yMin]
+    }
+  }
+  return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
 proc frf_clock_cell {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
@@ -93,7 +115,7 @@ while {[llength $pending]} {
       }
     }
   }
-  if {!$leaf} {
+  if {!$leaf && [frf_net_span $net] >= 400} {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk
   }

@@ -13,7 +13,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps up, which are the block's supply pins. TopMetal2 is the chip's. The
 # Metal5 straps lie mid-row, clear of the rails, because a strap over a rail
 # of the other net would block that rail's vias up to TopMetal1. The rails
-# between two macro columns are only the gap less two halos long (120 um), so
+# between two macro columns are only the gap less two halos long (160 um), so
 # the TopMetal1 pitch of 50.4 um must put a strap of each net over every one.
 set rail_length [expr {$::env(FRF_MACRO_GAP) - 2 * $::env(FRF_MACRO_HALO)}]
 if {50.4 + 2.2 > $rail_length} {

@@ -22,7 +22,7 @@ report_design_area >> $reports/timing.rpt
 # Routing estimate with the global router's later layer settings
 set_routing_layers -signal Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3-Metal5 0.15
+set_global_routing_layer_adjustment Metal3-Metal5 0.05
 global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $reports/congestion.rpt -verbose
 

@@ -44,3 +44,32 @@ Each count also exceeds 1.5 times the specification's ceiling of 64,000 cells
 ABC_AREA = 0 gave 95,294 logic cells at LANES = 2, 7% fewer but with slower
 logic, and was not adopted. The solver's size is the open item, also in
 signoff/pending.
+
+Sizing again after the solver changes
+-------------------------------------
+
+The same script, run on the RTL of commit 89e4a87 with the flow's present synthesis
+(ABC_AREA = 1 with Booth-encoded multipliers), gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - 2
+     - 92,276
+     - 13,088
+     - 1,375,895
+   * - 3
+     - 97,622
+     - 13,318
+     - 1,439,131
+   * - 4
+     - 102,412
+     - 13,549
+     - 1,498,571
+
+Two lanes are still nearest the planned 32,000 cells, so LANES stays at 2. Three
+lanes would also exceed the ceiling of 96,000 cells in synthesis.
