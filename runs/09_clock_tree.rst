@@ -70,3 +70,22 @@ both gave no overflow in 1 minute 27 seconds::
      - 202
    * - Metal2 0.2, above 0.05, 180 long trunk nets wide
      - 0
+
+The global route stage of the flow with both changes (flow/global_route.tcl) then
+finished with no overflow::
+
+    Metal2         1359476        315608           23.22%             0 /  0 /  0
+    Metal3         1982821        521748           26.31%             0 /  0 /  0
+    Total          6763171       1031646           15.25%             0 /  0 /  0
+
+With global-route parasitics the slow corner started at -2.58 ns (1,820 failing
+endpoints), and the stage's timing repair took 22 minutes (891 cells resized, 529
+buffers, 29 hold buffers) to reach::
+
+    final |  31 |  891 |  529 |  0 |  310 |  +0.2% |  -0.587 |  -356.4 |  -14.9 |  173 | u_solver.u_response.g_multiply[2].u_multiply.low[34]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+so 173 endpoints fail by up to 0.59 ns, worst in multiplier 2 of the response
+datapath, whose array is formed in one cycle. Hold is met (0.051 ns after repair).
+Global-route parasitics read setup about 0.6 ns worse than extraction does on this
+kit, so detailed routing was started from this database.

@@ -98,5 +98,15 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - not run
      - 3,381 x 2,601
      - 92,276 logic
+   * - `09 <09_clock_tree.rst>`_
+     - 0d798fa
+     - global route
+     - -0.59
+     - -14.9
+     - 0.051
+     - 0
+     - not run
+     - 3,381 x 2,601
+     - 92,276 logic
 
 Sizing synthesis: `sizing.rst`.
