@@ -145,7 +145,8 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        insertion or skew figure per level.
      - Insertion and skew are measured on every sink of the built tree against
        2.7 ns and 0.6 ns.
-     - scripts/clock_tree.tcl on the CTS and final databases (open)
+     - scripts/clock_tree.tcl on the CTS and final databases. Open: the tree of
+       run 09 reads 3.83 ns and 1.25 ns on placement parasitics
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
@@ -171,4 +172,6 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        latency is added.
      - Judged on the built tree first. If it fails, the enable is registered on
        the free clock beside the gate.
-     - clock-gating checks after the clock tree stage (open)
+     - clock-gating checks after the clock tree stage. Open: on placement
+       parasitics the banks gate's enable misses by 0.40 ns and the lanes gate's
+       by 0.01 ns in run 09, the solver gate's meets by 0.21 ns
