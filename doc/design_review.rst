@@ -137,7 +137,9 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        input, so the late capture can leave it negative.
      - Hold repair at the fast corner after the clock tree, in modes func and
        shift.
-     - sign-off hold slack in every mode at the fast corner (open until routed)
+     - sign-off hold slack in every mode. Open: routed run 10 misses hold by up
+       to 0.07 ns, from slice transport registers into A_DIN of their own SRAM,
+       not at the gated storage
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -145,8 +147,8 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        insertion or skew figure per level.
      - Insertion and skew are measured on every sink of the built tree against
        2.7 ns and 0.6 ns.
-     - scripts/clock_tree.tcl on the CTS and final databases. Open: the tree of
-       run 09 reads 3.83 ns and 1.25 ns on placement parasitics
+     - scripts/clock_tree.tcl on the CTS and final databases. Open: routed run 10
+       reads 2.33 to 3.18 ns and 0.85 ns with extracted parasitics
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes

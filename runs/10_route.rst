@@ -53,3 +53,54 @@ The flow repairs timing up to global routing and not after detailed routing. The
 next steps are a scripted repair stage on the routed database (repair_design and
 repair_timing with the extracted parasitics, then an incremental route), and a tree
 whose gated branches are shallower, so that the delay chains go.
+
+Sign-off run
+------------
+
+``signoff run signoff/frf.toml`` on 6_final.odb and 6_final.gds, started on commit
+b7f650d's configuration. Lines of its log as they came::
+
+    PASS  lock, design, bench, size, placement, structure, antenna, coverage,
+          equiv, crossings, mutants, grid, macros, power, exceptions,
+          constrained, sdc, routing, ir, lvs
+    FAIL  electrical   7 of 28 items passed
+        fail slew/func/slow_1p08V_125C: 92 pins over; worst u_solver.u_intake.held_data[15]$_DFF_P_/D 4.145 ns (at most 2.507)
+        fail capacitance/func/slow_1p08V_125C: 34 pins over; worst place57521/X 421.5 fF (at most 300)
+        fail fanout/func/slow_1p08V_125C: 19 pins over; worst clkbuf_0_hclk/X 16 (at most 8)
+    FAIL  clocks       21 of 24 items passed
+        fail slew/func/typ_1p20V_25C: 287.53 ps (at most 150), u_banks.g_bank[2].u_bank.transport[36]$_DFFE_PP_/CLK; 2 of 13088 pins over
+    FAIL  rtl          7 of 8 items passed
+        fail sync/ahb_hresetn: the design's JSON says "sync": true, but ahb_hresetn resets registers only asynchronously
+
+The rtl failure was in design.json, not in the design: the AHB flops take
+ahb_hresetn asynchronously, as the plan says, and design.json now says so. The
+rtl check then passed in a run of its own (7 of 7). The timing reports of the run
+give, worst over the listed paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup fast (ns)
+     - Hold slow (ns)
+     - Hold fast (ns)
+   * - func
+     - -1.680
+     - 2.829
+     - -0.072
+     - -0.067
+   * - shift
+     - 26.431
+     - 28.513
+     - -0.071
+     - -0.067
+   * - capture
+     - 26.431
+     - 28.513
+     - -0.072
+     - -0.067
+
+The verdicts of drc, gatesim, slack, corners, parasitics and record had not come
+in when this record was written; DRC was still running in KLayout after 25
+minutes.

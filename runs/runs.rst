@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per flow run that decided something. WNS and TNS are the slow corner in
-mode func after detailed placement (ideal clocks), overflow is the global-route
-estimate. Hold, DRC and the later stages have not been run yet.
+mode func at the stage reached: after detailed placement with ideal clocks up to run
+08, on global-route parasitics for run 09, and extracted for run 10. Overflow is the
+global-route estimate or result, hold the worst over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +107,16 @@ estimate. Hold, DRC and the later stages have not been run yet.
      - 0.051
      - 0
      - not run
+     - 3,381 x 2,601
+     - 92,276 logic
+   * - `10 <10_route.rst>`_
+     - b7f650d
+     - GDS, sign-off run
+     - -1.68
+     - -33.7
+     - -0.07
+     - 0
+     - 0 (router), deck pending
      - 3,381 x 2,601
      - 92,276 logic
 
