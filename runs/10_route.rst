@@ -102,6 +102,6 @@ give, worst over the listed paths:
      - -0.067
 
 The verdicts of drc, gatesim, slack, corners, parasitics and record had not come
-in when this record was written. DRC was still running in KLayout after 45
-minutes, and the rule groups that had finished (front, wells, extra1, extra2,
-extra3, extra5) held no item in their reports.
+in when this record was written. DRC was still running in KLayout after 68
+minutes on one rule group (extra0), and every group that had finished (front,
+back, wells, extra1 to extra5) held no item in its report.
