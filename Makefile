@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/tracks.t
 PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_check.tcl \
   flow/supply_check.tcl
 
-.PHONY: all synth constraints floorplan place cts grt route final handoff check place-report \
+.PHONY: all synth constraints floorplan place cts grt route eco final handoff check place-report \
   power-sources signoff clean
 
 all: place
@@ -61,6 +61,8 @@ place: floorplan
 CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/back_end.mk
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
+OBJECTS = build/flow/objects/ihp-sg13g2/frf/base
 FINAL_INPUTS = flow/back_end.mk
 
 cts: place
@@ -72,11 +74,20 @@ grt: cts
 	  $(ORFS) do-grt
 
 route: grt
-	$(STAGE) route $(RESULTS)/5_route.odb grt -- $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) route $(RESULTS)/5_3_fillcell.odb grt -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route do-5_3_fillcell
 
-final: route $(FILL_RULES)
-	$(STAGE) final $(RESULTS)/6_final.gds route -- $(FINAL_INPUTS) -- \
+# Repair on the routed database, written as the flow's 5_route.odb
+eco: route
+	$(STAGE) eco $(RESULTS)/5_route.odb route -- $(ECO_INPUTS) -- \
+	  bash -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && mkdir -p $(OBJECTS) && \
+	    for corner in slow fast; do FRF_ODB=$(RESULTS)/5_3_fillcell.odb FRF_CORNER=$$corner \
+	      FRF_SPEF=$(OBJECTS)/5_4_eco_$$corner.spef $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl || exit 1; done && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc'
+
+final: eco $(FILL_RULES)
+	$(STAGE) final $(RESULTS)/6_final.gds eco -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views: GDS, LEF, netlist, the mode constraints, and SPEF and

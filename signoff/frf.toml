@@ -6,6 +6,12 @@ synth = "build/flow/results/ihp-sg13g2/frf/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/frf/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/frf/base/6_final.gds"
 
+# The kit's main DRC rules, as at a release. The extra rule groups took over
+# an hour on this die in a single thread and are left out, as a release
+# run of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frf_func.sdc"]
