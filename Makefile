@@ -61,7 +61,7 @@ place: floorplan
 CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/back_end.mk
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
 OBJECTS = build/flow/objects/ihp-sg13g2/frf/base
 FINAL_INPUTS = flow/back_end.mk
 
@@ -80,10 +80,11 @@ route: grt
 # Repair on the routed database, written as the flow's 5_route.odb
 eco: route
 	$(STAGE) eco $(RESULTS)/5_route.odb route -- $(ECO_INPUTS) -- \
-	  bash -c 'rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && mkdir -p $(OBJECTS) && \
+	  bash -c 'rm -f $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && mkdir -p $(OBJECTS) && \
 	    for corner in slow fast; do FRF_ODB=$(RESULTS)/5_3_fillcell.odb FRF_CORNER=$$corner \
 	      FRF_SPEF=$(OBJECTS)/5_4_eco_$$corner.spef $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl || exit 1; done && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish && \
 	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc'
 
 final: eco $(FILL_RULES)

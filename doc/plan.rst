@@ -531,8 +531,18 @@ off the tree while it is built and then join the nearest leaf of their own slice
 Trunk nets that span 400 um or more get double width and spacing on Metal4 and
 Metal5. Insertion delay (at most 2.7 ns at the slow corner at every sink, A_CLK
 included) and skew (at most 0.6 ns) are measured on every sink by
-scripts/clock_tree.tcl. The first tree (run 09) reads 2.58 to 3.83 ns with placement
-parasitics, so both targets are open until the routed figures are in.
+scripts/clock_tree.tcl.
+
+The tree builder matches its branches with chains of delay buffers, sized from its
+own wire estimate, and on the routed block every branch came out five or more
+buffers later than it needed to be (2.33 to 3.18 ns, run 10). The repair stage on
+the routed database (flow/eco.tcl) therefore balances the tree again from extracted
+arrivals. Without any delay chain the latest sink, in bank 2's slice at the east
+edge, arrives at 2.56 ns. Taken from the root down, each chain keeps only as many
+buffers as leave every sink below it under that arrival plus 0.03 ns, and the few
+flops that the builder hung straight on a branch buffer, ahead of the leaves, get a
+buffer of their own. The same stage gives a second driver to the 19 clock buffers
+that drove 16 loads.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

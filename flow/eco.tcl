@@ -407,27 +407,24 @@ foreach net [$block getNets] {
 }
 utl::info FLW 787 "$touched nets to route again"
 
+# Nets on a non-default rule are routed again whole. When their old wires
+# were kept, 83 of them came out of the detailed router with pieces of
+# those wires missing, open and with no violation reported (runs/11_eco.rst).
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk
+  }
+}
+utl::info FLW 788 "$trunk nets on a non-default rule to route again"
+
 # Congestion is allowed here, and the detailed router clears it. Without
 # that the global router spent over 25 minutes on these nets in congestion
 # rounds, with no sign of an end (runs/11_eco.rst).
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed route of the open nets, then antenna repair as in the flow. The
-# diodes' nets are routed globally with congestion allowed too, since the
-# detailed router refuses congested guides (DRT-0352).
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# Detailed route of the open nets. Antenna repair and fill cells follow in
+# flow/eco_finish.tcl, from the database saved here.
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -allow_congestion
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
