@@ -139,7 +139,8 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        shift.
      - sign-off hold slack in every mode. Open: routed run 10 misses hold by up
        to 0.07 ns, from slice transport registers into A_DIN of their own SRAM,
-       not at the gated storage
+       not at the gated storage. Run 11's figures are read with open clock trunk
+       nets (runs/11_eco.rst)
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -148,7 +149,10 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
      - Insertion and skew are measured on every sink of the built tree against
        2.7 ns and 0.6 ns.
      - scripts/clock_tree.tcl on the CTS and final databases. Open: routed run 10
-       reads 2.33 to 3.18 ns and 0.85 ns with extracted parasitics
+       reads 2.33 to 3.18 ns and 0.85 ns with extracted parasitics. Without the
+       tree builder's delay chains the latest sink arrives at 2.56 ns, so the
+       limits can be met by trimming the chains (runs/11_eco.rst); run 11 did so
+       after routing and left trunk nets open
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
@@ -174,6 +178,9 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        latency is added.
      - Judged on the built tree first. If it fails, the enable is registered on
        the free clock beside the gate.
-     - clock-gating checks after the clock tree stage. Open: on placement
-       parasitics the banks gate's enable misses by 0.40 ns and the lanes gate's
-       by 0.01 ns in run 09, the solver gate's meets by 0.21 ns
+     - clock-gating checks after the clock tree stage. On placement parasitics
+       the banks gate's enable missed by 0.40 ns and the lanes gate's by 0.01 ns
+       in run 09. On the routed and extracted run 10 all three meet at the slow
+       corner in mode func: solver gate 0.44 ns, lanes gate 1.49 ns, banks gate
+       3.31 ns (sign-off timing of run 10). Open until sign-off timing is valid
+       on the final layout

@@ -542,7 +542,8 @@ edge, arrives at 2.56 ns. Taken from the root down, each chain keeps only as man
 buffers as leave every sink below it under that arrival plus 0.03 ns, and the few
 flops that the builder hung straight on a branch buffer, ahead of the leaves, get a
 buffer of their own. The same stage gives a second driver to the 19 clock buffers
-that drove 16 loads.
+that drove 16 loads. Routing the changed tree again left 120 trunk nets open (run
+11), so this balance is to move into the clock tree stage, ahead of routing.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

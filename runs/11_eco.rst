@@ -103,3 +103,68 @@ misses on the extracted wires after repair_design and made their drivers stronge
 the database because insert_buffer crashed in makeNewInstName). Its detailed route
 did not converge: after 53 iterations 9 violations were left, and the trial was
 stopped. The change is not in the flow, and the misses stay open.
+
+Result on the final database
+----------------------------
+
+The stage as committed (flow/eco.tcl, then flow/eco_finish.tcl) ended with no
+routing violation and, after three antenna rounds (15, 1 and 1 nets), no antenna
+violation. The final stage, the hand-off views and a whole sign-off run followed
+(``signoff run signoff/frf.toml --record``, flow of commit b1d24ec). Extraction
+finds the trunk nets open again, now 120 of them::
+
+    FAIL  parasitics   0 of 3 items passed
+        fail slow_1p08V_125C: 120 of 125827 loaded nets have no or partial parasitics
+        (unrouted or open?): lanes_clk_trunk, clknet_2_0_0_solver_clk_trunk, ...
+
+The DEF shows a real gap, for example on lanes_clk_trunk the Metal5 piece from
+x = 1,551.86 to 1,602.72 um at y = 2,605.68 um, next to the clock root cells in
+the top row. Routing these nets whole did not help, so the cause lies in how the
+detailed router routes nets on the double-width rule in this session (after an
+incremental global route with congestion allowed), not in the kept wires. The
+original routing of run 10 had none of these opens.
+
+With the open trunk nets the timer sees ideal wires on parts of the tree, so the
+figures below are not valid sign-off figures. They are kept as the record of this
+run::
+
+    OPEN  electrical   16 of 28 items passed
+        slew/func/slow: 118 pins over; worst held_data[15]/D 4.143 ns (at most 2.507)
+        capacitance/func/slow: 39 pins over; worst fanout67919/X 533.8 fF (at most 300)
+    OPEN  slack        53 of 63 items passed
+        setup/func/slow: -2.163 ns, g_bank[5] replace_q to A_DIN[31]; 79 endpoints
+        hold/func/slow: -0.282 ns, g_bank[8] replace_q to held_data[24]/SCD; 51 endpoints
+
+The fanout items now pass in every mode and corner (the 19 clock buffers at 16 are
+split). scripts/clock_tree.tcl on the hand-off SPEF fails, and says why: 37 clock
+drivers have no parasitics in it. It reads 1.58 to 2.58 ns and 1.01 ns of skew on
+what is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 11
+   * - Setup, func slow (ns)
+     - -1.680
+     - -2.163 (trunk nets open)
+   * - Hold, worst mode and corner (ns)
+     - -0.072
+     - -0.282 (trunk nets open)
+   * - Slew / capacitance / fanout pins over
+     - 92 / 34 / 19
+     - 118 / 39 / 0
+   * - Trunk nets without complete parasitics
+     - 0 (own extraction of 5_3_fillcell.odb)
+     - 120
+   * - Utilization (scripts/utilization.tcl)
+     - 49.36%
+     - 49.42%
+
+The next step is to keep the trunk nets out of the repair stage's routing: the
+clock balance belongs in the clock tree stage (flow/cts.tcl, from the same rule on
+placement parasitics with the Metal4/Metal5 wire figures, which matched the
+extracted arrivals within 0.2 ns in run 10), so that the routed trunk is never
+routed again, and the slew and capacitance misses need the drivers strengthened
+there or at global route, where the detours are already visible.

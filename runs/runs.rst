@@ -3,7 +3,7 @@ Runs
 
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
-08, on global-route parasitics for run 09, and extracted for run 10. Overflow is the
+08, on global-route parasitics for run 09, and extracted for runs 10 and 11. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner.
 
 .. list-table::
@@ -117,6 +117,16 @@ global-route estimate or result, hold the worst over every mode and corner.
      - -0.07
      - 0
      - 0 (router), deck pending
+     - 3,381 x 2,601
+     - 92,276 logic
+   * - `11 <11_eco.rst>`_
+     - b1d24ec
+     - repair stage, GDS, sign-off run
+     - -2.16 (120 trunk nets open)
+     - -35.4
+     - -0.28
+     - congestion allowed
+     - 0 (router)
      - 3,381 x 2,601
      - 92,276 logic
 
