@@ -135,10 +135,39 @@ run::
         setup/func/slow: -2.163 ns, g_bank[5] replace_q to A_DIN[31]; 79 endpoints
         hold/func/slow: -0.282 ns, g_bank[8] replace_q to held_data[24]/SCD; 51 endpoints
 
+The main DRC deck (the extra rule groups are now left out, as at a release of
+this size; 25 minutes) found 3 markers on rerouted wires::
+
+    fail rule/M4.b: 1 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (1553.76, 1812.09)
+    fail rule/M5.b: 2 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (1663.36, 2378.09), (2518.86, 557.77)
+
+The routing and LVS checks find the same 120 nets open, and the router's checker,
+run afresh, finds 4 spacing and 217 minimum-area markers on Metal4 and Metal5
+where their pieces end::
+
+    FAIL  routing      4 of 9 items passed
+        fail opens: 120 of 125862 signal nets open: lanes_clk_trunk (wire65388/A on
+        Metal1 at 1042.850 1907.215 um does not reach lanes_clk_root/X), ...
+        fail rules/Min_Area/Metal5: 152 ...
+    FAIL  lvs          9 of 10 items passed
+        fail opens: 120 opens
+
+The run's last line, with the pending rows of its start (the rows for
+parasitics, drc, routing and lvs were added after it)::
+
+    SIGNOFF FAIL frf (not signed off): 21 passed; failed: routing, drc, lvs,
+    parasitics; open: slack, clocks, electrical, goals; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+gatesim, ir, power, mutants and the rest passed. The run was made with --record,
+and runs/signoff.csv holds its figures.
+
 The fanout items now pass in every mode and corner (the 19 clock buffers at 16 are
 split). scripts/clock_tree.tcl on the hand-off SPEF fails, and says why: 37 clock
 drivers have no parasitics in it. It reads 1.58 to 2.58 ns and 1.01 ns of skew on
-what is there.
+what is there. scripts/scan_shift.sh passes on all eight chains,
+scripts/utilization.tcl reads 49.42%, and scripts/idle_power.sh reads 7.1% (5.97
+against 83.99 mW), with the same missing trunk parasitics in the typical SPEF.
 
 .. list-table::
    :header-rows: 1
