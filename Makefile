@@ -58,10 +58,11 @@ place: floorplan
 	  $(ORFS) do-place
 
 # Back end, each stage from the database that the one before saved
-CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/back_end.mk
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl flow/open_nets.py \
+  $(wildcard constraints/*.sdc)
 OBJECTS = build/flow/objects/ihp-sg13g2/frf/base
 FINAL_INPUTS = flow/back_end.mk
 
@@ -77,7 +78,8 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_3_fillcell.odb grt -- $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell
 
-# Repair on the routed database, written as the flow's 5_route.odb
+# Repair on the routed database, written as the flow's 5_route.odb once
+# an extraction of the result finds no open net
 eco: route
 	$(STAGE) eco $(RESULTS)/5_route.odb route -- $(ECO_INPUTS) -- \
 	  bash -c 'rm -f $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && mkdir -p $(OBJECTS) && \
@@ -85,6 +87,9 @@ eco: route
 	      FRF_SPEF=$(OBJECTS)/5_4_eco_$$corner.spef $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl || exit 1; done && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish && \
+	    FRF_ODB=$(RESULTS)/5_4_eco.odb FRF_CORNER=slow FRF_SPEF=$(OBJECTS)/5_5_eco_check.spef \
+	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl && \
+	    python3 flow/open_nets.py $(OBJECTS)/5_5_eco_check.spef > $(OBJECTS)/5_5_open_nets.txt && \
 	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc'
 
 final: eco $(FILL_RULES)

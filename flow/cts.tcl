@@ -51,6 +51,27 @@ foreach name $::frf_sram_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Clock arrivals for the balance on the slow corner's wires, which sign-off
+# extracts at 1.12 times the nominal resistance and capacitance. With the
+# nominal figures the bank slices read 0.18 ns early against run 10's
+# extraction (runs/12_clock_balance.rst).
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * 1.12}] -capacitance [expr {$capacitance * 1.12}]
+  }
+}
+close $rc_file
+set_wire_rc -clock -layers {Metal4 Metal5}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Chains trimmed, early sinks buffered, clock fanout split
+source $::env(FRF_FLOW)/clock_balance.tcl
+detailed_placement
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
+
 # Timing with the built tree. The port budgets now count from the tree's
 # mean arrival, so the constraints are read again before repair.
 set ::clock_tree_built 1
@@ -83,12 +104,6 @@ proc frf_net_span {net} {
   }
   return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc frf_clock_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
-                $master eq "sg13g2_slgcp_1"}]
 }
 
 create_ndr -name clock_trunk -width {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1} \

@@ -1,0 +1,359 @@
+# Clock network of clk and hclk, walked from the ports
+proc frf_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+                $master eq "sg13g2_slgcp_1"}]
+}
+
+proc frf_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc frf_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc frf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc frf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc frf_arrival {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq ""} {
+    utl::error FLW 780 "No timing pin for [[$iterm getInst] getName]"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# Each clock net with its domain (the clock gate above it, or the port),
+# and each sink pin with its net
+proc frf_clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending {}
+  foreach port {clk hclk} {
+    lappend pending [list [[$block findBTerm $port] getNet] $port $port]
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net port domain
+    set pending [lrange $pending 1 end]
+    dict set nets [$net getName] [list $port $domain]
+    foreach iterm [frf_loads $net] {
+      set inst [$iterm getInst]
+      if {![frf_clock_cell $inst]} {
+        continue
+      }
+      set next $domain
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        set next [$inst getName]
+      }
+      set output [[frf_output $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend pending [list $output $port $next]
+      }
+    }
+  }
+  return $nets
+}
+
+# Delay chains that the tree builder added for balance. Each chain is a
+# run of delaybuf cells, each driving only the next.
+proc frf_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [frf_driver [[frf_input $inst] getNet]]
+    if {$driver ne "NULL" && [string match delaybuf_* [$driver getName]] &&
+        [llength [frf_loads [[frf_output $driver] getNet]]] == 1} {
+      continue
+    }
+    set chain [list $inst]
+    set last $inst
+    while {1} {
+      set loads [frf_loads [[frf_output $last] getNet]]
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set last [[lindex $loads 0] getInst]
+      lappend chain $last
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Sink arrivals below a net, with the chains passed on the way
+proc frf_sinks_below {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [frf_loads $current] {
+      set inst [$iterm getInst]
+      if {[frf_clock_cell $inst]} {
+        set output [[frf_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# A removed buffer's loads move to its input net
+proc frf_remove_buffer {inst} {
+  set input [[frf_input $inst] getNet]
+  set output [[frf_output $inst] getNet]
+  foreach iterm [frf_loads $output] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $input setSigType CLOCK
+}
+
+# Balance. The tree builder matched its branches with delay chains from
+# its own wire estimate, and on extracted arrivals the branches came out up
+# to 0.6 ns later than needed (runs/11_eco.rst). Each chain keeps only the
+# buffers that the estimated arrivals call for, taken top-down, so that the
+# latest sink stays at the tree's latest arrival without chains plus a
+# small margin.
+set chains [lsort -real -index 0 [lmap chain [frf_chains] {
+  list [frf_arrival [frf_input [lindex $chain 0]]] $chain
+}]]
+set natural {}
+set chain_sinks {}
+set chain_delay {}
+foreach entry $chains {
+  lassign $entry start chain
+  set sinks [frf_sinks_below [[frf_output [lindex $chain end]] getNet]]
+  set after [frf_arrival [lindex [frf_loads [[frf_output [lindex $chain end]] getNet]] 0]]
+  dict set chain_delay $chain [expr {$after - $start}]
+  dict set chain_sinks $chain [lmap iterm $sinks {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+}
+set clock_nets [frf_clock_nets]
+foreach {net_name place} $clock_nets {
+  if {[lindex $place 0] ne "clk"} {
+    continue
+  }
+  foreach iterm [frf_loads [$block findNet $net_name]] {
+    if {![frf_clock_cell [$iterm getInst]]} {
+      dict set natural "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [frf_arrival $iterm]
+    }
+  }
+}
+dict for {chain sinks} $chain_sinks {
+  foreach name $sinks {
+    dict set natural $name [expr {[dict get $natural $name] - [dict get $chain_delay $chain]}]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $natural]]
+set target [expr {$latest + 0.03}]
+set lift [dict map {name value} $natural {expr 0.0}]
+set removals {}
+foreach entry $chains {
+  set chain [lindex $entry 1]
+  set sinks [dict get $chain_sinks $chain]
+  set step [expr {[dict get $chain_delay $chain] / [llength $chain]}]
+  set above [dict get $lift [lindex $sinks 0]]
+  set late [tcl::mathfunc::max {*}[lmap name $sinks {dict get $natural $name}]]
+  set keep [expr {max(0, min([llength $chain], int(floor(($target - $late - $above) / $step))))}]
+  foreach name $sinks {
+    dict set lift $name [expr {[dict get $lift $name] + $keep * $step}]
+  }
+  foreach inst [lrange $chain $keep end] {
+    lappend removals $inst
+  }
+  utl::info FLW 781 [format "Chain of %d from %s: %.3f ns a buffer, %d kept, %d sinks" \
+    [llength $chain] [[lindex $chain 0] getName] $step $keep [llength $sinks]]
+}
+foreach inst $removals {
+  frf_remove_buffer $inst
+}
+
+# Sink arrivals of clk after the trim
+proc frf_sink_arrivals {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach {net_name place} [frf_clock_nets] {
+    if {[lindex $place 0] ne "clk"} {
+      continue
+    }
+    foreach iterm [frf_loads [$block findNet $net_name]] {
+      if {![frf_clock_cell [$iterm getInst]]} {
+        dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [frf_arrival $iterm]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# Earliest and latest sink below a net
+proc frf_span_below {net arrivals} {
+  set times [lmap iterm [frf_sinks_below $net] {
+    dict get $arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }]
+  if {![llength $times]} {
+    return {1e9 -1e9}
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# A new buffer between a driver and some of its loads
+proc frf_insert_buffer {net loads name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set branch [odb::dbNet_create $block "${name}_out"]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  set driver [frf_driver $net]
+  if {$driver eq "NULL"} {
+    set driver [[lindex $loads 0] getInst]
+  }
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  return $branch
+}
+
+set arrivals [frf_sink_arrivals]
+set slews [dict map {name time} $arrivals {get_property [get_pins $name] slew_max_rise}]
+utl::info FLW 782 [format "Clock sinks after the trim: %.3f to %.3f ns, target %.3f ns" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
+
+# Early branches are lifted where they leave the tree, each by as many
+# buffers as its earliest sink needs and its latest sink allows, at about
+# 0.1 ns a buffer. A branch that cannot take a whole buffer is split below.
+# A buffer on a short net adds less than that, so the arrivals are read
+# again and the walk repeated, three times at most.
+# The skew limit is 0.6 ns. Sinks are held within 0.45 ns of the target,
+# and the rest is left for the estimate, which stood within -0.15 to +0.13
+# ns of run 10's extraction for 98% of the sinks.
+set earliest_allowed [expr {$target - 0.45}]
+set buffer_delay 0.1
+set lifted 0
+set single 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set arrivals [frf_sink_arrivals]
+  utl::info FLW 788 [format "Pass %d: clock sinks %.3f to %.3f ns" $pass \
+    [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  set pending [list [[$block findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lassign [frf_span_below $net $arrivals] earliest latest
+    if {$earliest >= $earliest_allowed} {
+      continue
+    }
+    set count [expr {int(ceil(($earliest_allowed - $earliest) / $buffer_delay))}]
+    if {$latest + $count * $buffer_delay <= $target} {
+      set branch $net
+      for {set index 0} {$index < $count} {incr index} {
+        set branch [frf_insert_buffer $branch [frf_loads $branch] "clklift_[incr lifted]"]
+      }
+      utl::info FLW 783 [format "%s: %.3f to %.3f ns, %d buffers" [$net getName] $earliest $latest $count]
+      continue
+    }
+    foreach iterm [frf_loads $net] {
+      set inst [$iterm getInst]
+      if {[frf_clock_cell $inst]} {
+        set output [[frf_output $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict get $arrivals $name] < $earliest_allowed} {
+        frf_insert_buffer $net [list $iterm] "clkdelay_[incr single]"
+      }
+    }
+  }
+}
+
+# Sinks with a slow edge on a long branch net get a buffer of their own.
+# The slew bound at the slow corner keeps the clock pins under 150 ps at
+# the typical corner.
+dict for {name slew} $slews {
+  set sink [[$block findInst [file dirname $name]] findITerm [file tail $name]]
+  set driver [frf_driver [$sink getNet]]
+  if {$slew > 0.2 && ($driver eq "NULL" || ![string match clkdelay_* [$driver getName]])} {
+    frf_insert_buffer [$sink getNet] [list $sink] "clkdelay_[incr single]"
+    utl::info FLW 784 [format "%s with a slew of %.3f ns gets a buffer" $name $slew]
+  }
+}
+utl::info FLW 785 "[llength $removals] delay buffers removed, $lifted buffers on early branches, $single sinks behind a buffer of their own"
+
+# Clock nets over the fanout limit of 8 get a second driver, a copy of the
+# first, which takes the loads on the far side of the loads' centre
+foreach {net_name place} [frf_clock_nets] {
+  set net [$block findNet $net_name]
+  set loads [frf_loads $net]
+  set driver [frf_driver $net]
+  if {[llength $loads] <= 8 || $driver eq "NULL" || [$driver findITerm A] eq "NULL"} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+  set far [lmap entry [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $entry 1}]
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  set branch [odb::dbNet_create $block "${net_name}_split"]
+  $branch setSigType CLOCK
+  [$copy findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setOrient [$driver getOrient]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 786 "$net_name: [llength $far] of [llength $loads] loads to [$copy getName]"
+}
+
+set arrivals [frf_sink_arrivals]
+utl::info FLW 789 [format "Clock sinks after the balance: %.3f to %.3f ns" \
+  [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
