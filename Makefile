@@ -136,6 +136,7 @@ SIGNOFF_STEPS = \
   "sh scripts/four_state.sh" \
   "scripts/scan_shift.sh $(FINAL) build/gate/scan" \
   "scripts/idle_power.sh $(FINAL) build/gate/power $(HANDOFF)/spef/frf_typ.spef" \
+  "FRF_ODB=$(RESULTS)/4_cts.odb $(OPENROAD) scripts/clock_tree.tcl" \
   "FRF_ODB=$(FINAL) FRF_SPEF=$(HANDOFF)/spef/frf_slow.spef $(OPENROAD) scripts/clock_tree.tcl" \
   "FRF_STAGE=final FRF_ODB=$(FINAL) $(OPENROAD) scripts/utilization.tcl"
 

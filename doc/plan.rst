@@ -535,15 +535,20 @@ scripts/clock_tree.tcl.
 
 The tree builder matches its branches with chains of delay buffers, sized from its
 own wire estimate, and on the routed block every branch came out five or more
-buffers later than it needed to be (2.33 to 3.18 ns, run 10). The repair stage on
-the routed database (flow/eco.tcl) therefore balances the tree again from extracted
-arrivals. Without any delay chain the latest sink, in bank 2's slice at the east
-edge, arrives at 2.56 ns. Taken from the root down, each chain keeps only as many
-buffers as leave every sink below it under that arrival plus 0.03 ns, and the few
-flops that the builder hung straight on a branch buffer, ahead of the leaves, get a
-buffer of their own. The same stage gives a second driver to the 19 clock buffers
-that drove 16 loads. Routing the changed tree again left 120 trunk nets open (run
-11), so this balance is to move into the clock tree stage, ahead of routing.
+buffers later than it needed to be (2.33 to 3.18 ns, run 10). The clock tree stage
+therefore balances the tree again before anything is routed (flow/clock_balance.tcl).
+It reads the arrivals with the tree's wires on Metal4 and Metal5 at 1.12 times their
+nominal resistance and capacitance, as the slow corner is extracted. Without any delay
+chain the latest sink arrives at 2.63 ns by that estimate. Taken from the root down,
+each chain keeps only as many buffers as leave every sink below it under that arrival
+plus 0.03 ns. A branch whose sinks all come more than 0.45 ns ahead of that target
+then gets one or more buffers where it leaves the tree, and a flop that the builder
+hung straight on a branch buffer gets a buffer of its own, as does a sink with an
+edge slower than 0.2 ns. Clock buffers that drive more than 8 loads get a second
+driver. The 0.15 ns left below the skew limit covers the estimate, which stood
+within -0.15 and +0.13 ns of run 10's extraction for 98% of the sinks. Balancing the
+routed tree instead, in a repair stage after routing, left 120 trunk nets open when
+they were routed again (run 11).
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

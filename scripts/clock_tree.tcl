@@ -57,9 +57,20 @@ if {[info exists ::env(FRF_SPEF)]} {
   read_spef $::env(FRF_SPEF)
   set parasitics "from $::env(FRF_SPEF)"
 } else {
+  # Wires as the flow routes the tree (Metal4 and Metal5), at the slow
+  # corner's 1.12 times the nominal resistance and capacitance. Some nets
+  # of the tree are estimated with the signal figures, so those are set too.
   source $platform/setRC.tcl
+  set rc_file [open $platform/setRC.tcl]
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * 1.12}] -capacitance [expr {$capacitance * 1.12}]
+    }
+  }
+  close $rc_file
+  set_wire_rc -clock -layers {Metal4 Metal5}
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on Metal4/Metal5 at 1.12 x nominal RC"
 }
 puts "database $::env(FRF_ODB), mode func, slow corner, propagated clocks, parasitics $parasitics"
 if {![info exists ::env(FRF_SPEF)] && [[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"} {
