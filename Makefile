@@ -131,7 +131,7 @@ power-sources: floorplan
 # runs, and the target fails at the end if any of them failed.
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_STEPS = \
-  "signoff run signoff/frf.toml --out build/signoff/frf" \
+  "signoff run signoff/frf.toml --record --out build/signoff/frf" \
   "sh tests/latency/run.sh" \
   "sh scripts/four_state.sh" \
   "scripts/scan_shift.sh $(FINAL) build/gate/scan" \

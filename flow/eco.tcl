@@ -90,12 +90,34 @@ foreach net [$block getNets] {
 }
 utl::info FLW 787 "$touched nets to route again"
 
+# The detailed router breaks wires on the double-width rule that it reads
+# from a saved database: with none of them changed, 101 trunk nets came out
+# open, with no violation reported (runs/12_clock_balance.rst). Their wires
+# are removed, so that they are routed afresh and stay in the router's own
+# data through the antenna rounds below, all in this session.
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr trunk
+  }
+}
+utl::info FLW 788 "$trunk nets on the double-width rule to route afresh"
+
 # Congestion is allowed here, and the detailed router clears it. Without
 # that the global router spent over 25 minutes on these nets in congestion
 # rounds, with no sign of an end (runs/11_eco.rst).
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
 
-# Detailed route of the open nets. Antenna repair and fill cells follow in
-# flow/eco_finish.tcl, from the database saved here.
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+# Antenna rounds. The diodes' nets are routed globally with congestion
+# allowed, since the detailed router refuses congested guides (DRT-0352).
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
