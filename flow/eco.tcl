@@ -91,10 +91,10 @@ foreach net [$block getNets] {
 utl::info FLW 787 "$touched nets to route again"
 
 # The detailed router breaks wires on the double-width rule that it reads
-# from a saved database: with none of them changed, 101 trunk nets came out
-# open, with no violation reported (runs/12_clock_balance.rst). Their wires
-# are removed, so that they are routed afresh and stay in the router's own
-# data through the antenna rounds below, all in this session.
+# from a saved database: a detailed route of an unchanged database left 101
+# trunk nets open, with no violation reported (runs/12_clock_balance.rst).
+# Their wires are removed, so that they are routed afresh and stay in the
+# router's own data through the antenna rounds below, all in this session.
 set trunk 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {

@@ -8,9 +8,3 @@
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-
-# Repair margins. Nets that detour around the SRAMs came out of detailed
-# routing with up to 1.6 times the slew limit while their Steiner estimate
-# passed (runs/11_eco.rst), so repair_design aims 30% under the limits.
-set ::env(SLEW_MARGIN) 30
-set ::env(CAP_MARGIN) 30
