@@ -61,7 +61,7 @@ place: floorplan
 CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
 ROUTE_INPUTS = flow/back_end.mk
-ECO_INPUTS = flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl flow/open_nets.py \
+ECO_INPUTS = flow/back_end.mk flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl flow/open_nets.py \
   $(wildcard constraints/*.sdc)
 OBJECTS = build/flow/objects/ihp-sg13g2/frf/base
 FINAL_INPUTS = flow/back_end.mk
@@ -78,11 +78,15 @@ route: grt
 	$(STAGE) route $(RESULTS)/5_3_fillcell.odb grt -- $(ROUTE_INPUTS) -- \
 	  $(ORFS) do-5_2_route do-5_3_fillcell
 
-# Repair on the routed database, written as the flow's 5_route.odb once
-# an extraction of the result finds no open net
+# Repair on the routed database when FRF_REPAIR is 1 in flow/back_end.mk,
+# written as the flow's 5_route.odb once an extraction of the result finds
+# no open net. Otherwise the routed database is taken as it is.
 eco: route
 	$(STAGE) eco $(RESULTS)/5_route.odb route -- $(ECO_INPUTS) -- \
-	  bash -c 'rm -f $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && mkdir -p $(OBJECTS) && \
+	  bash -c 'rm -f $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+	    if ! grep -q "^export FRF_REPAIR = 1" flow/back_end.mk; then \
+	      cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc; exit; fi && \
+	    mkdir -p $(OBJECTS) && \
 	    for corner in slow fast; do FRF_ODB=$(RESULTS)/5_3_fillcell.odb FRF_CORNER=$$corner \
 	      FRF_SPEF=$(OBJECTS)/5_4_eco_$$corner.spef $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl || exit 1; done && \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \

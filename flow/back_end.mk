@@ -26,3 +26,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # the block's GDS.
 export FILL_CONFIG = $(FRF_ROOT)/build/flow/lib/fill.json
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
+
+# Repair after detailed routing (flow/eco.tcl), off. Its detailed route of
+# the trunk nets, routed afresh beside the finished wiring, stalled at about
+# 1,500 Metal4 shorts (runs/12_clock_balance.rst), so the routed database
+# goes to the final stage as it is.
+export FRF_REPAIR = 0

@@ -235,7 +235,8 @@ proc frf_span_below {net arrivals} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# A new buffer between a driver and some of its loads
+# A new buffer between a driver and some of its loads, beside the driver,
+# or beside the load when it takes only one
 proc frf_insert_buffer {net loads name} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
@@ -248,7 +249,7 @@ proc frf_insert_buffer {net loads name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
   set driver [frf_driver $net]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [llength $loads] == 1} {
     set driver [[lindex $loads 0] getInst]
   }
   $buffer setLocation {*}[$driver getLocation]
