@@ -137,10 +137,10 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        input, so the late capture can leave it negative.
      - Hold repair at the fast corner after the clock tree, in modes func and
        shift.
-     - sign-off hold slack in every mode. Open: routed run 10 misses hold by up
-       to 0.07 ns, from slice transport registers into A_DIN of their own SRAM,
-       not at the gated storage. Run 11's figures are read with open clock trunk
-       nets (runs/11_eco.rst)
+     - sign-off hold slack in every mode. Open: routed run 12 misses hold by up
+       to 0.07 ns at the fast corner on 16 endpoints, from slice transport
+       registers into A_DIN of their own SRAM, not at the gated storage
+       (runs/12_clock_balance.rst)
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -148,11 +148,12 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        insertion or skew figure per level.
      - Insertion and skew are measured on every sink of the built tree against
        2.7 ns and 0.6 ns.
-     - scripts/clock_tree.tcl on the CTS and final databases. Open: routed run 10
-       reads 2.33 to 3.18 ns and 0.85 ns with extracted parasitics. Without the
-       tree builder's delay chains the latest sink arrives at 2.56 ns, so the
-       limits can be met by trimming the chains (runs/11_eco.rst); run 11 did so
-       after routing and left trunk nets open
+     - scripts/clock_tree.tcl on the CTS and final databases. The CTS stage trims
+       the tree builder's delay chains and lifts early branches
+       (flow/clock_balance.tcl). Run 12 reads 2.211 to 2.669 ns and 0.458 ns on
+       the CTS database and 2.185 to 2.710 ns and 0.525 ns extracted: skew met,
+       insertion open by 10 ps at the solver's determinant registers
+       (runs/12_clock_balance.rst)
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
@@ -182,5 +183,6 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        the banks gate's enable missed by 0.40 ns and the lanes gate's by 0.01 ns
        in run 09. On the routed and extracted run 10 all three meet at the slow
        corner in mode func: solver gate 0.44 ns, lanes gate 1.49 ns, banks gate
-       3.31 ns (sign-off timing of run 10). Open until sign-off timing is valid
-       on the final layout
+       3.31 ns (sign-off timing of run 10). On run 12's final layout, with the
+       hand-off slow SPEF in OpenSTA, mode func: solver gate 0.52 ns, lanes gate
+       1.14 ns, banks gate 3.13 ns

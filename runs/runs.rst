@@ -3,7 +3,7 @@ Runs
 
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
-08, on global-route parasitics for run 09, and extracted for runs 10 and 11. Overflow is the
+08, on global-route parasitics for run 09, and extracted for runs 10 to 12. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner.
 
 .. list-table::
@@ -127,6 +127,16 @@ global-route estimate or result, hold the worst over every mode and corner.
      - -0.28
      - congestion allowed
      - 0 (router)
+     - 3,381 x 2,601
+     - 92,276 logic
+   * - `12 <12_clock_balance.rst>`_
+     - 611a0bd
+     - clock balance in the CTS stage, GDS, sign-off run
+     - -1.82
+     - -58.8
+     - -0.07
+     - 0
+     - 0 (router and deck)
      - 3,381 x 2,601
      - 92,276 logic
 
