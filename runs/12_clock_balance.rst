@@ -148,8 +148,11 @@ The bank slices, which spread from 2.59 to 3.18 ns in run 10, now lie within 2.3
 and 2.70 ns. One flop of bank 2 still has a slow edge (164 ps at the typical
 corner against 150 ps): the balance gave it a buffer of its own, but placed the
 buffer beside the branch driver, 650 um away, so the buffer drives the same long
-wire. flow/clock_balance.tcl now places a single load's buffer beside that load.
-This change came after run 12 and has not been run.
+wire. flow/clock_balance.tcl now places a single load's buffer beside that load
+(0b4ee04, after run 12). The CTS stage with that change, in the working build,
+gives the pin a 31 ps edge at the slow corner on placement estimates (0.406 ns
+before), with the same sinks, 2.209 to 2.654 ns, and scripts/clock_tree.tcl
+passing at 2.669 ns and 0.458 ns. It has not been routed.
 
 The whole sign-off run (``signoff run signoff/frf.toml --record``, figures in
 runs/signoff.csv) first failed drc, lvs, routing and parasitics only on their
