@@ -60,7 +60,7 @@ place: floorplan
 # Back end, each stage from the database that the one before saved
 CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
-ROUTE_INPUTS = flow/back_end.mk
+ROUTE_INPUTS = flow/back_end.mk flow/route_repair.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
 ECO_INPUTS = flow/back_end.mk flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl flow/open_nets.py \
   $(wildcard constraints/*.sdc)
 OBJECTS = build/flow/objects/ihp-sg13g2/frf/base

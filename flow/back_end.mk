@@ -21,6 +21,13 @@ export SKIP_ANTENNA_REPAIR = 1
 # Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# Repair after detailed routing, in the route stage's own session, on
+# parasitics extracted from its wires (flow/route_repair.tcl). The trunk's
+# double-width wires stay in the router's memory there; a detailed route in a
+# fresh session that read them from a saved database left trunk nets open
+# (runs/12_clock_balance.rst).
+export POST_DETAIL_ROUTE_TCL = $(FRF_FLOW)/route_repair.tcl
+
 # Final. Metal fill on Metal1 to TopMetal1 only, from a run-time copy of the
 # platform's rules made by the top Makefile, and the SRAM layout merged into
 # the block's GDS.

@@ -145,6 +145,95 @@ proc frf_remove_buffer {inst} {
   $input setSigType CLOCK
 }
 
+# Root. The tree builder drove the three coarse gates, which sit beside the
+# clk pin, through two levels of buffers: 0.26 ns at the slow corner on run
+# 12's extraction, in front of every gated sink, while the latest sinks
+# stood 10 ps over the 2.7 ns limit. The buffers between the pin and the
+# gates (with any dummy load that balanced them) are removed, so that the pin
+# drives the gates and the delay chains in front of them; a buffer that sits
+# behind such a chain stays, and the trim below sets the chains anew.
+proc frf_gates_only {net} {
+  set loads [frf_loads $net]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [frf_output $inst]
+    if {$master eq "sg13g2_slgcp_1"} {
+      continue
+    }
+    if {[string match clkload* [$inst getName]] && ($output eq "NULL" || [$output getNet] eq "NULL" || [llength [frf_loads [$output getNet]]] == 0)} {
+      continue
+    }
+    if {![string match sg13g2_buf_* $master] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+        ![frf_gates_only [$output getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc frf_gates_below {net} {
+  set count 0
+  foreach iterm [frf_loads $net] {
+    set inst [$iterm getInst]
+    set output [frf_output $inst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      incr count
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr count [frf_gates_below [$output getNet]]
+    }
+  }
+  return $count
+}
+set root_net [[$block findBTerm clk] getNet]
+set root_gates [frf_gates_below $root_net]
+set root_removed 0
+set root_again 1
+while {$root_again} {
+  set root_again 0
+  foreach iterm [frf_loads $root_net] {
+    set inst [$iterm getInst]
+    set output [frf_output $inst]
+    if {[string match clkload* [$inst getName]] && ($output eq "NULL" || [$output getNet] eq "NULL" || [llength [frf_loads [$output getNet]]] == 0)} {
+      utl::info FLW 796 "[$inst getName] removed from the clk pin's net"
+      set dangling NULL
+      if {$output ne "NULL"} {
+        set dangling [$output getNet]
+      }
+      odb::dbInst_destroy $inst
+      if {$dangling ne "NULL"} {
+        odb::dbNet_destroy $dangling
+      }
+      incr root_removed
+      set root_again 1
+      break
+    }
+    if {![string match delaybuf_* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+        [frf_gates_only [$output getNet]]} {
+      utl::info FLW 796 "[$inst getName] removed between the clk pin and the clock gates"
+      frf_remove_buffer $inst
+      incr root_removed
+      set root_again 1
+      break
+    }
+  }
+}
+foreach iterm [frf_loads $root_net] {
+  set inst [$iterm getInst]
+  set output [frf_output $inst]
+  set below {}
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    set below [lmap load [frf_loads [$output getNet]] {[$load getInst] getName}]
+  }
+  utl::info FLW 798 "[$inst getName] ([[$inst getMaster] getName]) on the clk pin's net, driving: $below"
+}
+if {$root_gates != 3 || [frf_gates_below $root_net] != 3} {
+  utl::error FLW 797 "The clk pin reaches $root_gates clock gates before and [frf_gates_below $root_net] after $root_removed cells were removed, not 3"
+}
+estimate_parasitics -placement
+
 # Balance. The tree builder matched its branches with delay chains from
 # its own wire estimate, and on extracted arrivals the branches came out up
 # to 0.6 ns later than needed (runs/11_eco.rst). Each chain keeps only the
@@ -267,10 +356,13 @@ utl::info FLW 782 [format "Clock sinks after the trim: %.3f to %.3f ns, target %
 # 0.1 ns a buffer. A branch that cannot take a whole buffer is split below.
 # A buffer on a short net adds less than that, so the arrivals are read
 # again and the walk repeated, three times at most.
-# The skew limit is 0.6 ns. Sinks are held within 0.45 ns of the target,
+# The skew limit is 0.6 ns. Sinks are held within 0.35 ns of the target,
 # and the rest is left for the estimate, which stood within -0.15 to +0.13
-# ns of run 10's extraction for 98% of the sinks.
-set earliest_allowed [expr {$target - 0.45}]
+# ns of run 10's extraction for 98% of the sinks. The narrower window also
+# holds most bank slices near their planned 0.25 ns: with the root buffers
+# gone and a window of 0.45 ns, bank 4 spread over 0.37 ns on the CTS
+# database, and over 0.30 ns with 0.35.
+set earliest_allowed [expr {$target - 0.35}]
 set buffer_delay 0.1
 set lifted 0
 set single 0
