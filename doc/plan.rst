@@ -525,7 +525,9 @@ real enables, whose logic would otherwise never be observed by scan.
 The clk tree is built by the flow around the coarse gates. flow/clock_root.tcl
 places the three gates in the top row under the clk pin, each followed by a
 sg13g2_buf_16 that drives its branch, because the gate cell itself has the drive of
-a size-1 latch. The tree builder then uses sg13g2_buf_16 only, 450 um apart, with
+a size-1 latch. The tree builder put two levels of buffers between the pin and the
+gates, 0.26 ns in front of every gated sink, and the clock tree stage removes them
+again, so that the pin drives the gates and the delay chains in front of them. The tree builder then uses sg13g2_buf_16 only, 450 um apart, with
 clusters of at most 8 sinks (the Liberty fanout limit). The SRAM clock pins are held
 off the tree while it is built and then join the nearest leaf of their own slice.
 Trunk nets that span 400 um or more get double width and spacing on Metal4 and
@@ -539,16 +541,32 @@ buffers later than it needed to be (2.33 to 3.18 ns, run 10). The clock tree sta
 therefore balances the tree again before anything is routed (flow/clock_balance.tcl).
 It reads the arrivals with the tree's wires on Metal4 and Metal5 at 1.12 times their
 nominal resistance and capacitance, as the slow corner is extracted. Without any delay
-chain the latest sink arrives at 2.63 ns by that estimate. Taken from the root down,
+chain the latest sink arrived at 2.63 ns by that estimate with the root buffers in
+place, and at 2.47 ns without them. Taken from the root down,
 each chain keeps only as many buffers as leave every sink below it under that arrival
-plus 0.03 ns. A branch whose sinks all come more than 0.45 ns ahead of that target
+plus 0.03 ns. A branch whose sinks all come more than 0.35 ns ahead of that target
 then gets one or more buffers where it leaves the tree, and a flop that the builder
 hung straight on a branch buffer gets a buffer of its own, as does a sink with an
 edge slower than 0.2 ns. Clock buffers that drive more than 8 loads get a second
-driver. The 0.15 ns left below the skew limit covers the estimate, which stood
-within -0.15 and +0.13 ns of run 10's extraction for 98% of the sinks. Balancing the
+driver. The 0.25 ns left below the skew limit covers the estimate, which stood
+within -0.15 and +0.13 ns of run 10's extraction for 98% of the sinks, and the
+narrower window keeps the bank slices nearer their planned 0.25 ns. Balancing the
 routed tree instead, in a repair stage after routing, left 120 trunk nets open when
 they were routed again (run 11).
+
+Timing and electrical repair after routing runs in the route stage's own session
+(flow/route_repair.tcl, sourced after the detailed route and its antenna rounds).
+Nets that detour around the SRAM array come out far longer than the global route
+estimated, so the stage writes the routed database, extracts it at the slow and
+fast corners in separate processes, and reads both back. If a setup, hold, slew or
+capacitance miss remains, it repairs with margins (30% on slew and capacitance,
+0.05 ns on setup and hold), legalizes the new and resized cells around the others,
+which stay where they are, routes the changed nets globally and in detail, and
+repeats the antenna rounds; at most two rounds, and the last extraction is only
+reported. Repair in a later session of its own is off (FRF_REPAIR = 0 in
+flow/back_end.mk): a detailed route that reads the trunk's double-width wires from
+a saved database left trunk nets open (runs/12_clock_balance.rst), and routing the
+trunk afresh beside the finished wiring did not converge.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
