@@ -3,7 +3,8 @@ Runs
 
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
-08, on global-route parasitics for run 09, and extracted for runs 10 to 12. Overflow is the
+08, on global-route parasitics for run 09, and extracted for runs 10 to 13 (run 13: the routed database before
+its repair round). Overflow is the
 global-route estimate or result, hold the worst over every mode and corner.
 
 .. list-table::
@@ -137,6 +138,16 @@ global-route estimate or result, hold the worst over every mode and corner.
      - -0.07
      - 0
      - 0 (router and deck)
+     - 3,381 x 2,601
+     - 92,276 logic
+   * - `13 <13_route_repair.rst>`_
+     - cc1cf1d
+     - route stage with repair in its session, stopped in the first repair round's antenna pass
+     - -1.61
+     - -46.6
+     - -0.05
+     - 0
+     - 0 after the repair's route (stopped in its antenna pass)
      - 3,381 x 2,601
      - 92,276 logic
 
