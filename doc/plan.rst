@@ -562,8 +562,8 @@ fast corners in separate processes, and reads both back. If a setup, hold, slew 
 capacitance miss remains, it repairs with margins (30% on slew and capacitance,
 0.05 ns on setup and hold), legalizes the new and resized cells around the others,
 which stay where they are, routes the changed nets globally and in detail, and
-repeats the antenna rounds; at most two rounds, and the last extraction is only
-reported. Repair in a later session of its own is off (FRF_REPAIR = 0 in
+repeats the antenna rounds; one round, and the extraction after it is only
+reported (in run 13 the round's detailed route alone took 74 minutes at 8 threads). Repair in a later session of its own is off (FRF_REPAIR = 0 in
 flow/back_end.mk): a detailed route that reads the trunk's double-width wires from
 a saved database left trunk nets open (runs/12_clock_balance.rst), and routing the
 trunk afresh beside the finished wiring did not converge.

@@ -8,10 +8,13 @@
 # runs with margins: new and resized cells are legalized around the others,
 # which stay where they are, and the nets that changed are routed again
 # globally and in detail, with antenna rounds after. FRF_ROUTE_REPAIR_ROUNDS
-# (default 2) bounds the rounds; the last extraction is only reported.
+# (default 1) bounds the rounds; the last extraction is only reported. One
+# round: in run 13 the first round's detailed route of the changed nets took
+# 74 minutes at 8 threads and its antenna check then found 50 nets, so a
+# second round would add about as much again (runs/13_route_repair.rst).
 
 set ::frf_rr_block [ord::get_db_block]
-set ::frf_rr_rounds 2
+set ::frf_rr_rounds 1
 if {[info exists ::env(FRF_ROUTE_REPAIR_ROUNDS)]} {
   set ::frf_rr_rounds $::env(FRF_ROUTE_REPAIR_ROUNDS)
 }
