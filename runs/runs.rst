@@ -3,9 +3,10 @@ Runs
 
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
-08, on global-route parasitics for run 09, and extracted for runs 10 to 13 (run 13: the routed database before
-its repair round). Overflow is the
-global-route estimate or result, hold the worst over every mode and corner.
+08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
+its repair round; run 14: after it, as the flow's FLW-0792 reads it). Overflow is the
+global-route estimate or result, hold the worst over every mode and corner (runs 13
+and 14: mode func at the fast corner, as the route stage reads it).
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,16 @@ global-route estimate or result, hold the worst over every mode and corner.
      - -0.05
      - 0
      - 0 after the repair's route (stopped in its antenna pass)
+     - 3,381 x 2,601
+     - 92,276 logic
+   * - `14 <14_clean_signoff.rst>`_
+     - 2738709
+     - make signoff from a clean checkout: route stage with one repair round, final stage
+     - -1.56
+     - -191.7
+     - -0.22
+     - 0
+     - 0 (router)
      - 3,381 x 2,601
      - 92,276 logic
 
