@@ -94,7 +94,10 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        leaves little of the 2.7 ns insertion budget with default clock wiring.
      - Metal4/Metal5 trunk with double width and spacing, coarse gates beside the
        root, each SRAM on its slice's branch.
-     - insertion and skew script on the CTS and final databases (open)
+     - insertion and skew script on the CTS and final databases. Run 14 reads
+       2.110 to 2.610 ns and 0.500 ns on the final database with the slow
+       extracted SPEF, 2.158 to 2.501 ns and 0.343 ns on the CTS database: both
+       met (runs/14_clean_signoff.rst)
    * - R12
      - medium
      - The platform's 40 um macro halo does not fit the gaps beside a 500 um west
@@ -137,10 +140,10 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        input, so the late capture can leave it negative.
      - Hold repair at the fast corner after the clock tree, in modes func and
        shift.
-     - sign-off hold slack in every mode. Open: routed run 12 misses hold by up
-       to 0.07 ns at the fast corner on 16 endpoints, from slice transport
-       registers into A_DIN of their own SRAM, not at the gated storage
-       (runs/12_clock_balance.rst)
+     - sign-off hold slack in every mode. Open: routed run 14 misses hold by up
+       to 0.21 ns at the slow corner and 0.14 ns at the fast corner on 10 to 19
+       endpoints, from bank read-data registers into A_DIN of their own SRAM, not
+       at the gated storage (runs/14_clean_signoff.rst)
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -150,10 +153,10 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        2.7 ns and 0.6 ns.
      - scripts/clock_tree.tcl on the CTS and final databases. The CTS stage trims
        the tree builder's delay chains and lifts early branches
-       (flow/clock_balance.tcl). Run 12 reads 2.211 to 2.669 ns and 0.458 ns on
-       the CTS database and 2.185 to 2.710 ns and 0.525 ns extracted: skew met,
-       insertion open by 10 ps at the solver's determinant registers
-       (runs/12_clock_balance.rst)
+       (flow/clock_balance.tcl), and the clk pin drives the coarse gates
+       directly. Run 14 reads 2.158 to 2.501 ns and 0.343 ns on the CTS database
+       and 2.110 to 2.610 ns and 0.500 ns extracted: both met
+       (runs/14_clean_signoff.rst)
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes

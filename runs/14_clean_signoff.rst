@@ -1,12 +1,14 @@
 Run 14: ``make signoff`` from a clean checkout
-=============================================
+==============================================
 
 Run 14 is ``make signoff NUM_CORES=14`` in a clean clone of commit 2738709 (flow of
 0611f6d with the route repair bounded at one round, RTL of the freeze, 89e4a87),
 on an empty build folder, with the machine to itself. It started at 05:13; the
-route stage ended at 10:25, the final stage at 10:38, and the hand-off views, the
-sign-off run and the project's scripts followed. This record was written while
-the hand-off views were being made; their results are not in it yet.
+route stage ended at 10:25, the final stage at 10:38, the hand-off views at about
+10:45, and the sign-off run and the project's scripts followed; the target ended
+at 12:16, 7 hours 3 minutes after it began. Every step of the target ran. The
+sign-off step failed, on one stale pending row alone (see below), so the
+target's exit is a failure (``make: *** [Makefile:148: signoff] Error 1``).
 
 Synthesis to global route
 -------------------------
@@ -40,7 +42,7 @@ and the repair made the same edits (237 buffers and 124 resized cells for slew
 and capacitance, 67 setup endpoints, 124 hold buffers, 513 instances new,
 resized or moved). Its detailed route of the changed nets repeated run 13's
 (22,672 violations to none in 12 iterations, the three at 87 and 6 on about one
-thread for 14 minutes each), the antenna rounds after it inserted 123 and then 9
+thread for 12 to 16 minutes each, 72 minutes in all), the antenna rounds after it inserted 123 and then 9
 diodes, each followed by a detailed route to no violation, and the check after
 found none. The extraction of the result, which the one-round bound now only
 reports, read::
@@ -72,19 +74,112 @@ the Metal2 pin access of those rows. Not yet tried: extending the column gaps'
 blockages a few rows north of the array, so that the mouths of the gaps stay free
 of cells; that is a floorplan change and reruns the flow from the floorplan.
 
-A first reading of the extracted result
----------------------------------------
+The sign-off run in the target
+------------------------------
 
-A probe (openroad on 5_route.odb with the round's second extraction, the func
-SDC and propagated clocks, the stdcell fast Liberty at -40 C, not the flow's
-own corner setup) puts the worst setup path of clk at bank 8's read-data
-register into its own SRAM (-1.56 ns at the slow corner), then bank 2's replace
-register into its SRAM (-1.07 ns) and the solver's intake (-0.88 ns), and the
-worst hold paths on the bin_data inputs into the lanes (-0.84 ns at the fast
-corner; -1.72 ns is the worst hold slack over every path group, whose path
-was not printed). Its hold figures differ from the flow's
-FLW-0792 (-0.22 ns), which reads the flow's SDC; the sign-off run's figures are
-the ones that count, and the probe only shows where to look.
+``signoff run signoff/frf.toml --record --out build/signoff/frf`` on the final
+database, in modes func, shift and capture at the slow, typical and fast corners,
+ended::
+
+    SIGNOFF FAIL frf (not signed off): 25 passed; failed: clocks; open: slack,
+    electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The one failure is in the clocks check, whose 24 other items passed:
+``nothing fails under the pending row frf:clocks:*: remove the row``. Run 12's
+clock-pin slew miss (164 ps on one pin) is gone; the worst clock-pin slew is now
+89.5 ps, the clock skew 0.457 ns, the port skew 0.167 ns. The row was removed from
+signoff/pending, and a second whole sign-off run on the same database with the
+new rows is in the last section below.
+
+The open items, each with its pending row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, slow
+     - -1.569 ns, 47 of 26,970 endpoints, 28.69 ns in all; bank 8's read-data
+       register rdata[5] to its own SRAM's A_DIN[29]
+   * - hold, every mode
+     - -0.214 ns at slow (10 endpoints), -0.159 ns at typical (12), -0.141 ns at
+       fast (19); bank 3's read-data register rdata[0] to its own SRAM's A_DIN[0]
+   * - slew, every mode
+     - 81 pins at slow (worst _276413_/C1, 4.499 ns against 2.507 ns), 9 at
+       typical, 2 at fast (bank 8's A_DIN[29], 0.615 ns against 0.38 ns)
+   * - capacitance, every mode
+     - 17 pins at slow (worst fanout67566/X, 531.5 fF against 300 fF), 12 at
+       typical, 4 at fast
+   * - bench_bin_interval_cycles
+     - 11 cycles against the goal of 7 (LANES = 2)
+
+Everything else passed: lock, design, size, bench, structure, antenna,
+placement, coverage (lines 99.4%, branches 98.8%), equivalence, mutants (90%),
+grid, crossings, macros, parasitics, corners, gatesim, power, exceptions,
+constrained, sdc, routing, rtl, IR drop, DRC (the kit's main rules) and LVS. The
+routed design has 126,830 placed cells, 7.41 m of wire, no router violation and a
+utilization of 49.4% as the sign-off run counts it.
+
+A probe before the sign-off run
+-------------------------------
+
+Before the sign-off run's results came in, a probe (openroad on 5_route.odb with
+the round's second extraction, the func SDC and propagated clocks) found the same
+worst setup path (bank 8's read-data register into its SRAM, -1.56 ns). Its hold
+figures (-0.84 ns on the bin_data inputs, -1.72 ns worst) do not agree with the
+sign-off run's, which loads the constraints its own way; the difference was not
+traced, and the probe's hold figures are not used anywhere.
+
+The project's scripts in the target
+-----------------------------------
+
+After the sign-off step, the target ran the project's scripts on the final
+database and the hand-off views (figures from ../make_signoff.log of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - tests/latency/run.sh
+     - LATENCY PASS at offsets 0, 3 and 5: 15 cycles from acceptance to the last
+       write, bound 17
+   * - scripts/four_state.sh
+     - FOUR-STATE PASS, 12,993 checks
+   * - scripts/scan_shift.sh
+     - SCAN SHIFT PASS: chains 0 to 6 with 1,855 flops each and chain 7 with 96,
+       each unloading after exactly its length in shifts
+   * - scripts/idle_power.sh (typical SPEF of the hand-off views)
+     - IDLE POWER PASS: idle 6.031 mW is 7.1% of replay 84.826 mW, limit 15%
+   * - scripts/clock_tree.tcl, CTS database
+     - clk 2.158 to 2.501 ns, skew 0.343 ns; hclk 0.592 to 0.607 ns; PASS
+   * - scripts/clock_tree.tcl, final database with the slow SPEF
+     - clk 2.110 to 2.610 ns, skew 0.500 ns; hclk 0.555 to 0.590 ns; PASS
+   * - scripts/utilization.tcl, final
+     - 46.09% at the floorplan, 49.41% routed; PASS
+
+Run 12's insertion delay miss (2.710 ns) is gone with the clk pin driving the
+coarse gates directly, so the clock_insertion_skew row left signoff/pending.
+Six of the nine bank slices spread their sinks by more than the plan's 0.25 ns
+on the final database (0.26 to 0.35 ns); that is a plan figure, not a limit,
+and the skew over the whole tree meets its 0.6 ns.
+
+The second sign-off run
+-----------------------
+
+With the frf:clocks:* row removed from signoff/pending (commit 3659769),
+``signoff run signoff/frf.toml --record --out build/signoff/frf_14b`` on the same
+final database ended::
+
+    SIGNOFF OPEN frf (not signed off): 26 passed; open: slack, electrical,
+    goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The clocks check passed all its 24 items, and the open items of mode func carry
+the same figures as in the first run (compared item by item; the other modes
+were not compared). It read signoff/pending with the
+clock_insertion_skew row, a row of the project's own script that the sign-off
+command does not judge, which was removed afterwards once scripts/clock_tree.tcl
+had passed. Its --record wrote runs/signoff.csv.
 
 Picture
 -------
@@ -98,7 +193,18 @@ TopMetal1.
 What comes next
 ---------------
 
+* The worst setup path and one of the slew misses share a net: bank 8's SRAM
+  pin A_DIN[29] has a slew of 1.065 ns at the typical corner against 0.476 ns,
+  and the path into it misses by 1.57 ns. The 47 setup endpoints, the 81 slew
+  and 17 capacitance pins are few enough for a targeted repair of those nets on
+  the routed database, with parasitics extracted after each change; which nets
+  they are, and why their wires came out long, is to be read first.
 * Repair on extracted wires has to see the new nets' wires: the round's +0.05
-  ns on estimates came out as -1.56 ns setup and -0.22 ns hold extracted.
+  ns on estimates came out as -1.57 ns setup and -0.21 ns hold in the sign-off
+  run.
 * The column gaps' mouths north of the array are to be kept free of cells
   (see above) before the next full run.
+* The route stage takes 4 hours 15 minutes at 14 threads: seven antenna rounds,
+  each with its own detailed route, and about 55 minutes of detailed-route
+  iterations that run on about one thread (three of 12 to 16 minutes at bank 1's
+  corner in the repair round, one of 14 minutes in the first antenna round).

@@ -4,9 +4,9 @@ Runs
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
 08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
-its repair round; run 14: after it, as the flow's FLW-0792 reads it). Overflow is the
-global-route estimate or result, hold the worst over every mode and corner (runs 13
-and 14: mode func at the fast corner, as the route stage reads it).
+its repair round; run 14: the sign-off run). Overflow is the
+global-route estimate or result, hold the worst over every mode and corner (run 13:
+mode func at the fast corner, as the route stage reads it).
 
 .. list-table::
    :header-rows: 1
@@ -153,12 +153,12 @@ and 14: mode func at the fast corner, as the route stage reads it).
      - 92,276 logic
    * - `14 <14_clean_signoff.rst>`_
      - 2738709
-     - make signoff from a clean checkout: route stage with one repair round, final stage
-     - -1.56
-     - -191.7
-     - -0.22
+     - make signoff from a clean checkout: route stage with one repair round, GDS, sign-off run
+     - -1.57
+     - -28.7
+     - -0.21
      - 0
-     - 0 (router)
+     - 0 (router and deck)
      - 3,381 x 2,601
      - 92,276 logic
 
