@@ -70,7 +70,21 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# one bin-vector every 7 cycles with 3 lanes
+# one bin-vector every 11 cycles: trial synthesis set LANES to 2, which the
+# statement of work accepts (2 to 4 lanes, a vector every 11 to 6 cycles)
 [[goal]]
 figure = "bench_bin_interval_cycles"
-max = 7.0
+max = 11.0
+
+# outline at RTL freeze: 46% starting utilization of the frozen netlist,
+# die 3,400.64 x 2,620.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 8912000
+
+# rectangle, 1.3:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.29
+max = 1.31
