@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was read by engineers who had no part in it, with only the requirements and
-the plan in hand. Each worked concrete cases through it and reported the faults that it
-could show. A second reading of the plan and requirements added cases S1 to S4. The
-table keeps each failing case, the fix that went into the specification, and the
-bench run or flow run that covers it. Bench runs are named by their case (for example
+The plan was checked against the requirements by working concrete cases through
+it, with only the requirements and the plan as inputs; each case that shows a fault
+is a row. A second pass over the plan and requirements added cases S1 to S4, and
+rows found later from run records follow. The table keeps each failing case, the
+fix that went into the specification, and the bench run or flow run that covers
+it. Bench runs are named by their case (for example
 ``case=sequence``) and are listed in design.json.
 
 .. list-table::
@@ -189,3 +190,19 @@ bench run or flow run that covers it. Bench runs are named by their case (for ex
        3.31 ns (sign-off timing of run 10). On run 12's final layout, with the
        hand-off slow SPEF in OpenSTA, mode func: solver gate 0.52 ns, lanes gate
        1.14 ns, banks gate 3.13 ns
+   * - R18
+     - high
+     - Each slice's read register fed both its own accumulate adders, whose sums
+       drive A_DIN, and the solver's return multiplexers in the channel between
+       the top and middle rows. In run 14 the placer pulled bank 8's read
+       registers up to two channels north of its macro (y of 370 to 869 um
+       against a pin edge at 348 um), so its A_DIN nets crossed bank 5's macro:
+       -1.57 ns of setup on A_DIN[29], with a 217 fF net behind a buf_1 and a
+       293 fF fanout net on the read register's output.
+     - Solver reads return through a register of their own in each slice,
+       loaded only at the edge that brings a solver read's word
+       (return_bank[port][1]), so the read register feeds the slice's adders
+       alone and the return register can sit toward the solver. RTL after the
+       freeze, changed because of run 14's path report.
+     - tests/banks/run.sh (LANES = 2, three seeds) and the sign-off bench,
+       equivalence and size checks of run 15 (runs/15_closure.rst)

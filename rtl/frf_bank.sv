@@ -5,7 +5,10 @@
 // branch. The read register takes A_DOUT on every edge with no logic in front,
 // because the macro's clock-to-output leaves under a nanosecond of the cycle. A
 // write adds the transported product to the read register, or writes the product
-// alone when the line is replaced, and the sum drives A_DIN directly.
+// alone when the line is replaced, and the sum drives A_DIN directly. Solver reads
+// return through a register of their own, loaded only at the edges that bring a
+// solver read's word, so the read register feeds the slice's adders alone and
+// stays beside its macro.
 module frf_bank
   import frf_pkg::*;
 #(
@@ -23,7 +26,9 @@ module frf_bank
   input  logic [63:0]          direct_data,
   input  logic                 tag_read,
   input  logic [9:0]           tag_address,
-  output logic [63:0]          rdata
+  input  logic                 return_load,
+  output logic [63:0]          rdata,
+  output logic [63:0]          return_data
 );
 
   localparam int TERM1 = bank_term(BANK, 1);
@@ -151,6 +156,13 @@ module frf_bank
   // Read register
   always_ff @(posedge clk) begin
     rdata <= sram_rdata;
+  end
+
+  // Return register, for the solver's read bus
+  always_ff @(posedge clk) begin
+    if (return_load) begin
+      return_data <= sram_rdata;
+    end
   end
 
 endmodule

@@ -5,7 +5,7 @@
 // at E5+s, the line's tag is read at E1 and written at E3, and each bank registers
 // its access one cycle ahead. Two vectors can be in flight, the older one in the
 // previous context until its last write at E(I+4). Solver reads take the phases that
-// accumulation never uses and return through the slices' read registers.
+// accumulation never uses and return through the slices' return registers.
 module frf_banks
   import frf_pkg::*;
 (
@@ -162,7 +162,7 @@ module frf_banks
     read_base_q <= read_base;
   end
 
-  // Return pipeline: access registers, macro, read register
+  // Return pipeline: access registers, macro, return register
   logic [2:0] return_valid [2];
   logic [BANKS-1:0] return_bank [2][3];
   logic [2:0] return_half [2];
@@ -202,6 +202,7 @@ module frf_banks
 
   // Bank accesses
   logic [63:0] bank_rdata [BANKS];
+  logic [63:0] bank_return [BANKS];
   logic [9:0] tag_write_address;
   logic [63:0] direct_data;
 
@@ -232,7 +233,9 @@ module frf_banks
     logic next_replace;
     logic next_direct;
     logic [9:0] next_address;
+    logic return_load;
     logic [63:0] rdata;
+    logic [63:0] return_data;
 
     assign current_read = current_go && |(current_stage & (READ0 | READ1));
     assign current_write = current_go && |(current_stage & (WRITE0 | WRITE1));
@@ -240,6 +243,9 @@ module frf_banks
     assign previous_write = previous_go && |(previous_stage & (WRITE0 | WRITE1));
     assign previous_entry = |(previous_stage & WRITE1);
     assign solver_read = grant[bank];
+    // A solver read's word leaves the macro in the cycle that return_bank[port][1]
+    // marks, and the return register takes it at the end of that cycle
+    assign return_load = return_bank[0][1][bank] || return_bank[1][1][bank];
 
     if (bank == TAG_BANK) begin : g_tag
       assign tag_read = vec_issue;
@@ -277,10 +283,13 @@ module frf_banks
       .direct_data(direct_data),
       .tag_read(tag_read),
       .tag_address(issue_address),
-      .rdata(rdata)
+      .return_load(return_load),
+      .rdata(rdata),
+      .return_data(return_data)
     );
 
     assign bank_rdata[bank] = rdata;
+    assign bank_return[bank] = return_data;
   end
 
   assign tag_rdata = bank_rdata[TAG_BANK];
@@ -290,8 +299,8 @@ module frf_banks
     rd_data0 = '0;
     rd_data1 = '0;
     for (int index = 0; index < BANKS; index++) begin
-      rd_data0 = rd_data0 | ({64{return_bank[0][2][index]}} & bank_rdata[index]);
-      rd_data1 = rd_data1 | ({64{return_bank[1][2][index]}} & bank_rdata[index]);
+      rd_data0 = rd_data0 | ({64{return_bank[0][2][index]}} & bank_return[index]);
+      rd_data1 = rd_data1 | ({64{return_bank[1][2][index]}} & bank_return[index]);
     end
   end
 
