@@ -25,8 +25,10 @@ PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_chec
 
 all: place
 
-# The SRAM's Liberty gives A_DOUT a limit of 6.4e-14 pF, which stops the
-# resizer, so the flow reads copies that hold the 0.064 pF where its tables end
+# The flow platform's copy of the SRAM Liberty gives A_DOUT a max_capacitance
+# of "6.4e-14", farads in a library whose unit is 1 pF, which stops the
+# resizer. The kit's own Liberty gives 0.064 (64 fF), and the flow reads
+# copies that hold that value
 build/flow/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@

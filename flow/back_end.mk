@@ -11,11 +11,20 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 450
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Hold repair from the tree on, at both corners, with 0.15 ns in hand. The
+# SRAM's write hold on A_DIN is about 1 ns at the slow corner, and run 14 met
+# hold with 0.05 ns on estimates but missed by 0.05 ns on the first extraction
+# after detailed routing (runs/14_clean_signoff.rst).
+export HOLD_SLACK_MARGIN = 0.15
+
 # Global route. The layer figures and antenna repair are in the hooks, so
 # the stock antenna step is off.
 export PRE_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# One antenna round after detailed routing: each round is a detailed route of
+# its own, and run 14's five rounds took 80 minutes
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 
 # Detailed route and fill. Decap cells in the fill list break the kit's
 # Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.

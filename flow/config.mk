@@ -29,11 +29,17 @@ export ADDITIONAL_TYP_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(FRF_SRAM_LIBS)/$(FRF_SRAM)_fast_1p32V_m55C.lib
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.05
+# Slew and capacitance repair at every stage with 20% in hand: run 14's
+# extracted design had 81 slew and 17 capacitance pins over their limits at the
+# slow corner, on nets whose routed wires came out longer than the estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Floorplan: the core is sized from the synthesized area in the first hook
 export FRF_UTILIZATION = 0.46
 export FRF_ASPECT_RATIO = 1.3
+# Outline of the RTL freeze (runs/outline.rst), held for later netlists
+export FRF_CORE_SIZE = 3380.64 2600.64
 export FRF_CORE_MARGIN = 10
 export FRF_MACRO = $(FRF_SRAM)
 export FRF_MACRO_HALO = 10
@@ -48,6 +54,8 @@ export FRF_MACRO_CHANNEL = 140
 # vertical wires forced over the top row of macros, so the gaps are now 180 um
 # and kept free of cells by soft blockages (runs/05_clock_gates.rst)
 export FRF_MACRO_GAP = 180
+# The gap blockages reach this far north of the array, over the gap mouths
+export FRF_GAP_MOUTH = 60
 export PRE_FLOORPLAN_TCL = $(FRF_FLOW)/core_size.tcl
 export FOOTPRINT_TCL = $(FRF_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FRF_FLOW)/scan_replace.tcl

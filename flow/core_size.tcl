@@ -39,6 +39,16 @@ set site 0.48
 set height [expr {$row * round(sqrt($core_area / $::env(FRF_ASPECT_RATIO)) / $row)}]
 set width [expr {$site * round($height * $::env(FRF_ASPECT_RATIO) / $site)}]
 set margin $::env(FRF_CORE_MARGIN)
+utl::info FLW 711 [format "Core of %.2f x %.2f um at the planned utilization" $width $height]
+
+# The outline is fixed at its size at RTL freeze (runs/outline.rst) when
+# FRF_CORE_SIZE gives width and height; later netlists fill it to their own
+# utilization
+if {[info exists ::env(FRF_CORE_SIZE)] && [llength $::env(FRF_CORE_SIZE)] == 2} {
+  lassign $::env(FRF_CORE_SIZE) width height
+  utl::info FLW 712 [format "Core held at %.2f x %.2f um: %.2f%% of it is cells and macros" \
+    $width $height [expr {100.0 * ($cells + $macros) / ($width * $height)}]]
+}
 
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]

@@ -65,12 +65,16 @@ foreach name $macros {
 # Keep-out around each macro
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Soft blockages over the two column gaps, from the core's south edge to the top
-# of the array, keep global placement out of them. The gaps carry the vertical
-# buses from the lower channels to the solver, and with logic placed in them the
-# global router ran out of room at their mouths and crossed the macros instead.
+# Soft blockages over the two column gaps, from the core's south edge to
+# FRF_GAP_MOUTH um north of the array, keep global placement out of them. The
+# gaps carry the vertical buses from the lower channels to the solver, and with
+# logic placed in them the global router ran out of room at their mouths and
+# crossed the macros instead. With the blockages ending at the array's top edge,
+# the first rows north of it filled with small cells right where the read buses
+# leave the gaps, and run 14's detailed route sat on one thread there at bank 1's
+# north-west corner (runs/14_clean_signoff.rst).
 set first [[$block findInst [lindex $macros 0]] getBBox]
-set array_top [$first yMax]
+set array_top [expr {[$first yMax] + [ord::microns_to_dbu $::env(FRF_GAP_MOUTH)]}]
 set halo_dbu [ord::microns_to_dbu $halo]
 foreach column {0 1} {
   set left [[$block findInst [lindex $macros $column]] getBBox]

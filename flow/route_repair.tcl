@@ -55,6 +55,8 @@ proc frf_rr_misses {} {
   utl::info FLW 792 [format "setup %.4f ns, hold %.4f ns, %d slew and %d capacitance pins over" \
                        $setup $hold $slew $cap]
   report_tns
+  set ::frf_rr_found [dict create setup [expr {$setup < 0}] hold [expr {$hold < 0}] \
+                        electrical [expr {$slew > 0 || $cap > 0}]]
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0}]
 }
 
@@ -85,11 +87,19 @@ for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
   global_route -start_incremental
   set places [frf_rr_snapshot]
 
-  # New nets have no parasitics until they are routed (EST-0027); the
-  # margins allow for their wires
-  repair_design -slew_margin 30 -cap_margin 30
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05
+  # Only the classes that miss are repaired, so that the round touches the
+  # violators and leaves the rest of the routed design alone. New nets have
+  # no parasitics until they are routed (EST-0027); the margins allow for
+  # their wires, and the next extraction judges the result.
+  if {[dict get $::frf_rr_found electrical]} {
+    repair_design -slew_margin 30 -cap_margin 30
+  }
+  if {[dict get $::frf_rr_found setup]} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  }
+  if {[dict get $::frf_rr_found hold]} {
+    repair_timing -hold -hold_margin 0.1
+  }
   report_worst_slack -max
   report_worst_slack -min
 
@@ -124,10 +134,9 @@ for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
   detailed_route {*}$frf_rr_route_args
 
-  set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
+  # One antenna round at most, as after the first detailed route
+  if {[check_antennas]} {
     repair_antennas -allow_congestion
     detailed_route {*}$frf_rr_route_args
-    incr antenna_rounds
   }
 }

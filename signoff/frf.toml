@@ -32,7 +32,7 @@ reason = "scan flops replace the registers after synthesis and are stitched afte
 
 [[timing.macro_pin]]
 name = ["*/A_DOUT*"]
-reason = "the SRAM's Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a unit slip for the 0.064 pF where its tables end, which the SDC sets"
+reason = "the flow platform's copy of the SRAM Liberty, which sign-off reads, gives A_DOUT max_capacitance \"6.4e-14\", farads in a 1 pF unit, so 6.4e-14 pF; the kit's own Liberty gives 0.064 pF (64 fF), where the tables end, and the SDC sets that"
 
 # Scan ports, in every mode
 [[timing.port]]
