@@ -4,7 +4,8 @@ Runs
 One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
 08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
-its repair round; run 14: the sign-off run). Overflow is the
+its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
+the func SDC (probe grt_paths.tcl). Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
@@ -161,5 +162,15 @@ mode func at the fast corner, as the route stage reads it).
      - 0 (router and deck)
      - 3,381 x 2,601
      - 92,276 logic
+   * - `15 <15_closure.rst>`_
+     - b6b7367
+     - return register, outline held; synthesis to global route, not routed
+     - -1.24
+     - -63.7
+     - +0.13
+     - 0
+     - not routed
+     - 3,381 x 2,601
+     - 1,722,786 um2 of cells
 
 Sizing synthesis: `sizing.rst`.
