@@ -109,7 +109,7 @@ Schedule
 Each read return is registered at the solver's edge and converted to the intake
 format in the next cycle, so the return bus from the slices and the conversion
 (a leading-one search and a shift) each get a cycle. A buffer entry is therefore
-written two edges after its return leaves the slice's read register. The raw C0 and P0
+written two edges after its return leaves the slice's return register. The raw C0 and P0
 words, the tag and the flags that the header needs at the window's advance (Gyy at
 or below zero, g1 equal to zero) are taken directly from the return bus.
 The only intake read that can meet a write in the same cycle is that of g1 of the
@@ -136,8 +136,8 @@ arrive from age 16 of that line. A line with two references reads its buffer for
 last time when port B takes g2 of response 4, loaded at the end of age 16, and g1
 and g2 of response 5 come from the copy that port A kept at age 12. The first write
 of the line after next comes at the end of age 17 at the earliest (a return at age
-16, registered and then converted), and at age 19 with the slices' read engine,
-whose first return leaves three cycles after the request.
+16, registered and then converted), and at age 20 with the slices' read engine,
+whose first return leaves four cycles after the request.
 
 A product is said to start at the age at which its operands are selected. The
 multiplier registers the selected operands, forms two half arrays in its second

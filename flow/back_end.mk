@@ -16,6 +16,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # hold with 0.05 ns on estimates but missed by 0.05 ns on the first extraction
 # after detailed routing (runs/14_clean_signoff.rst).
 export HOLD_SLACK_MARGIN = 0.15
+# Delay cell put in front of SRAM input pins that miss hold after the tree
+# (flow/cts.tcl), and its delay at the slow corner in ns
+export FRF_PIN_HOLD_CELL = sg13g2_dlygate4sd3_1
+export FRF_PIN_HOLD_STEP = 0.7
 
 # Global route. The layer figures and antenna repair are in the hooks, so
 # the stock antenna step is off.

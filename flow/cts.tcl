@@ -77,6 +77,46 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 set ::clock_tree_built 1
 source $::env(FRF_SDC)
 estimate_parasitics -placement
+
+# Hold at the SRAM inputs. The macro's write hold is about 0.9 ns at the slow
+# corner, far longer than the path from a slice register through one adder
+# gate. Left to repair_timing, the delay cells went into the adders' carry
+# chains, which the long sums share: run 15's CTS database had three of them
+# (about 1.9 ns) on bank 0's A_DIN[31] setup path (runs/15_closure.rst).
+# A delay cell goes in front of each input pin whose hold slack is under the
+# margin, while the pin's setup slack can take it; repair_timing then sees what
+# is left.
+proc frf_pin_hold {} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set cell $::env(FRF_PIN_HOLD_CELL)
+  set step $::env(FRF_PIN_HOLD_STEP)
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $::env(FRF_MACRO)"] \
+              -filter "direction == input"]
+  set inserted 0
+  set skipped 0
+  foreach pin $pins {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    for {set round 0} {$round < 3} {incr round} {
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $hold] || $hold >= $margin} {
+        break
+      }
+      if {![string is double -strict $setup] || $setup < $step + 0.3} {
+        incr skipped
+        break
+      }
+      set net [get_nets -of_objects $pin]
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pin
+      incr inserted
+    }
+  }
+  utl::info FLW 773 "$inserted delay cells at SRAM input pins, $skipped pins left to repair_timing"
+}
+frf_pin_hold
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

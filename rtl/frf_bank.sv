@@ -7,8 +7,10 @@
 // write adds the transported product to the read register, or writes the product
 // alone when the line is replaced, and the sum drives A_DIN directly. Solver reads
 // return through a register of their own, loaded only at the edges that bring a
-// solver read's word, so the read register feeds the slice's adders alone and
-// stays beside its macro.
+// solver read's word, so the read register drives the slice's adders and this one
+// register and stays beside its macro. The return register takes the read
+// register's word a cycle later, since A_DOUT leaves the macro too late in the
+// cycle for a multiplexer and a long wire in front of a second register.
 module frf_bank
   import frf_pkg::*;
 #(
@@ -161,7 +163,7 @@ module frf_bank
   // Return register, for the solver's read bus
   always_ff @(posedge clk) begin
     if (return_load) begin
-      return_data <= sram_rdata;
+      return_data <= rdata;
     end
   end
 

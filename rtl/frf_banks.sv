@@ -162,11 +162,11 @@ module frf_banks
     read_base_q <= read_base;
   end
 
-  // Return pipeline: access registers, macro, return register
-  logic [2:0] return_valid [2];
-  logic [BANKS-1:0] return_bank [2][3];
-  logic [2:0] return_half [2];
-  logic [2:0] return_last;
+  // Return pipeline: access registers, macro, read register, return register
+  logic [3:0] return_valid [2];
+  logic [BANKS-1:0] return_bank [2][4];
+  logic [3:0] return_half [2];
+  logic [3:0] return_last;
   logic grant_last;
 
   assign grant_last = |pending && !(|(pending & ~granted));
@@ -180,7 +180,7 @@ module frf_banks
       if (!rst_n) begin
         return_valid[port] <= '0;
       end else begin
-        return_valid[port] <= {return_valid[port][1:0], |port_grant};
+        return_valid[port] <= {return_valid[port][2:0], |port_grant};
       end
     end
 
@@ -188,7 +188,8 @@ module frf_banks
       return_bank[port][0] <= port_grant;
       return_bank[port][1] <= return_bank[port][0];
       return_bank[port][2] <= return_bank[port][1];
-      return_half[port] <= {return_half[port][1:0], |(port_grant & grant_entry)};
+      return_bank[port][3] <= return_bank[port][2];
+      return_half[port] <= {return_half[port][2:0], |(port_grant & grant_entry)};
     end
   end
 
@@ -196,7 +197,7 @@ module frf_banks
     if (!rst_n) begin
       return_last <= '0;
     end else begin
-      return_last <= {return_last[1:0], grant_last};
+      return_last <= {return_last[2:0], grant_last};
     end
   end
 
@@ -243,9 +244,10 @@ module frf_banks
     assign previous_write = previous_go && |(previous_stage & (WRITE0 | WRITE1));
     assign previous_entry = |(previous_stage & WRITE1);
     assign solver_read = grant[bank];
-    // A solver read's word leaves the macro in the cycle that return_bank[port][1]
-    // marks, and the return register takes it at the end of that cycle
-    assign return_load = return_bank[0][1][bank] || return_bank[1][1][bank];
+    // A solver read's word is in the read register in the cycle that
+    // return_bank[port][2] marks, and the return register takes it at the end of
+    // that cycle
+    assign return_load = return_bank[0][2][bank] || return_bank[1][2][bank];
 
     if (bank == TAG_BANK) begin : g_tag
       assign tag_read = vec_issue;
@@ -299,8 +301,8 @@ module frf_banks
     rd_data0 = '0;
     rd_data1 = '0;
     for (int index = 0; index < BANKS; index++) begin
-      rd_data0 = rd_data0 | ({64{return_bank[0][2][index]}} & bank_return[index]);
-      rd_data1 = rd_data1 | ({64{return_bank[1][2][index]}} & bank_return[index]);
+      rd_data0 = rd_data0 | ({64{return_bank[0][3][index]}} & bank_return[index]);
+      rd_data1 = rd_data1 | ({64{return_bank[1][3][index]}} & bank_return[index]);
     end
   end
 
@@ -313,10 +315,10 @@ module frf_banks
     return position;
   endfunction
 
-  assign rd_valid = {return_valid[1][2], return_valid[0][2]};
-  assign rd_entry0 = {bank_index(return_bank[0][2]), return_half[0][2]};
-  assign rd_entry1 = {bank_index(return_bank[1][2]), return_half[1][2]};
-  assign rd_done = return_last[2];
+  assign rd_valid = {return_valid[1][3], return_valid[0][3]};
+  assign rd_entry0 = {bank_index(return_bank[0][3]), return_half[0][3]};
+  assign rd_entry1 = {bank_index(return_bank[1][3]), return_half[1][3]};
+  assign rd_done = return_last[3];
 
   // sweep_zero also covers the last sweep write, one cycle after banks_ready
   assign bank_busy = !banks_ready || sweep_zero || |pending_q || |return_valid[0] || |return_valid[1];
