@@ -108,8 +108,8 @@ proc frf_pin_hold {} {
         incr skipped
         break
       }
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $cell -net $net -load_pins $pin
+      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name frf_pin_hold_$inserted \
+        -net_name frf_pin_hold_net_$inserted
       incr inserted
     }
   }
