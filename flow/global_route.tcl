@@ -8,3 +8,10 @@
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+# Setup repair on the global routes without the rebuffer move. In run 15 it
+# strung 40 buf_1 in series beside bank 0's adders (530 rebuffer cells in all),
+# and bank 0's A_DIN[42] then missed by 1.24 ns at the slow corner on global
+# route parasitics (runs/15_closure.rst). Long nets are buffered by the
+# design repair before it.
+set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
