@@ -200,9 +200,15 @@ it. Bench runs are named by their case (for example
        -1.57 ns of setup on A_DIN[29], with a 217 fF net behind a buf_1 and a
        293 fF fanout net on the read register's output.
      - Solver reads return through a register of their own in each slice,
-       loaded only at the edge that brings a solver read's word
-       (return_bank[port][1]), so the read register feeds the slice's adders
-       alone and the return register can sit toward the solver. RTL after the
-       freeze, changed because of run 14's path report.
-     - tests/banks/run.sh (LANES = 2, three seeds) and the sign-off bench,
-       equivalence and size checks of run 15 (runs/15_closure.rst)
+       loaded only at the edge after the word reaches the read register
+       (return_bank[port][2]), so the read register drives the slice's adders
+       and that one register, and the return register can sit toward the
+       solver. A first version loaded the return register from A_DOUT, and
+       missed by 0.46 ns on run 15's CTS database, since A_DOUT leaves the macro
+       7.6 ns after A_CLK at the slow corner (runs/15_closure.rst); the return
+       pipeline is now one stage longer, and solver reads return four cycles
+       after the request. RTL after the freeze, changed because of run 14's path
+       report.
+     - tests/banks/run.sh (LANES = 2, three seeds); sign-off bench (15 of 15),
+       coverage and mutants on the RTL of commit d642594; equivalence, size and
+       timing in the sign-off run of run 16 (runs/16_closure.rst)
