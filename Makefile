@@ -105,7 +105,7 @@ final: eco $(FILL_RULES)
 # Hand-off views: GDS, LEF, netlist, the mode constraints, and SPEF and
 # Liberty for each corner, every corner in an openroad session of its own
 HANDOFF = build/handoff
-HANDOFF_INPUTS = flow/handoff.tcl flow/abstract.tcl $(wildcard constraints/*.sdc)
+HANDOFF_INPUTS = flow/handoff.tcl flow/handoff_sdc.tcl flow/abstract.tcl $(wildcard constraints/*.sdc)
 HANDOFF_ENV = FRF_ODB=$(RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)
 
 handoff: final
@@ -115,7 +115,6 @@ handoff: final
 	      $(HANDOFF_ENV) FRF_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/handoff.tcl || exit 1; done && \
 	    cp $(RESULTS)/6_final.gds $(HANDOFF)/frf.gds && \
 	    cp $(RESULTS)/6_final.v $(HANDOFF)/frf.v && \
-	    cp constraints/*.sdc $(HANDOFF)/sdc/ && \
 	    $(HANDOFF_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/abstract.tcl'
 
 # Floorplan and scan targets, on the floorplan and on the placed design

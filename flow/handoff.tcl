@@ -32,6 +32,7 @@ read_spef $spef
 # tree's insertion delay, so the clock source latency is taken out.
 set ::clock_tree_built 1
 source constraints/frf_func.sdc
+source flow/handoff_sdc.tcl
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name frf_$corner -cell_name frf $handoff/lib/frf_$corner.lib
 report_clock_latency -clocks clk
