@@ -142,24 +142,41 @@ class DrainPoint:
 
 # Products
 
-def cut(total):
-    if total == 1 << 31:
-        return (1 << 23) - 1
-    return total >> 8
+PRODUCT_MAX = (1 << 23) - 1
 
 
-def conj_product(a, b):
+def truncate(total):
+    return min(total >> 8, PRODUCT_MAX)
+
+
+def half_even(total):
+    kept = total >> 8
+    rest = total & 0xFF
+    if rest > 0x80 or (rest == 0x80 and kept & 1):
+        kept += 1
+    return min(kept, PRODUCT_MAX)
+
+
+# Truncation is the base revision's cut, round-half-even the ECO 1 revision's
+ROUNDINGS = {"truncate": truncate, "half-even": half_even}
+
+
+def cut(total, rounding="truncate"):
+    return ROUNDINGS[rounding](total)
+
+
+def conj_product(a, b, rounding="truncate"):
     (ar, ai), (br, bi) = a, b
-    return cut(ar * br + ai * bi), cut(ar * bi - ai * br)
+    return cut(ar * br + ai * bi, rounding), cut(ar * bi - ai * br, rounding)
 
 
-def power(a):
-    return cut(a[0] * a[0] + a[1] * a[1])
+def power(a, rounding="truncate"):
+    return cut(a[0] * a[0] + a[1] * a[1], rounding)
 
 
-def products(data):
-    cross = [conj_product(data[a], data[b]) for a, b in CROSS_PAIRS]
-    powers = [power(channel) for channel in data]
+def products(data, rounding="truncate"):
+    cross = [conj_product(data[a], data[b], rounding) for a, b in CROSS_PAIRS]
+    powers = [power(channel, rounding) for channel in data]
     return cross, powers
 
 
@@ -364,8 +381,9 @@ class Pass:
 class Model:
     """Applies commands in order and collects the expected records."""
 
-    def __init__(self, lanes=3):
+    def __init__(self, lanes=3, rounding="truncate"):
         self.lanes = lanes
+        self.rounding = rounding
         self.interval = -(-21 // lanes)
         self.records = []
         self.ctrl = 0
@@ -609,7 +627,7 @@ class Model:
 
         # Replace rule: the first write of a line in an average starts from the product
         lines = self.sums[average.number]
-        cross, powers = products(vector.data)
+        cross, powers = products(vector.data, self.rounding)
         if vector.line in lines:
             lines[vector.line].add(cross, powers)
         else:

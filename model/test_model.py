@@ -1,12 +1,14 @@
 """Checks of the port model against hand-worked numbers."""
 
+import itertools
+import random
 from fractions import Fraction
 
 import pytest
 
 from frf_model import (
-    CTRL, AVERAGES, SEQ_ERRORS, SINGULAR, PROGRESS, AhbRead, AhbWrite, CaseError, Drain, End, Idle,
-    Model, ResultLine, Vector, conj_product, power, products, solve_line, LineSums,
+    CROSS_PAIRS, CTRL, AVERAGES, SEQ_ERRORS, SINGULAR, PROGRESS, AhbRead, AhbWrite, CaseError, Drain, End,
+    Idle, Model, ResultLine, Vector, conj_product, cut, half_even, power, products, solve_line, LineSums,
 )
 
 QUIET = (0, 0)
@@ -184,3 +186,191 @@ def test_two_references_against_float_solve():
         re, im, bound = record.coefficients[6 + k]
         assert abs(complex(re, im) - h2) <= 1e-9 * abs(h2)
         assert abs(record.coherence[k][0] - coherence) <= 1e-9
+
+
+# Round-half-even cut of the ECO 1 revision
+
+LARGEST = (1 << 23) - 1
+EXTREMES = (-32768, -32767, -1, 0, 1, 32767)
+
+
+def nearest_even(total):
+    """total / 256 to the nearer integer, the even one on a tie, clamped at the top."""
+    low = total // 256
+    best = min((low, low + 1), key=lambda kept: (abs(256 * kept - total), kept % 2))
+    return min(best, LARGEST)
+
+
+def rounding_misses(rule):
+    """Sums near every half, at small and large magnitudes and at the clamp, where rule disagrees."""
+    totals = [1 << 31, (1 << 31) - 128, (1 << 31) - 129, -(1 << 31) + 32768]
+    for kept in (0, 1, 2, 3, -1, -2, -3, -4, 0xFFFF, 0x10000, -0x10001, LARGEST - 1, -(1 << 23)):
+        totals += [256 * kept + rest for rest in range(256)]
+    rng = random.Random(3)
+    totals += [rng.randrange(-(1 << 31) + 32768, (1 << 31) + 1) for _ in range(20000)]
+    return [total for total in totals if rule(total) != nearest_even(total)]
+
+
+def test_half_even_by_hand():
+    cases = {
+        128: 0, 384: 2, 640: 2, 896: 4,
+        -128: 0, -384: -2, -640: -2, -896: -4,
+        129: 1, 385: 2, -127: 0, -383: -1,
+        127: 0, 383: 1, -129: -1, -385: -2,
+        1 << 31: LARGEST, (1 << 31) - 128: LARGEST,
+    }
+    for total, kept in cases.items():
+        assert nearest_even(total) == kept, total
+        assert cut(total, "half-even") == kept, total
+
+
+def test_half_even_against_exact():
+    assert rounding_misses(half_even) == []
+
+
+def test_full_scale_products_round_half_even():
+    for ar, ai, br, bi in itertools.product(EXTREMES, repeat=4):
+        exact_re, exact_im = ar * br + ai * bi, ar * bi - ai * br
+        expected = (nearest_even(exact_re), nearest_even(exact_im))
+        assert conj_product((ar, ai), (br, bi), "half-even") == expected
+        assert power((ar, ai), "half-even") == nearest_even(ar * ar + ai * ai)
+    assert power((-32768, -32768), "half-even") == LARGEST
+    assert conj_product((-32768, -32768), (-32768, 32767), "half-even") == (128, -(1 << 23) + 128)
+
+
+def test_truncation_stays_the_default():
+    for total in (128, 384, -128, -129, 255, (1 << 31) - 1):
+        assert cut(total) == total >> 8
+    assert cut(1 << 31) == LARGEST
+    assert Model().rounding == "truncate"
+
+
+# Plausible faults of a rounder, each of which the exact check must catch
+def _rounder(round_up, clamp=True, carry_bits=None):
+    def rule(total):
+        kept = total >> 8
+        rounded = kept + int(round_up(total, kept, total & 0xFF))
+        if carry_bits is not None:
+            mask = (1 << carry_bits) - 1
+            rounded = (kept & ~mask) | (rounded & mask)
+        if clamp:
+            return min(rounded, LARGEST)
+        return ((rounded + (1 << 23)) & 0xFFFFFF) - (1 << 23)
+    return rule
+
+
+def _half_even_up(total, kept, rest):
+    return rest > 128 or (rest == 128 and kept & 1)
+
+
+WRONG_ROUNDINGS = {
+    "truncate": _rounder(lambda total, kept, rest: False),
+    "half up": _rounder(lambda total, kept, rest: rest >= 128),
+    "half down": _rounder(lambda total, kept, rest: rest > 128),
+    "half odd": _rounder(lambda total, kept, rest: rest > 128 or (rest == 128 and not kept & 1)),
+    "half away from zero": _rounder(lambda total, kept, rest: rest > 128 or (rest == 128 and total > 0)),
+    "tie without bits 6..0": _rounder(lambda total, kept, rest: rest >= 128 and kept & 1),
+    "even test on bit 9": _rounder(lambda total, kept, rest: rest > 128 or (rest == 128 and kept & 2)),
+    "adds 0x80 + bit 8": _rounder(lambda total, kept, rest: rest + 0x80 + (kept & 1) >= 256),
+    "adds 0x7e + bit 8": _rounder(lambda total, kept, rest: rest + 0x7E + (kept & 1) >= 256),
+    "no clamp": _rounder(_half_even_up, clamp=False),
+    "carry stops at bit 16": _rounder(_half_even_up, carry_bits=16),
+}
+
+
+@pytest.mark.parametrize("name", sorted(WRONG_ROUNDINGS))
+def test_exact_check_catches_wrong_rounding(name):
+    assert rounding_misses(WRONG_ROUNDINGS[name])
+
+
+# The ECO 1 directed case. At two lanes, Ck and the power of channel c go through lanes
+# k mod 2 and c mod 2, each lane with one rounder for the real and one for the imaginary sum.
+
+def _lane_sums(data):
+    sums = []
+    for k, (a, b) in enumerate(CROSS_PAIRS):
+        (ar, ai), (br, bi) = data[a], data[b]
+        sums += [(k % 2, 0, ar * br + ai * bi), (k % 2, 1, ar * bi - ai * br)]
+    sums += [(channel % 2, 0, re * re + im * im) for channel, (re, im) in enumerate(data)]
+    return sums
+
+
+def _corners(total):
+    kept, rest = total >> 8, total & 0xFF
+    sign = "+" if total > 0 else "-"
+    found = set()
+    if rest == 128:
+        found.add(("tie odd " if kept & 1 else "tie even ") + sign)
+    if rest == 129:
+        found.add("above half " + sign)
+    if rest == 127:
+        found.add("below half " + sign)
+    if total == 1 << 31:
+        found.add("clamp")
+    if abs(total) >= 1 << 30:
+        found.add("full scale")
+    if rest > 128 or (rest == 128 and kept & 1):
+        ones = ((kept ^ (kept + 1)).bit_length() - 1)
+        if ones >= 16:
+            found.add("carry " + sign)
+    return found
+
+
+def _rounding_case():
+    from gen_cases import build, case_rounding
+    case = case_rounding()
+    model, _, _ = build(case, 2, "half-even")
+    return case, model
+
+
+def test_rounding_case_reaches_every_corner_in_every_rounder():
+    case, _ = _rounding_case()
+    seen = {(lane, part): set() for lane in (0, 1) for part in (0, 1)}
+    for command in case.commands:
+        if isinstance(command, Vector) and command.counted:
+            for lane, part, total in _lane_sums(command.data):
+                seen[(lane, part)] |= _corners(total)
+    wanted = {f"{kind} {sign}" for kind in ("tie odd", "tie even", "above half", "below half", "carry")
+              for sign in "+-"} | {"full scale"}
+    for (lane, part), found in seen.items():
+        assert wanted - found == set(), (lane, part)
+        assert ("clamp" in found) == (part == 0), (lane, part)
+
+
+def _certainly_differ(wrong, right):
+    """The bench fails a design whose exact results are wrong's against right's expectation."""
+    if (wrong.header ^ right.header) & wrong.mask & right.mask:
+        return True
+    if right.sat_set & wrong.sat_clear or right.sat_clear & wrong.sat_set:
+        return True
+    for (re, im, bound), (right_re, right_im, right_bound) in zip(wrong.coefficients, right.coefficients):
+        if max(abs(re - right_re), abs(im - right_im)) > bound + right_bound:
+            return True
+    for (value, bound), (right_value, right_bound) in zip(wrong.coherence, right.coherence):
+        if abs(min(max(value, 0.0), 1.0) - min(max(right_value, 0.0), 1.0)) > bound + right_bound:
+            return True
+    return False
+
+
+@pytest.mark.parametrize("name", sorted(WRONG_ROUNDINGS))
+def test_rounding_case_catches_wrong_rounder(name, monkeypatch):
+    import frf_model
+    case, model = _rounding_case()
+    right = [record for record in model.records if isinstance(record, ResultLine)]
+    rule = WRONG_ROUNDINGS[name]
+
+    for lane, part in itertools.product((0, 1), (0, 1)):
+        if name == "no clamp" and part == 1:
+            continue  # an imaginary sum never reaches +2^31
+
+        def faulty_products(data, rounding, lane=lane, part=part):
+            cuts = [(rule if (l, p) == (lane, part) else half_even)(total) for l, p, total in _lane_sums(data)]
+            cross = [tuple(cuts[2 * k:2 * k + 2]) for k in range(len(CROSS_PAIRS))]
+            return cross, cuts[2 * len(CROSS_PAIRS):]
+
+        monkeypatch.setattr(frf_model, "products", faulty_products)
+        faulty = Model(2, "half-even")
+        faulty.run_commands(case.commands)
+        wrong = [record for record in faulty.records if isinstance(record, ResultLine)]
+        assert len(wrong) == len(right)
+        assert any(_certainly_differ(w, r) for w, r in zip(wrong, right)), (lane, part)
