@@ -8,6 +8,7 @@ from fractions import Fraction
 LINES = 400
 AVERAGE_MODULUS = 1 << 24
 COUNTER_MAX = 0xFFFF
+REJECTED_MAX = 0xFF
 SWEEP_CYCLES = 512
 SETTLE_CYCLES = 100
 DRAIN_TAIL = 64
@@ -36,6 +37,11 @@ CROSS_PAIRS = [(0, 1)] + [(0, 1 + k) for k in range(1, 7)] + [(1, 1 + k) for k i
 # A stale line carries STALE alone. Set this to report its flags from zero sums instead
 # (REF_SINGULAR, every COH_ZERO and, with one reference, every H2_ZERO, counted in SINGULAR).
 STALE_FLAGS_FROM_ZERO_SUMS = False
+
+# Revisions in delivery order. Each ECO revision carries the ones before it, so ECO 2
+# rounds its products as ECO 1 does.
+REVISIONS = ("base", "eco1", "eco2")
+
 
 
 class CaseError(Exception):
@@ -87,6 +93,7 @@ class CoreReset:
     status_after: int = 0
     expected: int = None
     mask: int = None
+    address: int = STATUS
 
 
 @dataclass
@@ -381,13 +388,24 @@ class Pass:
 class Model:
     """Applies commands in order and collects the expected records."""
 
-    def __init__(self, lanes=3, rounding="truncate"):
+    def __init__(self, lanes=3, rounding=None, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.lanes = lanes
-        self.rounding = rounding
         self.interval = -(-21 // lanes)
+        self.revision = revision
+        order = REVISIONS.index(revision)
+        if rounding is None:
+            rounding = "half-even" if order >= REVISIONS.index("eco1") else "truncate"
+        self.rounding = rounding
+        self.rejects = order >= REVISIONS.index("eco2")
         self.records = []
         self.ctrl = 0
         self.averages = 0
+        self.rejected = 0
+        self.rejected_copy = 0
+        self.just_reset = False
+        self.held_rejected = None
         self._reset_core()
         self.settle = None
         self.quiet = 0
@@ -412,6 +430,8 @@ class Model:
         self.completed = 0
         self.singular_known = True
         self.undrained = 0
+        self.frame_rejected = False
+        self._set_rejected(0)
 
     # Command dispatch
     def run_commands(self, commands):
@@ -427,6 +447,8 @@ class Model:
             End: self._end,
         }[type(command)]
         handler(command)
+        if not isinstance(command, (CoreReset, AhbReset)):
+            self.just_reset = False
 
     # Timing guards
     def _elapse(self, cycles):
@@ -435,6 +457,17 @@ class Model:
             kind, elapsed = self.settle
             elapsed += cycles
             self.settle = None if elapsed >= SETTLE_CYCLES else (kind, elapsed)
+        self._settle_copy()
+
+    # REJECTED as the hclk side holds it: None while a snapshot may still change it
+    def _settle_copy(self):
+        if self.ready and self.quiet >= SETTLE_CYCLES:
+            self.rejected_copy = self.rejected
+
+    def _set_rejected(self, value):
+        self.rejected = value
+        if self.rejected_copy != value:
+            self.rejected_copy = None
 
     def _pending(self, kind):
         if self.settle is not None and self.settle[0] == "run":
@@ -482,12 +515,20 @@ class Model:
         self.completed = 0
         self.singular = 0
         self.singular_known = not self.sending()
+        self._set_rejected(0)
 
     def sending(self):
         return self.undrained > 0 or (self.solving is not None and self.solving.next_line < LINES)
 
     def _ahb_read(self, command):
         address = command.address
+        if address == REJECTED and self.rejects:
+            value = self.held_rejected if self.just_reset else self.rejected_copy
+            if value is None:
+                raise CaseError("REJECTED read while a snapshot may still change it")
+            command.expected, command.mask = value, REJECTED_MAX
+            self._elapse(AHB_CYCLES)
+            return
         if address in SNAPSHOT_REGISTERS:
             if not self.ready:
                 raise CaseError("status read before WAIT_READY after a core reset")
@@ -517,6 +558,10 @@ class Model:
             return self.singular, 0xFFFF
         if address == ID:
             return 0x46524600 | (self.lanes << 4), 0xFFFFFFFF
+        if address == REJECTED and self.rejects:
+            if self.rejected_copy is None:
+                raise CaseError("REJECTED read while a snapshot may still change it")
+            return self.rejected_copy, REJECTED_MAX
         return 0, 0xFFFFFFFF
 
     # Idle, drain and resets
@@ -525,6 +570,7 @@ class Model:
 
     def _wait_ready(self, command):
         self.ready = True
+        self._settle_copy()
 
     def _drain(self, command):
         if self.solving is not None and self.solving.next_line < LINES:
@@ -550,20 +596,31 @@ class Model:
                                 f"{command.length} cycles ends after the release")
             if not self.ready or not self.drained or self.quiet < SETTLE_CYCLES:
                 raise CaseError("status read during a core reset without WAIT_READY, DRAIN and quiet cycles")
-            value, _ = self.read_register(STATUS)
-            command.expected, command.mask = value | 0x8, 0xF
+            if command.address == STATUS:
+                value, _ = self.read_register(STATUS)
+                command.expected, command.mask = value | 0x8, 0xF
+            elif command.address == REJECTED:
+                command.expected, command.mask = self.read_register(REJECTED)
+            else:
+                raise CaseError(f"register {command.address:03x} read during a core reset")
 
+        # The hclk copy holds through rst_n and is cleared by ahb_hresetn. The next
+        # snapshot is at least 16 clk cycles after the release.
+        held = 0 if command.both else self.rejected_copy
         self.records.append(SyncMarker(command.sync))
         if command.both:
             self.ctrl = 0
             self.averages = 0
             self._pending("run")
+            self.rejected_copy = 0
         self._reset_core()
         self._deliver(False)
         self.drained = True
         self.ready = False
         self.quiet = 0
         self._elapse(command.length + SWEEP_CYCLES)
+        self.just_reset = True
+        self.held_rejected = held
 
     def _ahb_reset(self, command):
         if command.sync:
@@ -572,12 +629,18 @@ class Model:
         self.averages = 0
         self._pending("run")
         self._deliver(True)
+        self.rejected_copy = 0 if self.rejected == 0 else None
         self.quiet = 0
         self._elapse(2 * command.length)
+        self.just_reset = True
+        self.held_rejected = 0
 
     def _end(self, command):
         if self.solving is not None and self.solving.next_line < LINES:
             raise CaseError("case ends while the solver waits on an open last frame")
+        # The bench reads REJECTED twice after the end
+        if self.rejects and self.rejected_copy is None:
+            raise CaseError("case ends while a snapshot may still change REJECTED")
 
     # Vectors
     def _vector(self, vector):
@@ -595,23 +658,30 @@ class Model:
 
         if vector.sof:
             self._close_frame()
-            self._open_frame()
+            self._open_frame(vector)
 
+        # A rejected frame discards every vector, and none of them is a sequence error
         previous = self.previous_line
-        if not self.frame_open or vector.line >= LINES or (previous is not None and vector.line <= previous):
-            self.seq_errors = min(self.seq_errors + 1, COUNTER_MAX)
-        else:
-            self._count(vector)
+        if not self.frame_rejected:
+            if not self.frame_open or vector.line >= LINES or (previous is not None and vector.line <= previous):
+                self.seq_errors = min(self.seq_errors + 1, COUNTER_MAX)
+            else:
+                self._count(vector)
 
         if vector.eof:
             self._close_frame()
 
-    def _open_frame(self):
+    def _open_frame(self, vector):
         self.frame_open = True
         self.frame_counted = False
         self.previous_line = None
         if self.average is None or self.average.frames == 0:
             self.average = Average(self.n, self.one_ref)
+
+        # ECO 2 takes bin_ovl from the sof vector alone
+        self.frame_rejected = self.rejects and vector.ovl
+        if self.frame_rejected:
+            self._set_rejected(min(self.rejected + 1, REJECTED_MAX))
 
     def _count(self, vector):
         average = self.average
@@ -643,6 +713,7 @@ class Model:
         if not self.frame_open:
             return
         self.frame_open = False
+        self.frame_rejected = False
         self.previous_line = None
         average = self.average
         if self.frame_counted and average.frames == average.n:

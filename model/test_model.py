@@ -7,15 +7,16 @@ from fractions import Fraction
 import pytest
 
 from frf_model import (
-    CROSS_PAIRS, CTRL, AVERAGES, SEQ_ERRORS, SINGULAR, PROGRESS, AhbRead, AhbWrite, CaseError, Drain, End,
-    Idle, Model, ResultLine, Vector, conj_product, cut, half_even, power, products, solve_line, LineSums,
+    CROSS_PAIRS, CTRL, AVERAGES, SEQ_ERRORS, SINGULAR, PROGRESS, REJECTED, STATUS, AhbRead, AhbReset,
+    AhbWrite, CaseError, CoreReset, Drain, End, Idle, Model, ResultLine, Vector, WaitReady, conj_product,
+    cut, half_even, power, products, solve_line, LineSums,
 )
 
 QUIET = (0, 0)
 
 
-def run(commands):
-    model = Model()
+def run(commands, **options):
+    model = Model(**options)
     model.run_commands(commands)
     return model, [record for record in model.records if isinstance(record, ResultLine)]
 
@@ -319,7 +320,7 @@ def _corners(total):
 def _rounding_case():
     from gen_cases import build, case_rounding
     case = case_rounding()
-    model, _, _ = build(case, 2, "half-even")
+    model, _, _ = build(case, 2, "eco1")
     return case, model
 
 
@@ -374,3 +375,173 @@ def test_rounding_case_catches_wrong_rounder(name, monkeypatch):
         wrong = [record for record in faulty.records if isinstance(record, ResultLine)]
         assert len(wrong) == len(right)
         assert any(_certainly_differ(w, r) for w, r in zip(wrong, right)), (lane, part)
+
+
+# Revisions
+
+def test_eco1_rounds_the_sums_only():
+    data = [(16, 12), QUIET, (16, 12)] + [QUIET] * 5
+    commands = start(1, True) + [Vector(0, data, sof=True, eof=True), Drain(), End()]
+    _, truncated = run(commands)
+    _, rounded = run(commands, revision="eco1")
+    assert truncated[0].exact["power"][:3] == [1, 0, 1]
+    assert rounded[0].exact["power"][:3] == [2, 0, 2]
+    assert rounded[0].exact["cross"][1] == [2, 0]
+
+
+def test_revision_picks_the_rounding():
+    assert [Model(revision=revision).rounding for revision in ("base", "eco1", "eco2")] == [
+        "truncate", "half-even", "half-even"]
+    assert Model(2, "half-even").rounding == "half-even"
+    with pytest.raises(ValueError):
+        Model(revision="eco3")
+
+
+# Rejected frames of ECO 2
+
+DATA = [(9000, 100), (-300, 8000)] + [(2000, -3000)] * 6
+
+
+def frame(lines, ovl=False, eof=True, flags=()):
+    lines = list(lines)
+    return [Vector(line, DATA, sof=index == 0, eof=eof and index == len(lines) - 1,
+                   ovl=ovl if index == 0 else index in flags) for index, line in enumerate(lines)]
+
+
+def settle_and_read(*addresses):
+    return [Drain(), Idle(100)] + [AhbRead(address) for address in addresses]
+
+
+def test_rejected_frame_writes_nothing():
+    # N = 2: a rejected frame first, between the two frames and after the last one
+    commands = start(2, False) + frame(range(3), ovl=True) + frame(range(3))
+    commands += frame(range(2), ovl=True) + frame(range(1, 3), eof=False) + frame(range(4), ovl=True)
+    commands += settle_and_read(PROGRESS, SEQ_ERRORS, REJECTED) + [End()]
+    model, lines = run(commands, revision="eco2")
+    assert len(lines) == 400
+    assert [line.header >> 9 & 0x1FF for line in lines[:4]] == [1, 2, 2, 0]
+    assert lines[3].header >> 36 & 1
+    assert [vector.counted for vector in commands if isinstance(vector, Vector)] == (
+        [False] * 3 + [True] * 3 + [False] * 2 + [True] * 2 + [False] * 4)
+    assert [read.expected for read in commands[-4:-1]] == [1 << 16, 0, 3]
+    assert [read.mask for read in commands[-4:-1]] == [0xFFFF01FF, 0xFFFF, 0xFF]
+
+
+def test_base_and_eco1_ignore_the_flag():
+    commands = start(2, False) + frame(range(3), ovl=True) + frame(range(3), ovl=True)
+    commands += settle_and_read(REJECTED) + [End()]
+    for revision in ("base", "eco1"):
+        _, lines = run(list(commands), revision=revision)
+        assert [line.header >> 9 & 0x1FF for line in lines[:4]] == [2, 2, 2, 0]
+        assert (commands[-2].expected, commands[-2].mask) == (0, 0xFFFFFFFF)
+
+
+def test_flag_without_sof_is_ignored():
+    # The flag on later vectors, on the eof vector and on a vector outside a frame
+    commands = start(1, False) + frame(range(4), flags=(1, 3))
+    commands += [Vector(9, DATA, ovl=True)] + settle_and_read(SEQ_ERRORS, REJECTED) + [End()]
+    _, lines = run(commands, revision="eco2")
+    assert [line.header >> 9 & 0x1FF for line in lines[:5]] == [1, 1, 1, 1, 0]
+    assert [read.expected for read in commands[-3:-1]] == [1, 0]
+
+
+def test_rejected_frames_in_a_row_and_the_next_average():
+    # Two rejected frames close the last frame, then a new average starts
+    commands = start(1, False) + frame(range(2), eof=False) + frame(range(3), ovl=True)
+    commands += frame(range(3), ovl=True) + frame(range(2, 4)) + settle_and_read(REJECTED) + [End()]
+    _, lines = run(commands, revision="eco2")
+    assert [line.average for line in lines[::400]] == [0, 1]
+    assert [line.header >> 9 & 0x1FF for line in lines[400:404]] == [0, 0, 1, 1]
+    assert commands[-2].expected == 2
+
+
+def test_rejected_frame_has_no_sequence_errors():
+    # Descending, repeated and out-of-range lines inside, then a vector outside any frame
+    lines = (5, 3, 3, 400, 2)
+    commands = start(1, False) + [Vector(line, DATA, sof=index == 0, eof=index == 4, ovl=index == 0)
+                                  for index, line in enumerate(lines)]
+    commands += [Vector(7, DATA)] + settle_and_read(SEQ_ERRORS, REJECTED, PROGRESS) + [End()]
+    _, results = run(commands, revision="eco2")
+    assert results == []
+    assert [read.expected for read in commands[-4:-1]] == [1, 1, 0]
+    run(commands)
+    assert [read.expected for read in commands[-4:-1]] == [5, 0, 1 << 16]
+
+
+def test_flagged_sof_rejects_whatever_its_line():
+    # The sof vector is out of range and flagged, the next one is in order
+    commands = start(1, False) + [Vector(400, DATA, sof=True, ovl=True), Vector(2, DATA, eof=True)]
+    commands += settle_and_read(SEQ_ERRORS, REJECTED) + [End()]
+    _, lines = run(commands, revision="eco2")
+    assert lines == []
+    assert [read.expected for read in commands[-3:-1]] == [0, 1]
+    _, lines = run(commands, revision="eco1")
+    assert lines[2].header >> 9 & 0x1FF == 1
+    assert [read.expected for read in commands[-3:-1]] == [1, 0]
+
+
+def test_in_frame_while_rejected():
+    commands = start(1, False) + frame(range(3), ovl=True, eof=False) + settle_and_read(STATUS, REJECTED)
+    commands += [Vector(9, DATA, eof=True)] + settle_and_read(STATUS) + [End()]
+    run(commands, revision="eco2")
+    reads = [command for command in commands if isinstance(command, AhbRead)]
+    assert [(read.expected & 0x3) for read in (reads[0], reads[2])] == [3, 1]
+    assert reads[1].expected == 1
+
+
+def counter_commands(frames):
+    commands = start(256, False)
+    for _ in range(frames):
+        commands += [Vector(0, DATA, sof=True, eof=True, ovl=True)]
+    return commands + settle_and_read(REJECTED) + [End()]
+
+
+def test_counter_saturates():
+    for frames, expected in ((254, 254), (255, 255), (256, 255), (258, 255)):
+        commands = counter_commands(frames)
+        run(commands, revision="eco2")
+        assert commands[-2].expected == expected
+
+
+def test_counter_cleared_by_a_start():
+    # Clearing RUN keeps the count, setting it again clears it
+    commands = start(1, False) + frame(range(2), ovl=True) + settle_and_read(REJECTED)
+    commands += [AhbWrite(CTRL, 0), Idle(100), AhbRead(REJECTED), AhbWrite(CTRL, 1), Idle(100), AhbRead(REJECTED)]
+    commands += [End()]
+    reads = [command for command in commands if isinstance(command, AhbRead)]
+    run(commands, revision="eco2")
+    assert [read.expected for read in reads] == [1, 1, 0]
+
+
+def test_stopped_core_does_not_count():
+    commands = start(1, False) + [AhbWrite(CTRL, 0), Idle(100)] + frame(range(2), ovl=True)
+    commands += settle_and_read(REJECTED) + [End()]
+    run(commands, revision="eco2")
+    assert commands[-2].expected == 0
+
+
+def test_reads_around_resets():
+    during = CoreReset(20, sync=1, status_after=4, address=REJECTED)
+    commands = start(1, False) + frame(range(3), ovl=True) + frame(range(3), ovl=True) + [Drain(), Idle(100)]
+    commands += [during, AhbRead(REJECTED), WaitReady(), AhbRead(REJECTED)]
+    commands += frame(range(3), ovl=True) + [Idle(100), AhbReset(2), AhbRead(REJECTED), Idle(100), AhbRead(REJECTED)]
+    commands += [CoreReset(5, both=True, sync=2), AhbRead(REJECTED), End()]
+    run(commands, revision="eco2")
+    assert (during.expected, during.mask) == (2, 0xFF)
+    reads = [command.expected for command in commands if isinstance(command, AhbRead)]
+    assert reads == [2, 0, 0, 1, 0]
+
+
+def test_unsettled_reads_are_refused():
+    with pytest.raises(CaseError):
+        run(start(1, False) + frame(range(3), ovl=True) + [AhbRead(REJECTED)], revision="eco2")
+    with pytest.raises(CaseError):
+        run(start(1, False) + frame(range(3), ovl=True) + [AhbReset(2), Idle(20), AhbRead(REJECTED)],
+            revision="eco2")
+    with pytest.raises(CaseError):
+        run(start(1, False) + frame(range(3), ovl=True) + [CoreReset(4, sync=1), AhbRead(REJECTED)],
+            revision="eco2")
+    with pytest.raises(CaseError):
+        run(start(1, False) + [CoreReset(20, sync=1, status_after=4, address=STATUS + 8)])
+    # Nothing changes in the base revision, which reads zero at any time
+    run(start(1, False) + frame(range(3), ovl=True) + [AhbRead(REJECTED)])
