@@ -72,7 +72,8 @@
       "+case=run_stop",
       "+case=resets",
       "+case=rates",
-      "+case=random"
+      "+case=random",
+      "+case=reject"
     ]
   },
   "spec": "doc/plan.rst",

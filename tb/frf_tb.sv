@@ -1,4 +1,4 @@
-// Self-checking top-level testbench of frf, driven by tests/cases/<case>/cmds.hex and expect.hex
+// Self-checking top-level testbench of frf, driven by the generated cases in tests/cases
 module frf_tb;
 
   timeunit 1ns;
@@ -121,6 +121,8 @@ module frf_tb;
 
   // Run state
   string case_name;
+  string case_folder;
+  string revision;
   int interval;
   real period_ns;
   real clk_drive;
@@ -712,7 +714,8 @@ module frf_tb;
 
   // Resets
   task automatic core_reset(input int cycles, input logic both, input int sync_id, input int status_after = 0,
-                            input logic [31:0] status_want = 32'd0, input logic [31:0] status_mask = 32'd0);
+                            input logic [31:0] status_want = 32'd0, input logic [31:0] status_mask = 32'd0,
+                            input logic [11:0] status_address = AddressStatus);
     if (cycles < CoreResetMinimum) begin
       fail($sformatf("case asks for a rst_n pulse of %0d cycles, below the minimum of %0d", cycles, CoreResetMinimum));
     end
@@ -753,7 +756,7 @@ module frf_tb;
           release_cycle = clk_cycle;
         end
         if (status_after > 0) begin
-          status_in_reset(status_after, status_want, status_mask);
+          status_in_reset(status_after, status_want, status_mask, status_address);
         end
       join
       clk_aligned = 1'b1;
@@ -762,17 +765,18 @@ module frf_tb;
   endtask
 
   // The copy must hold through the reset, also when a snapshot was crossing as it began
-  task automatic status_in_reset(input int after, input logic [31:0] want, input logic [31:0] mask);
+  task automatic status_in_reset(input int after, input logic [31:0] want, input logic [31:0] mask,
+                                 input logic [11:0] address);
     logic [31:0] status;
     repeat (after) @(posedge hclk);
     #(AhbDrive);
     ahb_aligned = 1'b1;
-    ahb_transfer(1'b0, AddressStatus, 32'd0, status);
+    ahb_transfer(1'b0, address, 32'd0, status);
     if (rst_n) begin
-      fail($sformatf("STATUS read %0d hclk cycles into rst_n ended after the release", after));
+      fail($sformatf("read of %03h %0d hclk cycles into rst_n ended after the release", address, after));
     end else if ((status & mask) != want) begin
-      fail($sformatf("STATUS reads %08h %0d hclk cycles into rst_n: expected %08h under mask %08h", status,
-                     after, want, mask));
+      fail($sformatf("%03h reads %08h %0d hclk cycles into rst_n: expected %08h under mask %08h", address,
+                     status, after, want, mask));
     end
   endtask
 
@@ -877,7 +881,7 @@ module frf_tb;
         end
         OpCoreReset: begin
           core_reset(int'(command[15:0]), command[16], int'(command[47:32]), int'(command[63:48]),
-                     command[95:64], command[127:96]);
+                     command[95:64], command[127:96], command[139:128] == 12'd0 ? AddressStatus : command[139:128]);
           if (command[16]) begin
             averages_written = 1;
           end
@@ -914,7 +918,7 @@ module frf_tb;
       expected[index] = {Sentinel, 56'd0};
     end
 
-    path = $sformatf("tests/cases/%s/cmds.hex", case_name);
+    path = $sformatf("%s/%s/cmds.hex", case_folder, case_name);
     handle = $fopen(path, "r");
     if (handle == 0) begin
       abort($sformatf("cannot open %s", path));
@@ -922,7 +926,7 @@ module frf_tb;
     $fclose(handle);
     $readmemh(path, commands);
 
-    path = $sformatf("tests/cases/%s/expect.hex", case_name);
+    path = $sformatf("%s/%s/expect.hex", case_folder, case_name);
     handle = $fopen(path, "r");
     if (handle == 0) begin
       abort($sformatf("cannot open %s", path));
@@ -1039,6 +1043,14 @@ module frf_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "";
       abort("no +case=NAME given");
+    end
+
+    // An ECO revision's expectations are in a folder of its own
+    case_folder = "tests/cases";
+    if ($value$plusargs("revision=%s", revision)) begin
+      if (revision != "base") begin
+        case_folder = {case_folder, "/", revision};
+      end
     end
     load_case();
 
