@@ -142,8 +142,10 @@ changes.
 Verification
 ------------
 
-The change ships as patches in eco/eco1: rtl.patch for the lane and
-unit_tests.patch for the lane testbench and the banks testbench.
+The change ships as patches in eco/eco1: rtl.patch for the lane,
+unit_tests.patch for the lane testbench and the banks testbench, and tests.patch,
+which points the top-level bench at the revision's own cases and adds the rounding
+run.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +166,10 @@ unit_tests.patch for the lane testbench and the banks testbench.
        round half to even
    * - tests/latency/run.sh
      - 15 cycles, as in the base
+   * - ``signoff run signoff/frf.toml --only bench``, with the cases of
+       ``model/gen_cases.py --revision eco1``
+     - All twelve runs pass (the eleven base cases with rounded results, and
+       rounding)
 
 Both testbenches fail on the base RTL (truncation). The lane testbench also fails
 on a rounder that goes half up, on a clamp without the rounding carry (on the
@@ -173,4 +179,5 @@ The top-level bench was run on the changed RTL with the base revision's cases
 (``signoff run signoff/frf.toml --only bench``). Ten of its eleven runs fail, for
 example with a coefficient 0.2 away from its expected value in the coherence case,
 whose amplitudes are small. Only backpressure passes, because its results stay
-within their bounds. The bench has not been run on cases generated with rounding.
+within their bounds. The ECO 1 cases tell the two cuts apart in the same way, and the
+rounding case fails on the base RTL.

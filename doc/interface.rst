@@ -6,7 +6,9 @@ cross and auto spectra of every spectral line over an average of N frames, and
 streams one result line of 16 words per spectral line after each completed average.
 The host configures and observes it through a 32-bit AHB-Lite slave on the fabric
 clock. This document gives everything that is seen at the ports and registers. The
-internal structure is in plan.rst.
+internal structure is in plan.rst. The ECO 2 revision adds the rejection of frames
+that start with the front end's overload flag, and the text marks where it differs
+from the base revision.
 
 Ports
 -----
@@ -68,7 +70,9 @@ Ports
      - in
      - 1
      - clk
-     - Front-end overload flag. The base revision does not read it.
+     - Front-end overload flag. The base revision does not read it. In the ECO 2
+       revision it rejects the frame whose first vector carries it (see Rejected
+       frames).
    * - res_valid
      - out
      - 1
@@ -203,6 +207,32 @@ third average's last frame while two passes are queued (possible only with very
 short frames and N = 1) waits with bin_ready low until the active pass ends. A vector
 that is held while RUN is cleared is still written when it is released. Its tag names
 the abandoned average, so later averages replace those words.
+
+Rejected frames
+~~~~~~~~~~~~~~~
+
+This section applies to the ECO 2 revision. A frame whose first vector carries
+bin_ovl is rejected as a whole. bin_ovl is sampled only with a vector that has
+bin_sof, at the edge where that vector is taken (bin_valid and bin_ready high), and
+the source holds it stable with the other bin signals. It is not read with any
+other vector or while bin_valid is low, so an overload flagged later in a frame
+does not reject it. This sampling point awaits the front-end team's agreement.
+
+A vector with bin_sof and bin_ovl that is taken while RUN is in effect (rule 1)
+closes the open frame, as every bin_sof does, and opens a rejected frame. Every
+vector of the rejected frame, the first one included, is then discarded. It writes
+no sum and no tag, does not count towards the frames of the average, starts no
+solver pass and is not counted in SEQ_ERRORS, whatever its line. The rejected frame
+closes like any other frame, at its vector with bin_eof, at the next vector with
+bin_sof or when RUN is cleared. STATUS shows IN_FRAME while it is open.
+
+Since a rejected frame is never counted, an average still takes N counted frames,
+and the next frame that is not rejected takes the rejected frame's place. An average
+takes its number at its first counted vector, so a rejected frame at the start of an
+average or of a run uses no average number. REJECTED counts each rejected frame once,
+at its first vector, and saturates at 255. We chose saturation, like SEQ_ERRORS and
+SINGULAR, so that a host that reads it seldom never sees a small count after many
+rejections.
 
 Products
 ~~~~~~~~
@@ -357,14 +387,16 @@ transfer ever waits for the core, also while the core is in reset.
    * - 0x018
      - REJECTED
      - RO
-     - Reserved, reads zero
+     - Reserved in the base revision, reads zero. In ECO 2, [7:0] frames rejected
+       by bin_ovl since the last start (saturates at 0xFF).
    * - 0x01C
      - ID
      - RO
      - 0x4652_46L0 with L the number of product lanes in bits 7:4
 
-The counters PROGRESS, SEQ_ERRORS and SINGULAR are cleared when the core sees RUN
-set after it was clear, and by rst_n.
+The counters PROGRESS, SEQ_ERRORS and SINGULAR, and REJECTED in the ECO 2
+revision, are cleared when the core sees RUN set after it was clear, and by rst_n.
+ahb_hresetn does not clear them in the core.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -383,9 +415,9 @@ cycles each way, so the core follows a register write within about 200 ns.
 Status snapshot
 ~~~~~~~~~~~~~~~
 
-STATUS, PROGRESS, SEQ_ERRORS and SINGULAR are copies taken in the core every 16
-clk cycles and carried to hclk by a second handshake with held data. A read returns
-the last copy that arrived. During a core reset the copy holds its last value, with
+STATUS, PROGRESS, SEQ_ERRORS and SINGULAR (and REJECTED in the ECO 2 revision) are
+copies taken in the core every 16 clk cycles and carried to hclk by a second
+handshake with held data. A read returns the last copy that arrived. During a core reset the copy holds its last value, with
 CORE_NOT_READY set until the first copy after the core's tag sweep. After ahb_hresetn
 the copy reads zero, with CORE_NOT_READY set, until the next copy arrives.
 
@@ -443,3 +475,22 @@ Where requests meet
    * - Vector with bin_sof while the previous vector is held
      - The held vector has already closed its frame when it was taken, so the
        solver can finish and the hold ends.
+   * - Rejected frame after the last frame of an average (ECO 2)
+     - Its bin_sof closes the last frame, so the average is complete and solved,
+       and PROGRESS counts it.
+   * - Frame closed by the next bin_sof while it is rejected (ECO 2)
+     - The next frame is rejected only if its own first vector carries bin_ovl.
+   * - RUN cleared in a rejected frame (ECO 2)
+     - The rejected frame closes. An average with counted frames before it cannot
+       have started its last frame, because the rejected frame's bin_sof would
+       have completed the average, so that average is abandoned. REJECTED keeps
+       its value until RUN is set again.
+   * - Vector with bin_sof and bin_ovl while RUN is clear (ECO 2)
+     - Discarded without any count (rule 1), REJECTED included.
+   * - rst_n in a rejected frame (ECO 2)
+     - The core clears the rejected frame and REJECTED. The copy holds its last
+       value until the first snapshot after the release, which brings zero.
+   * - ahb_hresetn in a rejected frame (ECO 2)
+     - The copy of REJECTED reads zero until the next snapshot, which brings the
+       core's count back. The reset clears RUN, which closes the rejected frame
+       as above.
