@@ -43,7 +43,6 @@ STALE_FLAGS_FROM_ZERO_SUMS = False
 REVISIONS = ("base", "eco1", "eco2")
 
 
-
 class CaseError(Exception):
     """A case whose outcome would depend on timing, or would hang the bench."""
 
