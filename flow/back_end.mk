@@ -20,6 +20,10 @@ export HOLD_SLACK_MARGIN = 0.15
 # (flow/cts.tcl), and its delay at the slow corner in ns
 export FRF_PIN_HOLD_CELL = sg13g2_dlygate4sd3_1
 export FRF_PIN_HOLD_STEP = 0.7
+# Setup slack, on placement estimates, that a pin keeps beyond the cell's
+# delay. With 0.3 ns, seven of run 16's 980 cells sat on pins that missed setup
+# at global route (runs/16_closure.rst).
+export FRF_PIN_HOLD_GUARD = 1.5
 
 # Global route. The layer figures and antenna repair are in the hooks, so
 # the stock antenna step is off.

@@ -84,8 +84,10 @@ estimate_parasitics -placement
 # chains, which the long sums share: run 15's CTS database had three of them
 # (about 1.9 ns) on bank 0's A_DIN[31] setup path (runs/15_closure.rst).
 # A delay cell goes in front of each input pin whose hold slack is under the
-# margin, while the pin's setup slack can take it; repair_timing then sees what
-# is left.
+# margin, while the pin's setup slack can take it with FRF_PIN_HOLD_GUARD to
+# spare; repair_timing then sees what is left. A data bit whose sum also has a
+# long carry needs its delay on the bit's own short path, which repair_timing
+# can find, and a cell at the pin delays both.
 proc frf_pin_hold {} {
   set margin $::env(HOLD_SLACK_MARGIN)
   set cell $::env(FRF_PIN_HOLD_CELL)
@@ -104,7 +106,7 @@ proc frf_pin_hold {} {
       if {![string is double -strict $hold] || $hold >= $margin} {
         break
       }
-      if {![string is double -strict $setup] || $setup < $step + 0.3} {
+      if {![string is double -strict $setup] || $setup < $step + $::env(FRF_PIN_HOLD_GUARD)} {
         incr skipped
         break
       }
