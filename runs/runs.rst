@@ -5,7 +5,8 @@ One row per flow run that decided something. WNS and TNS are the slow corner in
 mode func at the stage reached: after detailed placement with ideal clocks up to run
 08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
 its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
-the func SDC (probe grt_paths.tcl). Overflow is the
+the func SDC (probe grt_paths.tcl); run 16 at the route session's first
+extraction (flow SDC, both corners). Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
@@ -172,5 +173,15 @@ mode func at the fast corner, as the route stage reads it).
      - not routed
      - 3,381 x 2,601
      - 1,722,786 um2 of cells
+   * - `16 <16_closure.rst>`_
+     - 62f012a
+     - return register a cycle later, pin hold cells; route stage, first extraction
+     - -1.54
+     - -26.5
+     - +0.05
+     - 0
+     - 0 after the first detailed route
+     - 3,381 x 2,601
+     - 46.62% of the core
 
 Sizing synthesis: `sizing.rst`.
