@@ -99,7 +99,62 @@ bank 4's ``replace_q`` could not be rebuffered (RSZ-0075). In all, 331 instances
 were new, resized or moved.
 
 The detailed route of the changed nets went from 15,733 violations to 64 in four
-iterations. It then ran its fifth iteration on one thread, 30% done and still at
-64 violations for over 15 minutes, as run 14's repair route did. The rest of the
-stage (its antenna round, the second extraction) and the later stages were still
-running when this record was written.
+iterations (about 13 minutes). Its fifth iteration then ran on one thread for 61
+minutes, at 30% done the whole time, and ended at 44 violations::
+
+    [INFO DRT-0199]   Number of violations = 44.
+    [INFO DRT-0267] cpu time = 01:01:55, elapsed time = 01:01:29
+
+The run was stopped at 18:43, early in the sixth iteration, because it would not
+have reached sign-off within the session. Run 14's repair route stalled the same
+way, and so did run 13's. So the stage's antenna round after the repair, the
+second extraction and everything after them did not run. Run 16 has no routed
+database and no sign-off run. The reports of the repair route do not show
+where the stalled worker was: the router writes its violation report only every
+fifth iteration.
+
+What run 16 settles, and what is left
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at the first extraction after detailed routing
+     - Run 14
+     - Run 16
+   * - Setup, slow (flow SDC)
+     - -1.61 ns
+     - -1.54 ns
+   * - Hold
+     - -0.05 ns
+     - +0.05 ns
+   * - Slew / capacitance pins over
+     - 88 / 34
+     - 24 / 21
+   * - First detailed route
+     - 55 min, single-thread tail
+     - 56 min, no tail
+   * - Antenna nets after the first round
+     - 36
+     - 36
+
+Settled:
+
+- Hold at the SRAM inputs is met on extracted wires.
+- The first detailed route has no single-thread tail.
+- Electrical misses fall to a quarter.
+
+Left:
+
+- Setup at the slow corner, led by A_DIN of banks 5 and 8 through their adders.
+  Delay cells sit on carry chains there, one of them at a pin.
+- The antenna nets left after one round.
+- The route-session repair round. Its detailed route stalls on one thread for an
+  hour or more, so it is the step to replace. The next setup and electrical
+  repair has to be done before detailed routing, or by an ECO small enough to
+  route quickly.
+
+The next run keeps the pin-level hold cells only where a pin has 1.5 ns of setup
+slack beyond the cell (commit fd2f63d). It is being tried at global route from
+run 16's placement (runs/17_pin_guard.rst).
+

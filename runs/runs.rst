@@ -175,7 +175,7 @@ mode func at the fast corner, as the route stage reads it).
      - 1,722,786 um2 of cells
    * - `16 <16_closure.rst>`_
      - 62f012a
-     - return register a cycle later, pin hold cells; route stage, first extraction
+     - return register a cycle later, pin hold cells; route stage to the first extraction, stopped in the repair round's detailed route
      - -1.54
      - -26.5
      - +0.05
