@@ -6,7 +6,8 @@ mode func at the stage reached: after detailed placement with ideal clocks up to
 08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
 its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
 the func SDC (probe grt_paths.tcl); run 16 at the route session's first
-extraction (flow SDC, both corners). Overflow is the
+extraction (flow SDC, both corners); run 17 on global-route parasitics with the
+func SDC. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
@@ -181,6 +182,16 @@ mode func at the fast corner, as the route stage reads it).
      - +0.05
      - 0
      - 0 after the first detailed route
+     - 3,381 x 2,601
+     - 46.62% of the core
+   * - `17 <17_pin_guard.rst>`_
+     - fd2f63d on b110bb0
+     - pin hold cells with a 1.5 ns setup guard; clock tree and global route from run 16's placement
+     - -0.65
+     - -12.8
+     - +0.03
+     - 0
+     - not routed
      - 3,381 x 2,601
      - 46.62% of the core
 
