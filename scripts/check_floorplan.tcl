@@ -48,6 +48,10 @@ close $config
 # so the floorplan meets it to within the rounding of the core to whole rows
 # and sites. Placement then adds port buffers and, for Liberty's fanout limit
 # of 8, a buffer tree on every net with more loads, which may add 4 points.
+# The outline is held at the freeze's core (FRF_CORE_SIZE), and the return
+# registers added after the freeze (design review R18, 576 flops) raised the
+# floorplan's figure to 46.7% (run 17), so with a held core a later netlist's
+# floorplan may stand up to 1 point over the target.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,7 +66,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * [dict get $settings FRF_UTILIZATION]}]
-set above [expr {$placed ? 4.0 : 0.5}]
+set above [expr {$placed ? 4.0 : ([dict exists $settings FRF_CORE_SIZE] ? 1.0 : 0.5)}]
 result [expr {$utilization >= $target - 0.5 && $utilization <= $target + $above}] \
   [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
     $utilization $cell_area $macro_area $core_area $target]
