@@ -12,7 +12,7 @@ MODES = flow func shift capture
 SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
 SRAM_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(SRAM)_$(corner).lib)
 
-SYNTH_INPUTS = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk $(SRAM_LIBS)
+SYNTH_INPUTS = flow/synth.tcl $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/config.mk $(SRAM_LIBS)
 CONSTRAINTS_INPUTS = $(wildcard constraints/*.sdc) flow/sdc_check.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/tracks.tcl \
   flow/fastroute.tcl flow/scan.tcl flow/scan_replace.tcl flow/floorplan.tcl flow/pdn.tcl \

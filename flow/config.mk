@@ -17,6 +17,10 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 9536.7
 export REMOVE_ABC_BUFFERS = 1
+# ABC maps each module on its own, and the netlist is flattened after it
+# (flow/synth.tcl): flat, ABC relaxed every cone to the depth of the solver's
+# deepest one (runs/18_module_mapping.rst)
+export SYNTH_SCRIPT = $(FRF_FLOW)/synth.tcl
 
 # SRAM macro and corners. The Liberty views are run-time copies made by the
 # top Makefile, with A_DOUT's max_capacitance written in pF.

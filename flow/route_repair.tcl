@@ -90,9 +90,11 @@ for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
   # Only the classes that miss are repaired, so that the round touches the
   # violators and leaves the rest of the routed design alone. New nets have
   # no parasitics until they are routed (EST-0027); the margins allow for
-  # their wires, and the next extraction judges the result.
+  # their wires, and the next extraction judges the result. Margins of 30%
+  # took run 16's round from 45 pins over to 473 repaired, and the detailed
+  # route of its 181 new buffers stalled (runs/16_closure.rst).
   if {[dict get $::frf_rr_found electrical]} {
-    repair_design -slew_margin 30 -cap_margin 30
+    repair_design -slew_margin 10 -cap_margin 10
   }
   if {[dict get $::frf_rr_found setup]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100
