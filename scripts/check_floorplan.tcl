@@ -48,10 +48,11 @@ close $config
 # so the floorplan meets it to within the rounding of the core to whole rows
 # and sites. Placement then adds port buffers and, for Liberty's fanout limit
 # of 8, a buffer tree on every net with more loads, which may add 4 points.
-# The outline is held at the freeze's core (FRF_CORE_SIZE), and the return
-# registers added after the freeze (design review R18, 576 flops) raised the
-# floorplan's figure to 46.7% (run 17), so with a held core a later netlist's
-# floorplan may stand up to 1 point over the target.
+# With FRF_CORE_SIZE the core is held at the outline of the RTL freeze, where
+# the frozen netlist filled 46%. Two changes after the freeze fill more of it:
+# the return registers of design review R18 (46.7% at run 17's floorplan) and
+# module-by-module mapping in synthesis (47.9% at run 18's), so a held core
+# may stand up to 2 points over the target, and the core itself is checked.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -66,7 +67,15 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * [dict get $settings FRF_UTILIZATION]}]
-set above [expr {$placed ? 4.0 : ([dict exists $settings FRF_CORE_SIZE] ? 1.0 : 0.5)}]
+set held [dict exists $settings FRF_CORE_SIZE]
+set above [expr {($placed ? 4.0 : 0.5) + ($held ? 1.5 : 0.0)}]
+if {$held} {
+  lassign [dict get $settings FRF_CORE_SIZE] held_width held_height
+  # The rows and sites round the core down by up to a row (3.78 um)
+  result [expr {$held_width - [um [$core dx]] < 4 && $held_height - [um [$core dy]] < 4 &&
+                [um [$core dx]] <= $held_width && [um [$core dy]] <= $held_height}] \
+    [format "core %.2f x %.2f um, held at %s x %s um" [um [$core dx]] [um [$core dy]] $held_width $held_height]
+}
 result [expr {$utilization >= $target - 0.5 && $utilization <= $target + $above}] \
   [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%%" \
     $utilization $cell_area $macro_area $core_area $target]
