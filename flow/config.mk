@@ -17,10 +17,11 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 9536.7
 export REMOVE_ABC_BUFFERS = 1
-# ABC maps each module on its own, and the netlist is flattened after it
-# (flow/synth.tcl): flat, ABC relaxed every cone to the depth of the solver's
-# deepest one (runs/18_module_mapping.rst)
+# ABC maps the bank slices on their own, and the netlist is flattened after
+# it (flow/synth.tcl): flat, ABC relaxed their accumulate adders to the depth
+# of the solver's deepest cone (runs/18_module_mapping.rst)
 export SYNTH_SCRIPT = $(FRF_FLOW)/synth.tcl
+export FRF_SYNTH_KEEP = frf_bank$$*
 
 # SRAM macro and corners. The Liberty views are run-time copies made by the
 # top Makefile, with A_DOUT's max_capacitance written in pF.

@@ -1,18 +1,22 @@
-# Synthesis: the flow's script, with ABC run on each module before the
-# netlist is flattened.
+# Synthesis: the flow's script, with the modules in FRF_SYNTH_KEEP mapped by ABC
+# on their own before the netlist is flattened.
 #
-# ABC maps a whole module against one required time, the arrival of its
-# deepest cone, and its area recovery relaxes every other cone to that depth.
-# Flat, the deepest cone of the solver set the depth of the whole design: in
-# run 17 each bank's 32-bit accumulate adder came out as a 40-gate carry chain.
-# Every module therefore keeps its hierarchy through mapping, so that each is
-# mapped against its own deepest cone, and the netlist is flattened right after
-# ABC, which names the registers as a flat synthesis does.
+# ABC maps a module against one required time, the arrival of its deepest
+# cone, and its area recovery relaxes every other cone to that depth. Flat, the
+# deepest cone of the solver set the depth of the whole design, and in run 17
+# each bank's 32-bit accumulate adder came out as a 40-gate carry chain into
+# its SRAM's A_DIN. A delay target does not help, since ABC drops one that the
+# deepest cone cannot meet. The listed modules therefore keep their hierarchy
+# through mapping, and the netlist is flattened right after ABC, which names
+# the registers as a flat synthesis does. Mapping every module so took the
+# netlist over the size limit (runs/18_module_mapping.rst).
 
 proc frf_keep_modules {name element op} {
   if {![info exists ::frf_kept]} {
     set ::frf_kept 1
-    keep_hierarchy
+    foreach pattern $::env(FRF_SYNTH_KEEP) {
+      keep_hierarchy $pattern
+    }
   }
 }
 
