@@ -50,9 +50,9 @@ close $config
 # of 8, a buffer tree on every net with more loads, which may add 4 points.
 # With FRF_CORE_SIZE the core is held at the outline of the RTL freeze, where
 # the frozen netlist filled 46%. Two changes after the freeze fill more of it:
-# the return registers of design review R18 (46.7% at run 17's floorplan) and
-# module-by-module mapping in synthesis (47.9% at run 18's), so a held core
-# may stand up to 2 points over the target, and the core itself is checked.
+# the return registers of design review R18 (46.69% at run 17's floorplan) and
+# the bank slices' own mapping in synthesis (46.76% at run 18's), so a held
+# core may stand up to 1 point over the target, and the core itself is checked.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -68,7 +68,7 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [expr {100.0 * [dict get $settings FRF_UTILIZATION]}]
 set held [dict exists $settings FRF_CORE_SIZE]
-set above [expr {($placed ? 4.0 : 0.5) + ($held ? 1.5 : 0.0)}]
+set above [expr {($placed ? 4.0 : 0.5) + ($held ? 0.5 : 0.0)}]
 if {$held} {
   lassign [dict get $settings FRF_CORE_SIZE] held_width held_height
   # The rows and sites round the core down by up to a row (3.78 um)
