@@ -577,6 +577,19 @@ Scan uses eight chains, 0 to 6 on clk and 7 on hclk, so no chain crosses a clock
 none needs a lockup latch. No chain ends on a synchronizer's first stage. The SRAMs'
 BIST inputs are tied inactive, A_BM high and A_DLY to 1.
 
+Synthesis
+---------
+
+Yosys maps the RTL with Booth-encoded multipliers, the Kogge-Stone carry map and
+ABC's area script against the typical Liberty. ABC maps a module against the
+arrival of its deepest cone, and flat synthesis relaxed each bank slice's
+accumulate adders to the depth of the solver's deepest cone, a 40-gate carry
+chain into A_DIN. The bank slices are therefore mapped on their own and the
+netlist is flattened after ABC (flow/synth.tcl). Mapping every module that way
+meets timing at zero wire load but takes the netlist to 104,710 logic cells,
+over the size limit of 96,000, while the slices alone give 95,542
+(runs/18_module_mapping.rst).
+
 Floorplan
 ---------
 
