@@ -94,3 +94,57 @@ check_floorplan.tcl; 47.92% with every module kept, 46.69% in run 17). The
 floorplan check allows a held core up to 1 point over the 46% target, checks
 the core against FRF_CORE_SIZE, and says why. Its new core item was seen to
 fail on a setting of 3300 x 2538 um.
+
+The run, up to the route stage
+------------------------------
+
+Stage times at 12 threads, with a second job of up to 8 threads on the machine
+from the detailed route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - synthesis
+     - 4 min (20:42 to 20:46)
+     - 95,542 logic cells (size check counting), 13,696 flops
+   * - floorplan
+     - 1 min
+     - 46.83% of the held core, 13,689 scan flops
+   * - placement
+     - 24 min, of which global placement 18
+     - 48.08% placed; floorplan check 57 of 57; ``signoff run --early`` on
+       3_place.odb: SIGNOFF PARTIAL, 4 passed
+   * - clock tree
+     - 8 min
+     - 1,061 delay cells at SRAM input pins (13 pins left to repair); setup
+       repair from -1.679 ns to -0.00 ns, 3,079 hold buffers; setup -0.00 ns,
+       hold +0.15 ns (flow SDC)
+   * - global route
+     - 18 min (run 16: 36)
+     - no overflow (Metal2 24%, Metal3 27%); setup repair on 1,548 endpoints
+       from -0.536 ns to -0.491 ns (flow SDC, solver multiplier 2's low[33], 56
+       endpoints, 6.9 ns in all), 846 cells resized, 124 hold buffers; antenna
+       repair with a 70% ratio margin from 463 nets to none (266 diodes)
+   * - first detailed route
+     - 94 min (21:44 to 23:18)
+     - 61,186 violations after the first iteration, 831 after the fourth, none
+       after the eighth
+   * - antenna round
+     - from 23:24
+     - 290 nets over the ratio on the routed wires, 580 diodes
+
+The probe of run 17 on 5_1_grt.odb (func SDC, global-route parasitics)
+reads setup -0.73 ns, TNS -26.1 ns and hold +0.13 ns at both corners (run 17:
+-0.65 ns, -12.8 ns, +0.03 ns). No bank's A_DIN is among the failing endpoints
+any more. The worst are the solver intake's ``upper[1]`` registers, fed from
+``held_data[34]`` through the integer-to-float conversion, where a nand3_1
+drives 100 fF at a slew of 1.37 ns (1.12 ns of delay) into a buffer tree: a
+sizing miss that the global route's repair left, not logic depth.
+
+The antenna repair at global route, with its 70% margin, ends with no net
+over the ratio on the global-route guides, and the detailed route's wires
+still break it on 290 nets. The guides' layer assignment does not predict the
+detailed router's wires closely enough for the margin to cover them.
