@@ -136,9 +136,9 @@ from the detailed route on:
      - from 23:24
      - 290 nets over the ratio on the routed wires, 580 diodes
 
-The probe used for run 17 (grt_paths.tcl), on run 18's 5_1_grt.odb with the func SDC and global-route parasitics,
-reads setup -0.73 ns, TNS -26.1 ns and hold +0.13 ns at both corners (run 17:
--0.65 ns, -12.8 ns, +0.03 ns). No bank's A_DIN is among the failing endpoints
+The probe used for run 17 (grt_paths.tcl), on run 18's 5_1_grt.odb with the
+func SDC and global-route parasitics, reads setup -0.73 ns, TNS -26.1 ns and
+hold +0.13 ns at both corners (run 17: -0.65 ns, -12.8 ns, +0.03 ns). No bank's A_DIN is among the failing endpoints
 any more. The worst are the solver intake's ``upper[1]`` registers, fed from
 ``held_data[34]`` through the integer-to-float conversion, where a nand3_1
 drives 100 fF at a slew of 1.37 ns (1.12 ns of delay) into a buffer tree: a
