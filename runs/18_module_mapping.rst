@@ -138,8 +138,11 @@ from the detailed route on:
 
 The probe used for run 17 (grt_paths.tcl), on run 18's 5_1_grt.odb with the
 func SDC and global-route parasitics, reads setup -0.73 ns, TNS -26.1 ns and
-hold +0.13 ns at both corners (run 17: -0.65 ns, -12.8 ns, +0.03 ns). No bank's A_DIN is among the failing endpoints
-any more. The worst are the solver intake's ``upper[1]`` registers, fed from
+hold +0.13 ns at both corners (run 17: -0.65 ns, -12.8 ns, +0.03 ns). No SRAM A_DIN pin misses setup (probe
+grt18b.tcl); the worst is bank 4's A_DIN[30] at +0.04 ns, where the
+``replace_q`` fanout tree uses buf_2 cells on 170 to 190 fF (1.3 ns) and
+three hold delay cells sit inside the carry chain (2.1 ns), as in run 17. Hold
+at the A_DIN pins is +0.35 ns at slow and +0.15 ns at fast. The worst are the solver intake's ``upper[1]`` registers, fed from
 ``held_data[34]`` through the integer-to-float conversion, where a nand3_1
 drives 100 fF at a slew of 1.37 ns (1.12 ns of delay) into a buffer tree: a
 sizing miss that the global route's repair left, not logic depth.
