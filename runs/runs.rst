@@ -6,8 +6,8 @@ mode func at the stage reached: after detailed placement with ideal clocks up to
 08, on global-route parasitics for run 09, and extracted for runs 10 to 14 (run 13: the routed database before
 its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
 the func SDC (probe grt_paths.tcl); run 16 at the route session's first
-extraction (flow SDC, both corners); run 17 on global-route parasitics with the
-func SDC. Overflow is the
+extraction (flow SDC, both corners); runs 17 and 18 on global-route parasitics
+with the func SDC. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
@@ -194,5 +194,17 @@ mode func at the fast corner, as the route stage reads it).
      - not routed
      - 3,381 x 2,601
      - 46.62% of the core
+   * - `18 <18_module_mapping.rst>`_
+     - 1f07151
+     - bank slices mapped on their own in synthesis; ``make signoff`` from an
+       empty build folder, recorded up to the antenna round after the first
+       detailed route (clean after eight iterations)
+     - -0.73
+     - -26.1
+     - +0.13
+     - 0
+     - 0 after the first detailed route
+     - 3,381 x 2,601
+     - 95,542 logic; 46.83% of the core
 
 Sizing synthesis: `sizing.rst`.
