@@ -133,8 +133,10 @@ from the detailed route on:
      - 61,186 violations after the first iteration, 831 after the fourth, none
        after the eighth
    * - antenna round
-     - from 23:24
-     - 290 nets over the ratio on the routed wires, 580 diodes
+     - from 23:24; one thread from about 00:02
+     - 290 nets over the ratio on the routed wires, 580 diodes; 15,762
+       violations after the first iteration, 99 after the fourth, then the
+       guide-tile iteration on one worker thread
 
 The probe used for run 17 (grt_paths.tcl), on run 18's 5_1_grt.odb with the
 func SDC and global-route parasitics, reads setup -0.73 ns, TNS -26.1 ns and
@@ -151,3 +153,23 @@ The antenna repair at global route, with its 70% margin, ends with no net
 over the ratio on the global-route guides, and the detailed route's wires
 still break it on 290 nets. The guides' layer assignment does not predict the
 detailed router's wires closely enough for the margin to cover them.
+
+The antenna round's detailed route
+----------------------------------
+
+The detailed route of the antenna round came down from 15,762 violations to 99
+in four iterations (00:02), and then ran its guide-tile iteration on a single
+worker thread of the 12 (48 minutes of that thread's time by 00:33, the
+process's resident memory at 12.9 GB). The first detailed route's report at its
+fifth iteration places its last violations in the top channel above bank 4,
+between x = 1,944 and 2,408 um at y = 824 to 920 um, on bank 4's
+``return_data`` nets, ``vec_replace`` and repair nets: the channel where bank
+4's slice logic, its return registers and the read buses of the middle row
+meet. This is the fourth run (13, 14, 16, 18) whose detailed route after a
+change to a routed design ends on one thread near the SRAM pins. The 580
+diodes are legalized into the channel rows before that route, and the channel
+rows hold the slices' cells.
+
+Not done in this run record: the route stage's repair round, the extraction,
+the final stage, the hand-off views and the sign-off run. The run was still in
+the antenna round's detailed route when this record was committed.
