@@ -163,12 +163,10 @@ worker thread of the 12 (48 minutes of that thread's time by 00:33, the
 process's resident memory at 12.9 GB). The first detailed route's report at its
 fifth iteration places its last violations in the top channel above bank 4,
 between x = 1,944 and 2,408 um at y = 824 to 920 um, on bank 4's
-``return_data`` nets, ``vec_replace`` and repair nets: the channel where bank
-4's slice logic, its return registers and the read buses of the middle row
-meet. This is the fourth run (13, 14, 16, 18) whose detailed route after a
-change to a routed design ends on one thread near the SRAM pins. The 580
-diodes are legalized into the channel rows before that route, and the channel
-rows hold the slices' cells.
+``return_data`` nets, ``vec_replace`` and repair nets, in the channel that
+holds bank 4's slice. This is the fourth run (13, 14, 16, 18) whose detailed
+route after a change to a routed design ends on one thread near the SRAM pins.
+Where the 580 diodes went was not read.
 
 Not done in this run record: the route stage's repair round, the extraction,
 the final stage, the hand-off views and the sign-off run. The run was still in
