@@ -21,7 +21,7 @@ PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_chec
   flow/supply_check.tcl
 
 .PHONY: all synth constraints floorplan place cts grt route eco final handoff check place-report \
-  power-sources signoff clean
+  power-sources signoff clean eco1 eco2
 
 all: place
 
@@ -117,6 +117,65 @@ handoff: final
 	    cp $(RESULTS)/6_final.v $(HANDOFF)/frf.v && \
 	    $(HANDOFF_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/abstract.tcl'
 
+# ECO revisions. Each is built in a copy of the sources with its patches
+# applied (ECO 2 on top of ECO 1), synthesized with the base's settings in a
+# flow folder of its own, and made by flow/eco_revision.tcl on the final
+# database of the revision before it. Each stage key takes in the key of the
+# revision before, so a change there rebuilds the ECO too.
+ECO = build/eco
+ECO_RESULTS = flow/results/ihp-sg13g2/frf/base
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  NUM_CORES=$(NUM_CORES)
+ECO_SOURCES = rtl tb tests model design.json
+ECO_SOURCE_INPUTS = $(shell find $(ECO_SOURCES) -type f -not -path 'tests/cases/eco*' -not -name '*.pyc') \
+  flow/eco_design.py
+ECO_ROUTE_INPUTS = flow/back_end.mk flow/eco_revision.tcl flow/eco_patch.py flow/extract.tcl flow/open_nets.py \
+  $(wildcard constraints/*.sdc)
+
+# Stages of one revision: $(1) its name, $(2) the folders it copies, $(3) the
+# stage that made the database it starts from, $(4) that database. The ECO's
+# bench cases are generated in the copy and reached from the project's root
+# through tests/cases/NAME, where the sign-off bench opens them.
+define eco_stages
+	$(STAGE) $(1)-sources $(ECO)/$(1)/design.json none -- $(ECO_SOURCE_INPUTS) eco/$(1)/rtl.patch \
+	  eco/$(1)/unit_tests.patch eco/$(1)/tests.patch $(if $(filter eco2,$(1)),build/flow/stamps/eco1-sources.key) -- \
+	  bash -c 'rm -rf $(ECO)/$(1)/src && mkdir -p $(ECO)/$(1)/src && cp -r $(2) $(ECO)/$(1)/src/ && \
+	    rm -rf $(ECO)/$(1)/src/tests/cases/eco* && \
+	    for part in rtl unit_tests tests; do patch -s -p1 -d $(ECO)/$(1)/src < eco/$(1)/$$part.patch || exit 1; done && \
+	    (cd $(ECO)/$(1)/src && python3 model/gen_cases.py --revision $(1)) && \
+	    ln -sfn ../../$(ECO)/$(1)/src/tests/cases/$(1) tests/cases/$(1) && \
+	    python3 flow/eco_design.py $(ECO)/$(1)/src $(1) > $(ECO)/$(1)/design.json'
+	$(STAGE) $(1)-synth $(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v $(1)-sources -- $(SYNTH_INPUTS) -- \
+	  bash -c 'files="$(CURDIR)/$(ECO)/$(1)/src/rtl/frf_pkg.sv $$(ls $(CURDIR)/$(ECO)/$(1)/src/rtl/*.sv | grep -v /frf_pkg.sv)" && \
+	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" clean_synth && \
+	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" synth'
+	$(STAGE) $(1)-route $(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb $(1)-synth -- $(ECO_ROUTE_INPUTS) \
+	  build/flow/stamps/$(3).key -- \
+	  bash -c 'rm -f $(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb && \
+	    FRF_START_ODB=$(CURDIR)/$(4) FRF_ECO_NETLIST=$(CURDIR)/$(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v FRF_ECO_NAME=$(1) \
+	      $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run RUN_SCRIPT=$(CURDIR)/flow/eco_revision.tcl \
+	      RUN_LOG_NAME_STEM=5_eco && \
+	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/eco_check.spef \
+	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/eco_check.log 2>&1 && \
+	    python3 flow/open_nets.py $(ECO)/$(1)/eco_check.spef'
+	$(STAGE) $(1)-final $(ECO)/$(1)/$(ECO_RESULTS)/6_final.gds $(1)-route -- $(FINAL_INPUTS) -- \
+	  $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow do-finish do-gds
+	$(STAGE) $(1)-handoff $(HANDOFF)/$(1)/frf.lef $(1)-final -- $(HANDOFF_INPUTS) -- \
+	  bash -c 'rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/lib $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/sdc && \
+	    for corner in slow typ fast; do FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)/$(1) \
+	      FRF_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/handoff.tcl || exit 1; done && \
+	    cp $(ECO)/$(1)/$(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(1)/frf.gds && \
+	    cp $(ECO)/$(1)/$(ECO_RESULTS)/6_final.v $(HANDOFF)/$(1)/frf.v && \
+	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)/$(1) $(OPENROAD) -threads $(NUM_CORES) \
+	      flow/abstract.tcl'
+endef
+
+eco1: final $(FILL_RULES)
+	$(call eco_stages,eco1,$(ECO_SOURCES),final,$(RESULTS)/6_final.odb)
+
+eco2: eco1
+	$(call eco_stages,eco2,$(addprefix $(ECO)/eco1/src/,$(ECO_SOURCES)),eco1-final,$(ECO)/eco1/$(ECO_RESULTS)/6_final.odb)
+
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: place
 	FRF_STAGE=floorplan FRF_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -145,10 +204,46 @@ SIGNOFF_STEPS = \
   "FRF_ODB=$(FINAL) FRF_SPEF=$(HANDOFF)/spef/frf_slow.spef $(OPENROAD) scripts/clock_tree.tcl" \
   "FRF_STAGE=final FRF_ODB=$(FINAL) $(OPENROAD) scripts/utilization.tcl"
 
+# The ECO revisions' steps: the sign-off run, the latency and four-state runs
+# on the revision's RTL, the scan shift, the clock tree, utilization and the
+# cells moved against the revision before. Idle power is measured on the base
+# alone, since its bench run reads the base revision's workload.
+define eco_signoff_steps
+  "signoff run signoff/frf_$(1).toml --record --out build/signoff/frf_$(1)" \
+  "sh $(ECO)/$(1)/src/tests/latency/run.sh" \
+  "sh scripts/four_state.sh $(ECO)/$(1)/src/rtl build/eco/$(1)/four_state" \
+  "scripts/scan_shift.sh $(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb build/gate/$(1)/scan" \
+  "FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_SPEF=$(HANDOFF)/$(1)/spef/frf_slow.spef $(OPENROAD) scripts/clock_tree.tcl" \
+  "FRF_STAGE=final FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb $(OPENROAD) scripts/utilization.tcl" \
+  "FRF_START_ODB=$(2) FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb $(OPENROAD) scripts/moved_cells.tcl"
+endef
+
+# Each revision's steps start as soon as its views are built, so the base's
+# sign-off runs while ECO 1 is made and ECO 1's while ECO 2 is made. Each
+# revision's steps run in order with a log of their own, and the target fails
+# at the end if any step or build failed.
+SIGNOFF_LOGS = build/signoff/steps
 signoff: handoff
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
-	done; exit $$failed
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && \
+	run() { \
+	  name=$$1; shift; failed=0; \
+	  for step in "$$@"; do \
+	    echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	  done > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	  grep -h '^FAILED: ' $(SIGNOFF_LOGS)/$$name.log; \
+	  echo "$$name: $$(grep -c '^== ' $(SIGNOFF_LOGS)/$$name.log) steps, $$(grep -c '^FAILED: ' $(SIGNOFF_LOGS)/$$name.log) failed"; \
+	  return $$failed; \
+	}; \
+	failed=0; jobs=""; \
+	run frf $(SIGNOFF_STEPS) & jobs="$$jobs $$!"; \
+	if $(MAKE) --no-print-directory eco1; then \
+	  run frf_eco1 $(call eco_signoff_steps,eco1,$(FINAL)) & jobs="$$jobs $$!"; \
+	  if $(MAKE) --no-print-directory eco2; then \
+	    run frf_eco2 $(call eco_signoff_steps,eco2,$(ECO)/eco1/$(ECO_RESULTS)/6_final.odb) & jobs="$$jobs $$!"; \
+	  else echo "FAILED: make eco2"; failed=1; fi; \
+	else echo "FAILED: make eco1, so ECO 2 was not built"; failed=1; fi; \
+	for job in $$jobs; do wait $$job || failed=1; done; \
+	echo "logs in $(SIGNOFF_LOGS)"; exit $$failed
 
 clean:
 	rm -rf build/flow build/handoff

@@ -1,0 +1,282 @@
+# Functional ECO on the routed database of the previous revision, written as
+# the route stage's result of the ECO's own flow folder
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(FRF_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(FRF_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 8 [current_design]
+set db [ord::get_db]
+set block [ord::get_db_block]
+set started [clock seconds]
+
+proc frf_eco_step {message} {
+  utl::info FLW 860 "[expr {[clock seconds] - $::started}] s: $message"
+}
+
+# Fill cells out, placed again once the patch is routed
+remove_fillers
+
+# Netlist of the database, for the patch
+set dump_path $::env(OBJECTS_DIR)/eco_database.txt
+set dump [open $dump_path w]
+puts $dump "units [$block getDbUnitsPerMicron]"
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set pins ""
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+        append pins " [$mterm getName] [$mterm getIoType]"
+      }
+    }
+    puts $dump "master [$master getName] [$master getType] [$master getWidth] [$master getHeight]$pins"
+  }
+}
+foreach inst [$block getInsts] {
+  puts $dump "inst [$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      puts $dump "pin [[$iterm getMTerm] getName] [$net getName]"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set box [$bterm getBBox]
+    puts $dump "port [$bterm getName] [$bterm getIoType] [$net getName] [$box xCenter] [$box yCenter]"
+  }
+}
+close $dump
+frf_eco_step "database netlist written"
+
+# The patch, from the ECO's synthesized netlist
+set liberty [lsearch -inline $::env(TYP_LIB_FILES) *sg13g2_stdcell_typ*]
+set patch_path $::env(OBJECTS_DIR)/eco.patch
+exec python3 $::env(FRF_FLOW)/eco_patch.py --database $dump_path --netlist $::env(FRF_ECO_NETLIST) \
+  --liberty $liberty --prefix "$::env(FRF_ECO_NAME)_" --patch $patch_path >@ stdout 2>@ stderr
+frf_eco_step "patch computed"
+
+# Places and connections before the edits, to find the nets to route again
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set pins {}
+foreach net [$block getNets] {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  dict set pins [$net getName] [lsort $names]
+}
+
+# Edits from here on are tracked for the incremental route. The layer
+# figures are those of the route stage.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3-Metal5 0.05
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+global_route -start_incremental
+frf_eco_step "incremental global route started"
+
+# Apply the patch
+proc frf_eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 861 "ECO patch names $name, which is not in the database"
+  }
+  return $inst
+}
+
+proc frf_eco_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 862 "ECO patch names net $name, which is not in the database"
+  }
+  return $net
+}
+
+set core [$block getCoreArea]
+set counts [dict create net 0 cell 0 connect 0 connect_port 0 remove 0 hold 0]
+set emptied {}
+set hold_pins {}
+set patch [open $patch_path]
+while {[gets $patch line] >= 0} {
+  set fields [split $line " "]
+  set command [lindex $fields 0]
+  switch $command {
+    net {
+      odb::dbNet_create $block [lindex $fields 1]
+    }
+    cell {
+      lassign $fields command name master_name x y
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        utl::error FLW 863 "ECO patch names cell $master_name, which is not in the library"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    connect {
+      lassign $fields command name pin net
+      set iterm [[frf_eco_inst $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 864 "$name has no pin $pin"
+      }
+      if {[$iterm getNet] ne "NULL"} {
+        lappend emptied [$iterm getNet]
+        $iterm disconnect
+      }
+      $iterm connect [frf_eco_net $net]
+    }
+    connect_port {
+      lassign $fields command name net
+      set bterm [$block findBTerm $name]
+      lappend emptied [$bterm getNet]
+      $bterm disconnect
+      $bterm connect [frf_eco_net $net]
+    }
+    remove {
+      set inst [frf_eco_inst [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend emptied [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+    }
+    hold {
+      lappend hold_pins "[lindex $fields 1]/[lindex $fields 2]"
+    }
+    default {
+      utl::error FLW 865 "ECO patch line not understood: $line"
+    }
+  }
+  dict incr counts $command
+}
+close $patch
+
+# Nets that lost their last pin
+set destroyed 0
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr destroyed
+  }
+}
+global_connect
+frf_eco_step "patch applied: $counts, $destroyed empty nets removed"
+
+# Electrical repair on placement estimates. The old nets were repaired by
+# the base flow on estimates too, so this pass finds little beside the patch.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+frf_eco_step "electrical repair done"
+
+# Hold at the pins that the patch drives. A hold repair of the whole design
+# took in 4,284 of the base's endpoints, whose hold was closed on other
+# estimates, so each pin gets delay cells of its own instead.
+set hold_cells 0
+foreach name $hold_pins {
+  for {set step 0} {$step < 3} {incr step} {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(HOLD_SLACK_MARGIN)} {
+      break
+    }
+    incr hold_cells
+    insert_buffer -buffer_cell $::env(FRF_PIN_HOLD_CELL) -load_pins $pin \
+      -buffer_name "$::env(FRF_ECO_NAME)_hold_$hold_cells" -net_name "$::env(FRF_ECO_NAME)_hold_net_$hold_cells"
+  }
+}
+frf_eco_step "[llength $hold_pins] pins checked for hold, $hold_cells delay cells"
+
+# New and resized cells are legalized around the others, which stay put
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+frf_eco_step "new cells placed"
+
+# Wires of every net whose pins changed or moved are removed
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $pins $name]}]
+  set names {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $places [$inst getName]] ||
+        [dict get $places [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      set dirty 1
+    }
+  }
+  if {!$dirty && [lsort $names] ne [dict get $pins $name]} {
+    set dirty 1
+  }
+  if {$dirty} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+frf_eco_step "$touched nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+frf_eco_step "global route of the changed nets done"
+
+# The detailed router misreads wires on a non-default rule from a saved
+# database and breaks the nets (runs/12_clock_balance.rst). The clock
+# trunk's rule is taken off while it routes, and its wires stay as they are.
+set trunk {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunk $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+frf_eco_step "detailed route done"
+
+# One antenna round, as in the route stage
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+  frf_eco_step "antenna round done"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+foreach {net rule} $trunk {
+  $net setNonDefaultRule $rule
+}
+
+# Fill cells and the route stage's results
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+frf_eco_step "written"
