@@ -146,7 +146,7 @@ define eco_stages
 	    ln -sfn ../../$(ECO)/$(1)/src/tests/cases/$(1) tests/cases/$(1) && \
 	    python3 flow/eco_design.py $(ECO)/$(1)/src $(1) > $(ECO)/$(1)/design.json'
 	$(STAGE) $(1)-synth $(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v $(1)-sources -- $(SYNTH_INPUTS) -- \
-	  bash -c 'files="$(CURDIR)/$(ECO)/$(1)/src/rtl/frf_pkg.sv $$(ls $(CURDIR)/$(ECO)/$(1)/src/rtl/*.sv | grep -v /frf_pkg.sv)" && \
+	  bash -c 'files="$(CURDIR)/$(ECO)/$(1)/src/rtl/frf_pkg.sv $$(ls $(CURDIR)/$(ECO)/$(1)/src/rtl/*.sv | grep -v /frf_pkg.sv | xargs)" && \
 	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" clean_synth && \
 	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" synth'
 	$(STAGE) $(1)-route $(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb $(1)-synth -- $(ECO_ROUTE_INPUTS) \

@@ -987,6 +987,9 @@ class Patch:
             if pins.get("SCD") is not None:
                 chains[self.clock_root(pins["CLK"])].append(inst)
         taken = collections.Counter()
+        successor = {}
+        feed = {}
+        enable = {}
         for name, flop in sorted(self.flops.items()):
             inst = self.new_leaf[name]
             here = self.position[flop["name"]]
@@ -1001,14 +1004,32 @@ class Patch:
             flop["link"] = None
             if self.first_stage(self.new_keys[self.new.pins[inst]["D"]], root):
                 continue
+
+            # After the nearest member of a chain of the same clock, new flops included
             if not chains[root]:
                 raise PatchError(f"{name}: no scan chain on {root}")
-            previous = min(chains[root], key=lambda member: distance(self.old.location[member], here))
-            successors = self.scan_successor(previous)
-            if len(successors) != 1:
-                raise PatchError(f"{previous}: {len(successors)} scan successors")
-            flop["link"] = (successors[0], self.old.pins[previous]["SCE"])
-            chains[root].append(inst)
+            previous = min(chains[root], key=lambda member: distance(self.member_location(member), here))
+            if previous not in successor:
+                found = self.scan_successor(previous)
+                if len(found) != 1:
+                    raise PatchError(f"{previous}: {len(found)} scan successors")
+                successor[previous] = found[0]
+                enable[previous] = self.old.pins[previous]["SCE"]
+            after = successor[previous]
+            if after not in feed:
+                feed[after] = self.old.pins[after[0]][after[1]] if after[0] else self.old.ports[after[1]][1]
+            flop["link"] = (after, feed[after], enable[previous])
+            successor[flop["name"]] = after
+            successor[previous] = (flop["name"], "SCD")
+            feed[(flop["name"], "SCD")] = feed[after]
+            feed[after] = flop["net"]
+            enable[flop["name"]] = enable[previous]
+            chains[root].append(flop["name"])
+
+    def member_location(self, member):
+        if member in self.old.location:
+            return self.old.location[member]
+        return self.position[member]
 
     # The patch file
 
@@ -1057,12 +1078,11 @@ class Patch:
                     edits.append(f"connect {flop['name']} {pin} {self.source_net(source, (x, y), ties)}")
             edits.append(f"connect {flop['name']} Q {flop['net']}")
             if flop["link"]:
-                (successor, successor_pin), enable = flop["link"]
+                (successor, successor_pin), scan_net, enable = flop["link"]
+                edits.append(f"connect {flop['name']} SCD {scan_net}")
                 if successor:
-                    edits.append(f"connect {flop['name']} SCD {self.old.pins[successor][successor_pin]}")
                     edits.append(f"connect {successor} {successor_pin} {flop['net']}")
                 else:
-                    edits.append(f"connect {flop['name']} SCD {self.old.ports[successor_pin][1]}")
                     edits.append(f"connect_port {successor_pin} {flop['net']}")
                 edits.append(f"connect {flop['name']} SCE {enable}")
                 checks.append(f"hold {flop['name']} SCD")
@@ -1093,32 +1113,52 @@ class Patch:
                 patch.write(line + "\n")
 
     def dead(self, edits):
-        """Database cells that nothing reads once the patch is in."""
+        """Database cells that the patch leaves without a reader. Cells that nothing read
+        before it, such as the clock tree's dummy loads, stay."""
+        before_live, before_reached = self.live(self.old.pins, {}, set(), [])
         pins = {inst: dict(values) for inst, values in self.old.pins.items()}
-        masters = dict(self.old.masters)
-        ports = {port: net for port, (direction, net) in self.old.ports.items() if direction == "OUTPUT"}
+        ports = {}
+        roots = []
         for line in edits:
             fields = line.split()
             if fields[0] == "connect" and fields[1] in pins:
                 pins[fields[1]][fields[2]] = fields[3]
+            elif fields[0] == "connect":
+                roots.append(fields[3])
             elif fields[0] == "connect_port":
                 ports[fields[1]] = fields[2]
+        removed_leaves = {self.old_leaf[name] for name in self.removed_leaves}
+        live, reached = self.live(pins, ports, removed_leaves, roots)
+        removed = sorted(removed_leaves)
+        for inst, master in self.old.masters.items():
+            if inst in live or inst not in before_live:
+                continue
+            kind = self.cells.of(master)
+            if kind in ("gate", "buffer", "inverter", "tie0", "tie1"):
+                removed.append(inst)
+        for inst, master in self.old.masters.items():
+            nets = pins[inst].values()
+            if self.cells.of(master) == "passive" and nets and not any(net in reached for net in nets) and \
+                    any(net in before_reached for net in nets):
+                removed.append(inst)
+        return removed
+
+    def live(self, pins, ports, removed_leaves, roots):
+        """Cells and nets that a register, macro, clock gate or output port reads."""
+        masters = self.old.masters
+        outputs = {port: net for port, (direction, net) in self.old.ports.items() if direction == "OUTPUT"}
+        outputs.update(ports)
         driver = {}
         for inst, values in pins.items():
             for pin, net in values.items():
                 if self.library[masters[inst]].get(pin) == "OUTPUT":
                     driver[net] = inst
-        removed_leaves = {self.old_leaf[name] for name in self.removed_leaves}
-        stack = list(ports.values())
+        stack = list(outputs.values()) + list(roots)
         live = set()
         for inst, values in pins.items():
             if self.cells.of(masters[inst]) == "leaf" and inst not in removed_leaves:
                 live.add(inst)
                 stack.extend(net for pin, net in values.items() if self.library[masters[inst]].get(pin) == "INPUT")
-        for line in edits:
-            fields = line.split()
-            if fields[0] == "connect" and fields[1] not in pins:
-                stack.append(fields[3])
         reached = set()
         while stack:
             net = stack.pop()
@@ -1132,16 +1172,7 @@ class Patch:
             for pin, source in pins[inst].items():
                 if self.library[masters[inst]].get(pin) == "INPUT":
                     stack.append(source)
-        removed = sorted(removed_leaves)
-        for inst, master in masters.items():
-            kind = self.cells.of(master)
-            if inst in live:
-                continue
-            if kind in ("gate", "buffer", "inverter", "tie0", "tie1"):
-                removed.append(inst)
-            elif kind == "passive" and pins[inst] and not any(net in reached for net in pins[inst].values()):
-                removed.append(inst)
-        return removed
+        return live, reached
 
 
 def mean(points):

@@ -10,13 +10,18 @@ gds = "build/eco/eco1/flow/results/ihp-sg13g2/frf/base/6_final.gds"
 
 # The ECO adds and removes logic cells and routes their nets again, so the
 # netlist, the placement and the signal layers change. Ports, pin shapes and
-# their order, the outline and the clock tree stay: ECO 1 adds no flop, so
-# no clock sink changes. The power grid and its fill on TopMetal1 stay
-# too, since no signal is routed above Metal5.
+# their order, the outline and the clock tree stay. The power grid and its
+# fill on TopMetal1 stay too, since no signal is routed above Metal5.
+#
+# ECO 1 adds no register, but the synthesis of its RTL keeps
+# u_input.pass_ready_line[9], which the base's synthesis found constant and
+# removed. The flop comes back on a clk leaf, so that the ECO netlist and the
+# final one keep the same registers.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/frf/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
+except = ["u_input.pass_ready_line*"]
 reason = "a functional ECO after netlist freeze: macros, pins, grid and clock tree stay, and at most 1% of the placed standard cells move (scripts/moved_cells.tcl)"
 
 [[allow]]

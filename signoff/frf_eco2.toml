@@ -15,7 +15,7 @@ gds = "build/eco/eco2/flow/results/ihp-sg13g2/frf/base/6_final.gds"
 start = "build/eco/eco1/flow/results/ihp-sg13g2/frf/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_input.cur_ovl*", "u_input.frame_rejected_q*", "u_input.rejected_q*", "u_status_cdc.held_rejected*",
+except = ["u_input.cur_ovl*", "u_input.frame_rejected_q*", "u_input.st_rejected*", "u_status_cdc.held_rejected*",
   "u_status_cdc.st_rejected*"]
 reason = "a functional ECO after netlist freeze: macros, pins, grid and clock tree stay, the new flops join existing clock leaves, and at most 1% of the placed standard cells move (scripts/moved_cells.tcl)"
 
