@@ -21,7 +21,7 @@ PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_chec
   flow/supply_check.tcl
 
 .PHONY: all synth constraints floorplan place cts grt route eco final handoff check place-report \
-  power-sources signoff clean eco1 eco2
+  power-sources signoff clean eco1-netlist eco2-netlist eco1 eco2
 
 all: place
 
@@ -132,11 +132,11 @@ ECO_SOURCE_INPUTS = $(shell find $(ECO_SOURCES) -type f -not -path 'tests/cases/
 ECO_ROUTE_INPUTS = flow/back_end.mk flow/eco_revision.tcl flow/eco_patch.py flow/extract.tcl flow/open_nets.py \
   $(wildcard constraints/*.sdc)
 
-# Stages of one revision: $(1) its name, $(2) the folders it copies, $(3) the
-# stage that made the database it starts from, $(4) that database. The ECO's
-# bench cases are generated in the copy and reached from the project's root
-# through tests/cases/NAME, where the sign-off bench opens them.
-define eco_stages
+# Sources and synthesis of one revision, which need no database: $(1) its
+# name, $(2) the folders it copies. The ECO's bench cases are generated in
+# the copy and reached from the project's root through tests/cases/NAME,
+# where the sign-off bench opens them.
+define eco_netlist
 	$(STAGE) $(1)-sources $(ECO)/$(1)/design.json none -- $(ECO_SOURCE_INPUTS) eco/$(1)/rtl.patch \
 	  eco/$(1)/unit_tests.patch eco/$(1)/tests.patch $(if $(filter eco2,$(1)),build/flow/stamps/eco1-sources.key) -- \
 	  bash -c 'rm -rf $(ECO)/$(1)/src && mkdir -p $(ECO)/$(1)/src && cp -r $(2) $(ECO)/$(1)/src/ && \
@@ -149,10 +149,15 @@ define eco_stages
 	  bash -c 'files="$(CURDIR)/$(ECO)/$(1)/src/rtl/frf_pkg.sv $$(ls $(CURDIR)/$(ECO)/$(1)/src/rtl/*.sv | grep -v /frf_pkg.sv | xargs)" && \
 	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" clean_synth && \
 	    $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow VERILOG_FILES="$$files" synth'
+endef
+
+# The revision's layout: $(1) its name, $(2) the stage that made the
+# database it starts from, $(3) that database
+define eco_layout
 	$(STAGE) $(1)-route $(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb $(1)-synth -- $(ECO_ROUTE_INPUTS) \
-	  build/flow/stamps/$(3).key -- \
+	  build/flow/stamps/$(2).key -- \
 	  bash -c 'rm -f $(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb && \
-	    FRF_START_ODB=$(CURDIR)/$(4) FRF_ECO_NETLIST=$(CURDIR)/$(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v FRF_ECO_NAME=$(1) \
+	    FRF_START_ODB=$(CURDIR)/$(3) FRF_ECO_NETLIST=$(CURDIR)/$(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v FRF_ECO_NAME=$(1) \
 	      $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run RUN_SCRIPT=$(CURDIR)/flow/eco_revision.tcl \
 	      RUN_LOG_NAME_STEM=5_eco && \
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/eco_check.spef \
@@ -170,11 +175,17 @@ define eco_stages
 	      flow/abstract.tcl'
 endef
 
-eco1: final $(FILL_RULES)
-	$(call eco_stages,eco1,$(ECO_SOURCES),final,$(RESULTS)/6_final.odb)
+eco1-netlist: $(SRAM_LIBS)
+	$(call eco_netlist,eco1,$(ECO_SOURCES))
 
-eco2: eco1
-	$(call eco_stages,eco2,$(addprefix $(ECO)/eco1/src/,$(ECO_SOURCES)),eco1-final,$(ECO)/eco1/$(ECO_RESULTS)/6_final.odb)
+eco2-netlist: eco1-netlist
+	$(call eco_netlist,eco2,$(addprefix $(ECO)/eco1/src/,$(ECO_SOURCES)))
+
+eco1: final eco1-netlist $(FILL_RULES)
+	$(call eco_layout,eco1,final,$(RESULTS)/6_final.odb)
+
+eco2: eco1 eco2-netlist
+	$(call eco_layout,eco2,eco1-final,$(ECO)/eco1/$(ECO_RESULTS)/6_final.odb)
 
 # Floorplan and scan targets, on the floorplan and on the placed design
 check: place
@@ -223,7 +234,7 @@ endef
 # revision's steps run in order with a log of their own, and the target fails
 # at the end if any step or build failed.
 SIGNOFF_LOGS = build/signoff/steps
-signoff: handoff
+signoff: handoff eco2-netlist
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS) && \
 	run() { \
 	  name=$$1; shift; failed=0; \

@@ -275,8 +275,6 @@ def read_dump(path):
     """The database's netlist and library, as flow/eco_revision.tcl writes them."""
     netlist = Netlist()
     library = {}
-    sizes = {}
-    units = 1000
     inst = None
     with open(path) as dump:
         for line in dump:
@@ -288,14 +286,11 @@ def read_dump(path):
                 netlist.masters[inst] = fields[2]
                 netlist.location[inst] = (int(fields[3]), int(fields[4]))
             elif fields[0] == "master":
-                library[fields[1]] = dict(zip(fields[5::2], fields[6::2]))
-                sizes[fields[1]] = (int(fields[3]), int(fields[4]))
+                library[fields[1]] = dict(zip(fields[2::2], fields[3::2]))
             elif fields[0] == "port":
                 netlist.add_port(fields[1], fields[2], fields[3])
                 netlist.port_location[fields[1]] = (int(fields[4]), int(fields[5]))
-            elif fields[0] == "units":
-                units = int(fields[1])
-    return netlist, library, sizes, units
+    return netlist, library
 
 
 def split_top(text):
@@ -653,7 +648,7 @@ class Patch:
     def __init__(self, args):
         self.args = args
         functions, sequential = read_liberty(args.liberty)
-        self.old, self.library, self.sizes, self.units = read_dump(args.database)
+        self.old, self.library = read_dump(args.database)
         self.new = read_verilog(args.netlist, self.library)
         self.cells = Cells(functions, sequential, self.library)
         self.keys = Keys(self.cells)

@@ -22,7 +22,6 @@ remove_fillers
 # Netlist of the database, for the patch
 set dump_path $::env(OBJECTS_DIR)/eco_database.txt
 set dump [open $dump_path w]
-puts $dump "units [$block getDbUnitsPerMicron]"
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     set pins ""
@@ -31,7 +30,7 @@ foreach lib [$db getLibs] {
         append pins " [$mterm getName] [$mterm getIoType]"
       }
     }
-    puts $dump "master [$master getName] [$master getType] [$master getWidth] [$master getHeight]$pins"
+    puts $dump "master [$master getName]$pins"
   }
 }
 foreach inst [$block getInsts] {
@@ -273,14 +272,15 @@ proc frf_eco_open_nets {} {
   exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $::env(FRF_FLOW)/extract.tcl \
     >& $::env(LOG_DIR)/5_eco_check.log
   catch {exec python3 $::env(FRF_FLOW)/open_nets.py $spef} report
-  file delete $odb $spef
+  file delete $spef
   set names {}
   foreach line [split $report "\n"] {
-    if {$line ne "" && ![string match "* open nets in *" $line]} {
-      lappend names [string map {"\\." . "\\/" /} $line]
+    if {[string match "* open nets in *" $line]} {
+      return $names
     }
+    lappend names [string map {"\\." . "\\/" /} $line]
   }
-  return $names
+  utl::error FLW 868 "flow/open_nets.py gave no count: $report"
 }
 
 # One round for open nets and antennas, as the route stage has one antenna
