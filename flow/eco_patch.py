@@ -764,10 +764,10 @@ class Patch:
             else:
                 unsure.append((end, key, old_key))
         log(f"{self.structural} inputs differ in structure, {len(different)} of them in simulation")
-        proved = self.prover.equal([(key, old_key) for end, key, old_key in unsure])
-        self.changed = different + [(end, key) for end, key, old_key in unsure if (key, old_key) not in proved]
-        self.changed.sort()
-        log(f"{len(proved)} proved equal, {len(unsure) - len(proved)} not proved and taken as changed")
+        proved = self.prover.equal(sorted({(key, old_key) for end, key, old_key in unsure}))
+        unproved = [(end, key) for end, key, old_key in unsure if (key, old_key) not in proved]
+        self.changed = sorted(different + unproved)
+        log(f"{len(unsure) - len(unproved)} proved equal, {len(unproved)} not proved and taken as changed")
         clocks = [end for end, key in self.changed if end[1] in CLOCK_PINS]
         if clocks:
             raise PatchError("the clock of existing cells changed: " +
