@@ -261,65 +261,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 frf_eco_step "detailed route done"
 
-# Nets left open, from an extraction in a session of its own
-proc frf_eco_open_nets {} {
-  set odb $::env(OBJECTS_DIR)/5_eco_check.odb
-  set spef $::env(OBJECTS_DIR)/5_eco_check.spef
-  write_db $odb
-  set ::env(FRF_ODB) $odb
-  set ::env(FRF_CORNER) slow
-  set ::env(FRF_SPEF) $spef
-  exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) $::env(FRF_FLOW)/extract.tcl \
-    >& $::env(LOG_DIR)/5_eco_check.log
-  catch {exec python3 $::env(FRF_FLOW)/open_nets.py $spef} report
-  file delete $spef
-  set names {}
-  foreach line [split $report "\n"] {
-    if {[string match "* open nets in *" $line]} {
-      return $names
-    }
-    lappend names [string map {"\\." . "\\/" /} $line]
-  }
-  utl::error FLW 868 "flow/open_nets.py gave no count: $report"
-}
-
-# One round for open nets and antennas, as the route stage has one antenna
-# round. The open nets' wires are routed again from scratch, and a pin of
-# each is taken off and put back so that the global router takes the net.
-set open [frf_eco_open_nets]
-set antennas [check_antennas]
-frf_eco_step "[llength $open] open nets, antenna violations: $antennas"
-if {[llength $open] > 0 || $antennas} {
-  global_route -start_incremental
-  foreach name $open {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 866 "open net $name is not in the database"
-    }
-    utl::info FLW 867 "routing $name again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion -congestion_iterations 10
-  if {$antennas} {
-    repair_antennas
-  }
-  detailed_route {*}$route_args
-  frf_eco_step "open nets and antennas routed again"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 foreach {net rule} $trunk {
   $net setNonDefaultRule $rule
 }
 
-# Fill cells and the route stage's results
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+# The round for open nets and antennas runs in a session of its own
+# (flow/eco_route_round.tcl): repair_antennas crashed (signal 11 in
+# setDiodeLoc) in this session, after the patch had removed cells
+write_db $::env(RESULTS_DIR)/5_1_eco.odb
 frf_eco_step "written"

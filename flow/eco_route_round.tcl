@@ -1,0 +1,75 @@
+# Second routing round of an ECO revision, for the nets that its detailed
+# route left open (FRF_OPEN_NETS, as flow/open_nets.py lists them) and its
+# antenna violations, then fill cells and the route stage's results
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_1_eco.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+source $::env(FRF_SDC)
+set block [ord::get_db_block]
+
+# Open nets, with SPEF escapes taken off
+set open {}
+set report [open $::env(FRF_OPEN_NETS)]
+foreach line [split [read $report] "\n"] {
+  if {[string match "* open nets in *" $line]} {
+    break
+  }
+  lappend open [string map {"\\." . "\\/" /} $line]
+}
+close $report
+if {![info exists line] || ![string match "* open nets in *" $line]} {
+  utl::error FLW 870 "$::env(FRF_OPEN_NETS) holds no count of open nets"
+}
+set antennas [check_antennas]
+utl::info FLW 871 "[llength $open] open nets, antenna violations: $antennas"
+
+if {[llength $open] > 0 || $antennas} {
+  set_global_routing_layer_adjustment Metal2 0.2
+  set_global_routing_layer_adjustment Metal3-Metal5 0.05
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+
+  # The open nets are routed again from scratch. A pin of each is taken off
+  # and put back, so that the incremental global route takes the net.
+  global_route -start_incremental
+  foreach name $open {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 872 "open net $name is not in the database"
+    }
+    utl::info FLW 873 "routing $name again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  if {$antennas} {
+    repair_antennas
+  }
+
+  # The trunk's rule is off while the router runs, as in flow/eco_revision.tcl
+  set trunk {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunk $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1
+  foreach {net rule} $trunk {
+    $net setNonDefaultRule $rule
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill cells
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
