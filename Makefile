@@ -163,7 +163,8 @@ define eco_layout
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_1_eco.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/5_1_eco.spef \
 	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/5_1_eco_extract.log 2>&1 && \
 	    { python3 flow/open_nets.py $(ECO)/$(1)/5_1_eco.spef > $(ECO)/$(1)/5_1_open_nets.txt || true; } && \
-	    FRF_OPEN_NETS=$(CURDIR)/$(ECO)/$(1)/5_1_open_nets.txt $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run \
+	    FRF_OPEN_NETS=$(CURDIR)/$(ECO)/$(1)/5_1_open_nets.txt FRF_ECO_NAME=$(1) \
+	      $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round && \
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/5_route.spef \
 	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/5_route_extract.log 2>&1 && \

@@ -37,9 +37,10 @@ a change of the base rebuilds both ECOs and an unchanged revision is not built a
        of its own (WORK_HOME build/eco/eco1/flow)
      - 1_2_yosys.v, the ECO netlist that sign-off proves the layout against
    * - eco1-route
-     - flow/eco_revision.tcl on the previous revision's 6_final.odb, then a slow
-       extraction of the result, which fails the stage if flow/open_nets.py finds
-       an open net
+     - flow/eco_revision.tcl on the previous revision's 6_final.odb, a slow
+       extraction that lists the open nets, flow/eco_route_round.tcl, and a last
+       slow extraction, which fails the stage if flow/open_nets.py finds an open
+       net
      - 5_route.odb and 5_route.sdc of the revision's flow folder
    * - eco1-final
      - The flow's final stage: fill, reports, GDS
@@ -92,8 +93,9 @@ tree and chains:
 The physical ECO
 ----------------
 
-flow/eco_revision.tcl runs in the flow's environment and writes the route stage's
-results of the revision's flow folder.
+flow/eco_revision.tcl and flow/eco_route_round.tcl run in the flow's environment,
+one after the other in sessions of their own, and write the route stage's results
+of the revision's flow folder.
 
 #. The fill cells are removed, the database's netlist is written out and the patch
    is computed.
@@ -112,10 +114,15 @@ results of the revision's flow folder.
    router routes those nets.
 #. Detailed routing. The router misreads the wires of the clock trunk's
    double-width rule when it reads them from a saved database, so the rule is
-   taken off the trunk nets while it routes and put back after.
-#. Open nets (from an extraction in a session of its own) and antenna violations
-   get one more round: the open nets are routed again from scratch and the
-   antennas repaired, with one detailed route for both.
+   taken off the trunk nets while it routes and put back after. The result is
+   5_1_eco.odb.
+#. A slow extraction of 5_1_eco.odb, and flow/open_nets.py lists the nets that
+   the router left open.
+#. flow/eco_route_round.tcl gives the open nets and the antenna violations one
+   round, as the route stage has one antenna round: the open nets are routed
+   again from scratch, the antennas are repaired, and one detailed route serves
+   both. It runs in a fresh session because repair_antennas crashed (signal 11 in
+   setDiodeLoc) in the session that had removed the patch's dead cells.
 #. Fill cells, and the database and SDC are written.
 
 The rule on the trunk was measured on run 14's final database, with a detailed

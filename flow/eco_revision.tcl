@@ -266,7 +266,6 @@ foreach {net rule} $trunk {
 }
 
 # The round for open nets and antennas runs in a session of its own
-# (flow/eco_route_round.tcl): repair_antennas crashed (signal 11 in
-# setDiodeLoc) in this session, after the patch had removed cells
+# (flow/eco_route_round.tcl), which needs the open nets from an extraction
 write_db $::env(RESULTS_DIR)/5_1_eco.odb
 frf_eco_step "written"

@@ -30,6 +30,29 @@ if {[llength $open] > 0 || $antennas} {
   set_global_routing_layer_adjustment Metal3-Metal5 0.05
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
+  # repair_antennas names its diodes ANTENNA_1 and up in each session, and
+  # crashed (signal 11 in setDiodeLoc) on a name that the base flow's diodes
+  # had taken. Those keep their names, held under others while it runs, and
+  # the new diodes take the revision's prefix.
+  if {$antennas} {
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend held $inst [$inst getName]
+        $inst rename "held_[$inst getName]"
+      }
+    }
+    repair_antennas
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
+        $inst rename "$::env(FRF_ECO_NAME)_[$inst getName]"
+      }
+    }
+    foreach {inst name} $held {
+      $inst rename $name
+    }
+  }
+
   # The open nets are routed again from scratch. A pin of each is taken off
   # and put back, so that the incremental global route takes the net.
   global_route -start_incremental
@@ -47,9 +70,6 @@ if {[llength $open] > 0 || $antennas} {
     $iterm connect $net
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 10
-  if {$antennas} {
-    repair_antennas
-  }
 
   # The trunk's rule is off while the router runs, as in flow/eco_revision.tcl
   set trunk {}
