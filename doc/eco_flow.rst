@@ -118,11 +118,12 @@ of the revision's flow folder.
    5_1_eco.odb.
 #. A slow extraction of 5_1_eco.odb, and flow/open_nets.py lists the nets that
    the router left open.
-#. flow/eco_route_round.tcl gives the open nets and the antenna violations one
-   round, as the route stage has one antenna round: the open nets are routed
-   again from scratch, the antennas are repaired, and one detailed route serves
-   both. It runs in a fresh session because repair_antennas crashed (signal 11 in
-   setDiodeLoc) in the session that had removed the patch's dead cells.
+#. flow/eco_route_round.tcl routes the open nets again from scratch and repairs
+   the antennas, with one detailed route for both, and then gives antennas up to
+   two more rounds. repair_antennas names its diodes ANTENNA_1 and up in each
+   session and crashed on a name that the base flow's diodes had taken, so those
+   keep their names under others while it runs, and the new diodes take the
+   revision's prefix.
 #. Fill cells, and the database and SDC are written.
 
 The rule on the trunk was measured on run 14's final database, with a detailed

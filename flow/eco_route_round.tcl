@@ -25,32 +25,51 @@ if {![info exists line] || ![string match "* open nets in *" $line]} {
 set antennas [check_antennas]
 utl::info FLW 871 "[llength $open] open nets, antenna violations: $antennas"
 
-if {[llength $open] > 0 || $antennas} {
-  set_global_routing_layer_adjustment Metal2 0.2
-  set_global_routing_layer_adjustment Metal3-Metal5 0.05
-  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+# repair_antennas names its diodes ANTENNA_1 and up in each session, and
+# crashed (signal 11 in setDiodeLoc) on a name that the base flow's diodes
+# had taken. Those keep their names, held under others while it runs, and
+# the new diodes take the revision's prefix and a round number.
+proc frf_eco_antennas {round} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend held $inst [$inst getName]
+      $inst rename "held_[$inst getName]"
+    }
+  }
+  repair_antennas
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
+      $inst rename "$::env(FRF_ECO_NAME)_${round}_[$inst getName]"
+    }
+  }
+  foreach {inst name} $held {
+    $inst rename $name
+  }
+}
 
-  # repair_antennas names its diodes ANTENNA_1 and up in each session, and
-  # crashed (signal 11 in setDiodeLoc) on a name that the base flow's diodes
-  # had taken. Those keep their names, held under others while it runs, and
-  # the new diodes take the revision's prefix.
+# The trunk's rule is off while the router runs, as in flow/eco_revision.tcl
+proc frf_eco_detailed_route {} {
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunk $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1
+  foreach {net rule} $trunk {
+    $net setNonDefaultRule $rule
+  }
+}
+
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3-Metal5 0.05
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+if {[llength $open] > 0 || $antennas} {
   if {$antennas} {
-    set held {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-        lappend held $inst [$inst getName]
-        $inst rename "held_[$inst getName]"
-      }
-    }
-    repair_antennas
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
-        $inst rename "$::env(FRF_ECO_NAME)_[$inst getName]"
-      }
-    }
-    foreach {inst name} $held {
-      $inst rename $name
-    }
+    frf_eco_antennas 1
   }
 
   # The open nets are routed again from scratch. A pin of each is taken off
@@ -70,20 +89,14 @@ if {[llength $open] > 0 || $antennas} {
     $iterm connect $net
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 10
+  frf_eco_detailed_route
+}
 
-  # The trunk's rule is off while the router runs, as in flow/eco_revision.tcl
-  set trunk {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend trunk $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1
-  foreach {net rule} $trunk {
-    $net setNonDefaultRule $rule
-  }
+# Up to two more antenna rounds. On run 14's database the first round left
+# one of 12 nets.
+for {set round 2} {$round <= 3 && [check_antennas]} {incr round} {
+  frf_eco_antennas $round
+  frf_eco_detailed_route
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
