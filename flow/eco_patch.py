@@ -856,10 +856,30 @@ class Patch:
         return self.old.location[driver[0]]
 
     def candidates(self, key):
-        """Database nets that carry key, driven by a cell where one is."""
-        nets = self.old_nets[key]
+        """Database nets that carry key, driven by a cell where one is. Nets of a buffer chain
+        that the patch takes over for a changed input carry the new logic, so they are left out."""
+        nets = [net for net in self.old_nets[key] if net not in self.taken_over]
+        if not nets:
+            raise PatchError(f"no database net is left for {self.keys.nodes[key]}")
         driven = [net for net in nets if self.old.driver.get(net, ("", ""))[0] != ""]
         return driven or nets
+
+    def chains(self):
+        """The pin that each changed input is rewired at: behind the buffers that feed it alone,
+        so that hold delays stay in front of it."""
+        self.ends = {}
+        self.taken_over = set()
+        for (name, pin), key in self.changed:
+            end = (self.old_leaf[name] if name else "", pin)
+            while True:
+                net = self.old.pins[end[0]][end[1]] if end[0] else self.old.ports[end[1]][1]
+                driver = self.old.driver.get(net)
+                if driver is None or driver[0] == "" or len(self.old.loads[net]) != 1 or \
+                        self.cells.of(self.old.masters[driver[0]]) != "buffer":
+                    break
+                self.taken_over.add(net)
+                end = (driver[0], self.cells.inputs[self.old.masters[driver[0]]][0])
+            self.ends[(name, pin)] = end
 
     def place(self):
         """Each new cell at the mean of its neighbours, the database's cells held."""
@@ -1039,16 +1059,6 @@ class Patch:
         ties.append(tie)
         return tie["net"]
 
-    def exclusive_end(self, inst, pin):
-        """Walks back over buffers that feed this pin alone, so that hold delays stay in front of it."""
-        while True:
-            net = self.old.pins[inst][pin] if inst else self.old.ports[pin][1]
-            driver = self.old.driver.get(net)
-            if driver is None or driver[0] == "" or len(self.old.loads[net]) != 1 or \
-                    self.cells.of(self.old.masters[driver[0]]) != "buffer":
-                return inst, pin
-            inst, pin = driver[0], self.cells.inputs[self.old.masters[driver[0]]][0]
-
     def write(self, path):
         ties = []
         cells = []
@@ -1089,7 +1099,7 @@ class Patch:
         for (name, pin), key in self.changed:
             inst = self.old_leaf[name] if name else ""
             near = self.old.location[inst] if inst else self.old.port_location[pin]
-            end_inst, end_pin = self.exclusive_end(inst, pin)
+            end_inst, end_pin = self.ends[(name, pin)]
             net = self.source_net(self.built[key], near, ties)
             edits.append(f"connect {end_inst} {end_pin} {net}" if end_inst else f"connect_port {end_pin} {net}")
             if end_inst:
@@ -1103,6 +1113,7 @@ class Patch:
             [tie["net"] for tie in ties]
         self.removed = self.dead(edits)
         self.ties = ties
+        self.check_loops(cells, edits)
         with open(path, "w") as patch:
             for line in [f"net {net}" for net in nets] + cells + edits + [f"remove {inst}" for inst in self.removed] + checks:
                 patch.write(line + "\n")
@@ -1137,6 +1148,47 @@ class Patch:
                     any(net in before_reached for net in nets):
                 removed.append(inst)
         return removed
+
+    def check_loops(self, cells, edits):
+        """The patched netlist must have no combinational loop, as a reused net behind a
+        rewired pin would make."""
+        masters = dict(self.old.masters)
+        pins = {inst: dict(values) for inst, values in self.old.pins.items()}
+        for line in cells:
+            fields = line.split()
+            masters[fields[1]] = fields[2]
+            pins[fields[1]] = {}
+        for line in edits:
+            fields = line.split()
+            if fields[0] == "connect":
+                pins[fields[1]][fields[2]] = fields[3]
+        for inst in self.removed:
+            pins.pop(inst)
+        driver = {}
+        for inst, values in pins.items():
+            if self.cells.of(masters[inst]) in ("gate", "buffer", "inverter"):
+                driver[pins[inst].get(self.cells.output[masters[inst]])] = inst
+        state = {}
+        for start in driver.values():
+            if start in state:
+                continue
+            stack = [(start, iter(self.cells.inputs[masters[start]]))]
+            state[start] = "open"
+            while stack:
+                inst, inputs = stack[-1]
+                pin = next(inputs, None)
+                if pin is None:
+                    state[inst] = "done"
+                    stack.pop()
+                    continue
+                source = driver.get(pins[inst].get(pin))
+                if source is None or state.get(source) == "done":
+                    continue
+                if state.get(source) == "open":
+                    loop = [entry[0] for entry in stack[[entry[0] for entry in stack].index(source):]]
+                    raise PatchError("the patch closes a combinational loop: " + ", ".join(loop[:10]))
+                state[source] = "open"
+                stack.append((source, iter(self.cells.inputs[masters[source]])))
 
     def live(self, pins, ports, removed_leaves, roots):
         """Cells and nets that a register, macro, clock gate or output port reads."""
@@ -1193,6 +1245,7 @@ def main():
         patch = Patch(args)
         patch.compare()
         patch.plan()
+        patch.chains()
         patch.place()
         patch.attach()
         patch.write(args.patch)

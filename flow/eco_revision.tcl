@@ -213,6 +213,14 @@ foreach inst $locked {
 check_placement -verbose
 frf_eco_step "new cells placed"
 
+# FRF_ECO_NO_ROUTE stops here, so that the patched netlist can be proved
+# against the ECO netlist before an hour of routing
+if {[info exists ::env(FRF_ECO_NO_ROUTE)] && $::env(FRF_ECO_NO_ROUTE)} {
+  write_db $::env(RESULTS_DIR)/5_1_eco.odb
+  frf_eco_step "written without routing"
+  exit
+}
+
 # Wires of every net whose pins changed or moved are removed
 set touched 0
 foreach net [$block getNets] {
