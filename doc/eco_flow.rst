@@ -109,7 +109,8 @@ of the revision's flow folder.
    whole design took in 4,284 of the base's endpoints on these estimates, whose
    hold was closed on others.
 #. Every old cell is locked, and detailed placement legalizes the new and resized
-   ones around them.
+   ones around them. With FRF_ECO_NO_ROUTE set to 1 the script stops here and
+   writes 5_1_eco.odb, so that the patch can be proved before the route.
 #. The wires of every net whose pins changed or moved are removed, and the global
    router routes those nets.
 #. Detailed routing. The router misreads the wires of the clock trunk's
@@ -180,3 +181,85 @@ scripts/four_state.sh on the copy's RTL, scripts/scan_shift.sh, scripts/clock_tr
 on the final database, scripts/utilization.tcl against the base's floorplan, and
 scripts/moved_cells.tcl against the revision before. Idle power is measured on the
 base alone, because scripts/idle_power.sh runs the base revision's workload case.
+
+What was run
+------------
+
+The base database of the present RTL has not been routed yet, so the flow was run on
+run 14's final database (build of commit 2738709) with the ECO patches applied to
+that commit's RTL, which differs from the present one only in the bank slices. The
+ECO netlists were synthesized with the flow's settings (4 minutes 30 seconds each).
+All runs used 4 threads, with two such jobs on the machine at a time.
+
+.. list-table:: The patch on run 14's database
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO 1 on the base
+     - ECO 2 on ECO 1
+   * - Register and port inputs that differ in structure
+     - 6,759
+     - 6,927
+   * - Of those, different in simulation
+     - 47
+     - 67
+   * - Proved equal by ABC
+     - 6,663
+     - 6,750
+   * - Not proved, patched
+     - 49
+     - 110
+   * - Gates, flops added
+     - 615, 0
+     - 754, 26
+   * - Cells removed
+     - 154
+     - 736
+   * - Patch computed in
+     - 50 s
+     - 60 s
+   * - scripts/moved_cells.tcl
+     - 0.121%, pass (run with the earlier patch that removed 169: 0.133%)
+     - 0.578%, pass
+
+The inputs that simulation does not tell apart but ABC cannot prove equal are real
+changes whose difference random patterns seldom reach: the upper bits of the rounded
+products, and in ECO 2 the upper bits of the average counters, which a rejected
+frame no longer advances. For ECO 2, 177 inputs change in u_input and at ahb_rdata,
+and 26 flops are added (u_input.cur_ovl, u_input.frame_rejected_q,
+u_input.st_rejected[7:0], u_status_cdc.held_rejected[7:0] and
+u_status_cdc.st_rejected[7:0], as synthesis names them). On the present RTL against
+run 17's global-routed database, the ECO 1 patch changes 142 inputs: the 96
+product bits, and 46 solver inputs that read u_input.pass_ready_line[9], which the
+ECO netlist keeps and the base's synthesis removed as constant. It adds 714 gates
+and that flop, and removes 244 cells.
+
+``signoff run`` on the patched and placed databases (FRF_ECO_NO_ROUTE=1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Revision
+     - Result
+   * - ECO 1
+     - equiv, structure and frozen pass
+   * - ECO 2, on that ECO 1 database
+     - equiv, structure, crossings and frozen pass (clock_tree with the 26 new
+       sinks under except)
+
+An earlier patch reused a net behind a buffer that the patch itself had rewired,
+which closed a loop. Sign-off's structure and equiv checks found it on the routed
+ECO 1 database, and eco_patch.py now refuses a patch that closes a loop (seen to
+refuse that one).
+
+The routed ECO 1 of run 14 (the version with the loop) took 1,971 s in
+flow/eco_revision.tcl, of which 1,808 s in the detailed route (2,487 violations
+after the first pass, none at the end), 1,142 nets routed again, 45 buffers from
+repair_design and no hold cell. The router left one clock net open
+(clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk) and 12 antenna nets,
+and flow/eco_route_round.tcl closed the net and inserted 23 diodes in one round that
+left one antenna net (206.7 against 200 on Metal3), which is why it now has up to
+three rounds. Its last extraction found no open net. Sign-off on that database
+passed frozen, placement, crossings, grid, macros and parasitics.
