@@ -249,6 +249,13 @@ and that flop, and removes 244 cells.
      - equiv, structure, crossings and frozen pass (clock_tree with the 26 new
        sinks under except)
 
+scripts/scan_shift.sh on the placed ECO 2 database passes on all eight chains: 5 x
+1,855, 1,857, 1,871 and 104 flops, where run 14 has 7 x 1,855 and 96, so the 18 new
+clk flops went into chains 5 and 6 and the 8 hclk flops into chain 7. A frozen
+exception that matches no change fails sign-off (tried with u_input.pass_ready_line
+on run 14's ECO 1, which keeps no such flop), so the ECO 1 exception holds only
+while the synthesis of the present RTL keeps that flop.
+
 An earlier patch reused a net behind a buffer that the patch itself had rewired,
 which closed a loop. Sign-off's structure and equiv checks found it on the routed
 ECO 1 database, and eco_patch.py now refuses a patch that closes a loop (seen to
