@@ -194,5 +194,15 @@ mode func at the fast corner, as the route stage reads it).
      - not routed
      - 3,381 x 2,601
      - 46.62% of the core
+   * - `ECO trial <eco_trial.rst>`_
+     - eco-phys branch, ECO patches on 2738709's RTL
+     - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0 after the route stage
+     - 3,381 x 2,601
+     - 154 removed, 662 added (ECO 1)
 
 Sizing synthesis: `sizing.rst`.
