@@ -104,6 +104,9 @@ of the revision's flow folder.
    that lost their last pin.
 #. repair_design on placement estimates, with the flow's margins. The old nets were
    repaired on such estimates by the base flow, so this pass finds little else.
+#. Setup repair (repair_timing) with every old cell held by its dont-touch flag,
+   so that only the new logic is sized and buffered, and the repair does not reach
+   into the base's own failing paths.
 #. Hold at each pin that the patch drives, with a delay cell (FRF_PIN_HOLD_CELL)
    while the pin misses the flow's hold margin on estimates. A hold repair of the
    whole design took in 4,284 of the base's endpoints on these estimates, whose
@@ -261,12 +264,51 @@ which closed a loop. Sign-off's structure and equiv checks found it on the route
 ECO 1 database, and eco_patch.py now refuses a patch that closes a loop (seen to
 refuse that one).
 
-The routed ECO 1 of run 14 (the version with the loop) took 1,971 s in
-flow/eco_revision.tcl, of which 1,808 s in the detailed route (2,487 violations
-after the first pass, none at the end), 1,142 nets routed again, 45 buffers from
-repair_design and no hold cell. The router left one clock net open
-(clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk) and 12 antenna nets,
-and flow/eco_route_round.tcl closed the net and inserted 23 diodes in one round that
-left one antenna net (206.7 against 200 on Metal3), which is why it now has up to
-three rounds. Its last extraction found no open net. Sign-off on that database
-passed frozen, placement, crossings, grid, macros and parasitics.
+The routed ECO 1 of run 14 was made twice. The first, with the loop, took 1,971 s
+in flow/eco_revision.tcl, of which 1,808 s in the detailed route, and its round
+closed one open clock net (clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk)
+and inserted 23 diodes for 12 antenna nets, leaving one (206.7 against 200 on
+Metal3). The second was ``make eco2`` in a copy of the project whose base stages
+were given run 14's results, with the loop fixed but before the setup repair:
+
+.. list-table:: make eco1 on run 14's database, 4 threads, beside other jobs
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Step
+     - Time
+     - Result
+   * - eco1-sources and eco1-synth
+     - 5 min
+     - 13 cases, netlist
+   * - flow/eco_revision.tcl
+     - 63 min
+     - 615 gates added, 154 cells removed, 47 buffers, no hold cell, 1,141
+       nets routed again; detailed route 43 min after 14 min of pin access
+   * - extraction, open nets
+     - 3 min
+     - one open clock net, as before
+   * - flow/eco_route_round.tcl
+     - 40 min
+     - the net routed again, 19 diodes for 8 antenna nets, none left
+   * - last extraction
+     - 2 min
+     - no open net
+   * - eco1-final, eco1-handoff
+     - 27 min
+     - GDS and hand-off views
+
+Sign-off on its 5_route.odb (every check but the function, size, decks, power and
+project groups) passed structure, placement, antenna, equiv, crossings, frozen,
+grid, macros, parasitics and corners. It failed slack: setup -5.60 ns in mode func
+at the slow corner, on the rounded products (u_lanes.g_lane[1].u_lane.prod_ri[0] to
+prod[23], through a ripple of 30 new X1 gates on long wires), 134 endpoints, and
+the base's hold misses (-0.21 ns at the slow corner, bank 3's read data to its own
+A_DIN[0]). It failed electrical with 45 slew and 9 capacitance pins over at the slow
+corner (run 14's base: 81 and 17). The setup repair of the new logic was added
+after this run. On placement estimates it takes the worst slack from -4.68 ns to
+-0.58 ns, which is then a base path, with 105 new cells sized up and 135 buffers;
+it has not been routed.
+
+The ECO 2 patch has not been routed: ``make eco2`` was stopped at its route stage
+for lack of time.

@@ -178,6 +178,25 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 frf_eco_step "electrical repair done"
 
+# Setup repair of the new logic alone. The database's own cells are held
+# (dont-touch), so that the repair does not reach into the base's failing
+# paths. Without it, run 14's routed ECO 1 read -5.6 ns on the rounded
+# products, through a ripple of 30 new X1 gates on estimated wires.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+report_worst_slack -max
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+frf_eco_step "setup repair of the new logic done"
+
 # Hold at the pins that the patch drives. A hold repair of the whole design
 # took in 4,284 of the base's endpoints, whose hold was closed on other
 # estimates, so each pin gets delay cells of its own instead.
