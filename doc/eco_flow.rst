@@ -300,7 +300,8 @@ were given run 14's results, with the loop fixed but before the setup repair:
 
 Sign-off on its 5_route.odb (every check but the function, size, decks, power and
 project groups) passed structure, placement, antenna, equiv, crossings, frozen,
-grid, macros, parasitics and corners. It failed slack: setup -5.60 ns in mode func
+grid, macros, routing, parasitics, corners, clocks, sdc, constrained and
+exceptions. It failed slack: setup -5.60 ns in mode func
 at the slow corner, on the rounded products (u_lanes.g_lane[1].u_lane.prod_ri[0] to
 prod[23], through a ripple of 30 new X1 gates on long wires), 134 endpoints, and
 the base's hold misses (-0.21 ns at the slow corner, bank 3's read data to its own
@@ -310,5 +311,30 @@ after this run. On placement estimates it takes the worst slack from -4.68 ns to
 -0.58 ns, which is then a base path, with 105 new cells sized up and 135 buffers;
 it has not been routed.
 
-The ECO 2 patch has not been routed: ``make eco2`` was stopped at its route stage
-for lack of time.
+The project's scripts on that revision's final database and RTL copy, as ``make
+signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Script
+     - Result
+   * - scripts/clock_tree.tcl, hand-off slow SPEF
+     - pass: clk 2.600 ns insertion, 0.494 ns skew; hclk 0.590 ns, 0.035 ns
+   * - scripts/utilization.tcl
+     - 49.47%, 3.38 points over run 14's floorplan
+   * - scripts/moved_cells.tcl
+     - 0.121%, pass
+   * - tests/latency/run.sh of the copy
+     - 15 cycles at every offset, bound 17
+   * - scripts/four_state.sh on the copy's RTL
+     - pass
+
+The setup repair leaves the placed ECO 1 equivalent (equiv, structure and frozen
+pass), and moves no old cell (0.121%). ``signoff run signoff/frf_eco1.toml`` and
+``frf_eco2.toml`` with ``--only lock,design,bench`` pass on the present RTL, with
+the twelve bench runs of each revision's cases.
+
+The ECO 2 patch has been placed and proved but not routed. ``make eco2`` was
+stopped at its route stage.
