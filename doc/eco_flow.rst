@@ -4,8 +4,9 @@ ECO revisions: build and checks
 Each ECO revision is made on the routed database of the revision before it: ECO 1
 on the base revision's final database and ECO 2 on ECO 1's. The base revision's RTL,
 constraints and flow stay as they are, so ``make`` still rebuilds the base database,
-and each ECO's RTL and test changes live as patches in eco/eco1 and eco/eco2
-(ECO 1 and ECO 2 describes what they change). Macros, pins, the power grid and the
+and each ECO's RTL and test changes live as patches in eco/eco1 and eco/eco2. What
+each ECO changes is described in ECO 1: round-half-even products and ECO 2, rejected
+frames. Macros, pins, the power grid and the
 clock tree stay. New cells are placed around the old ones, which do not move, and
 only the nets whose pins changed are routed again.
 
@@ -337,4 +338,8 @@ pass), and moves no old cell (0.121%). ``signoff run signoff/frf_eco1.toml`` and
 the twelve bench runs of each revision's cases.
 
 The ECO 2 patch has been placed and proved but not routed. ``make eco2`` was
-stopped at its route stage.
+stopped at its route stage. ECO 1 took 2 hours 20 minutes from its sources to its
+hand-off views at 4 threads beside other jobs, 1 hour 48 minutes of it in the route
+stage. ``make signoff`` with both ECOs has not been run from a clean checkout. The
+base alone took 7 hours at 14 threads in run 14, so the whole target does not yet
+fit the six hours that it is meant to.

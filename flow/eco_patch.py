@@ -1,21 +1,10 @@
 #!/usr/bin/env python3
 """Netlist patch that turns a routed database into the ECO's synthesized netlist.
 
-We compare the database's netlist (dumped by flow/eco_revision.tcl) with the ECO's
-synthesized netlist. Every net of both is named by what computes it, from the
-registers, macros, clock gates and ports, whose names the two netlists share.
-Buffers and inverter pairs are passed through, a cell is known by its Liberty
-function rather than its size, and inputs that the function lets us swap are
-sorted, so the database's repairs do not hide an equal net.
-
-Synthesis maps the whole design at once, so the ECO netlist also restructures
-logic that the change does not touch. Nets that differ in structure are therefore
-compared by random simulation, and an equality that simulation suggests is only
-used once ABC has proved it. An input of a register, macro, clock gate or output
-port then changes only if its function changed. Its new logic reuses every
-database net that is proved equal, and takes its other gates from the ECO
-netlist. Logic that nothing reads any more is removed, and new flops join the
-nearest clock leaf and scan chain of their clock.
+Nets of both netlists are named by what computes them from the registers, macros,
+clock gates and ports, with buffers, sizes and swappable inputs taken out. Inputs
+that differ in structure are compared by simulation and proved equal by ABC, and
+the changed ones get the ECO netlist's logic, reusing every equal database net.
 """
 
 import argparse

@@ -274,7 +274,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
 frf_eco_step "global route of the changed nets done"
 
 # The detailed router misreads wires on a non-default rule from a saved
-# database and breaks the nets (runs/12_clock_balance.rst). The clock
+# database and breaks the nets (run 12's record). The clock
 # trunk's rule is taken off while it routes, and its wires stay as they are.
 set trunk {}
 foreach net [$block getNets] {

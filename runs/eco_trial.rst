@@ -1,8 +1,8 @@
 ECO trial on run 14's database
 ==============================
 
-The ECO flow (doc/eco_flow.rst) was first run on run 14's final database, because the
-base database of the present RTL is not routed yet. The ECO patches were applied to
+The ECO flow (ECO revisions: build and checks) was first run on run 14's final
+database, because the base database of the present RTL is not routed yet. The ECO patches were applied to
 the RTL of commit 2738709, from which run 14 was built, and the ECO netlists were
 synthesized with the flow's settings. Every run used 4 threads.
 
@@ -77,10 +77,14 @@ so flow/eco_route_round.tcl now has up to three antenna rounds.
      - pass (placed database)
    * - Open nets after the route stage
      - 0
-     - see doc/eco_flow.rst
+     - 0
    * - Antenna nets
      - 1
-     - see doc/eco_flow.rst
+     - 0 (19 diodes in one round)
 
-Not yet run on the ECO revisions: the whole sign-off command on a routed database
-of the present base, and the latency, four-state and clock tree scripts.
+The routed ECO 1 after the fixes failed only slack (setup -5.60 ns on its own
+rounded products, a ripple of new X1 gates) and electrical among the layout and
+timing checks. A setup repair of the new logic alone followed, which reaches
+-0.58 ns on placement estimates and has not been routed. Not yet run on the ECO
+revisions: the whole sign-off command on a routed database of the present base, and
+ECO 2's route.
