@@ -88,7 +88,8 @@ if {[llength $open] > 0 || $antennas} {
     $iterm disconnect
     $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion -congestion_iterations 10
+  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
   frf_eco_detailed_route
 }
 
