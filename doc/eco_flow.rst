@@ -308,9 +308,12 @@ prod[23], through a ripple of 30 new X1 gates on long wires), 134 endpoints, and
 the base's hold misses (-0.21 ns at the slow corner, bank 3's read data to its own
 A_DIN[0]). It failed electrical with 45 slew and 9 capacitance pins over at the slow
 corner (run 14's base: 81 and 17). The setup repair of the new logic was added
-after this run. On placement estimates it takes the worst slack from -4.68 ns to
--0.58 ns, which is then a base path, with 105 new cells sized up and 135 buffers;
-it has not been routed.
+after this run, and has not been routed. On placement estimates (mode func, slow
+corner) it takes the rounded products from -4.62 ns on 65 endpoints to -0.47 ns on
+23, with 105 new cells sized up and 135 buffers. Letting it size the database's
+gates that the new logic reads as well (620 cells) gave -0.49 ns and moved 12 cells,
+so the rest is the depth of the new logic itself: the ECO netlist rounds with a
+ripple of about 30 gates after the sums.
 
 The project's scripts on that revision's final database and RTL copy, as ``make
 signoff`` runs them:
