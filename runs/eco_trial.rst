@@ -84,7 +84,7 @@ so flow/eco_route_round.tcl now has up to three antenna rounds.
 
 The routed ECO 1 after the fixes failed only slack (setup -5.60 ns on its own
 rounded products, a ripple of new X1 gates) and electrical among the layout and
-timing checks. A setup repair of the new logic alone followed, which reaches
--0.58 ns on placement estimates and has not been routed. Not yet run on the ECO
+timing checks. A setup repair of the new logic alone followed, which leaves
+-0.47 ns on 23 of them on placement estimates and has not been routed. Not yet run on the ECO
 revisions: the whole sign-off command on a routed database of the present base, and
 ECO 2's route.
