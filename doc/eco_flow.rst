@@ -4,8 +4,9 @@ ECO revisions: build and checks
 Each ECO revision is made on the routed database of the revision before it: ECO 1
 on the base revision's final database and ECO 2 on ECO 1's. The base revision's RTL,
 constraints and flow stay as they are, so ``make`` still rebuilds the base database,
-and each ECO's RTL and test changes live as patches in eco/eco1 and eco/eco2
-(ECO 1 and ECO 2 describes what they change). Macros, pins, the power grid and the
+and each ECO's RTL and test changes live as patches in eco/eco1 and eco/eco2. What
+each ECO changes is described in ECO 1: round-half-even products and ECO 2, rejected
+frames. Macros, pins, the power grid and the
 clock tree stay. New cells are placed around the old ones, which do not move, and
 only the nets whose pins changed are routed again.
 
@@ -104,6 +105,9 @@ of the revision's flow folder.
    that lost their last pin.
 #. repair_design on placement estimates, with the flow's margins. The old nets were
    repaired on such estimates by the base flow, so this pass finds little else.
+#. Setup repair (repair_timing) with every old cell held by its dont-touch flag,
+   so that only the new logic is sized and buffered, and the repair does not reach
+   into the base's own failing paths.
 #. Hold at each pin that the patch drives, with a delay cell (FRF_PIN_HOLD_CELL)
    while the pin misses the flow's hold margin on estimates. A hold repair of the
    whole design took in 4,284 of the base's endpoints on these estimates, whose
@@ -261,12 +265,84 @@ which closed a loop. Sign-off's structure and equiv checks found it on the route
 ECO 1 database, and eco_patch.py now refuses a patch that closes a loop (seen to
 refuse that one).
 
-The routed ECO 1 of run 14 (the version with the loop) took 1,971 s in
-flow/eco_revision.tcl, of which 1,808 s in the detailed route (2,487 violations
-after the first pass, none at the end), 1,142 nets routed again, 45 buffers from
-repair_design and no hold cell. The router left one clock net open
-(clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk) and 12 antenna nets,
-and flow/eco_route_round.tcl closed the net and inserted 23 diodes in one round that
-left one antenna net (206.7 against 200 on Metal3), which is why it now has up to
-three rounds. Its last extraction found no open net. Sign-off on that database
-passed frozen, placement, crossings, grid, macros and parasitics.
+The routed ECO 1 of run 14 was made twice. The first, with the loop, took 1,971 s
+in flow/eco_revision.tcl, of which 1,808 s in the detailed route, and its round
+closed one open clock net (clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk)
+and inserted 23 diodes for 12 antenna nets, leaving one (206.7 against 200 on
+Metal3). The second was ``make eco2`` in a copy of the project whose base stages
+were given run 14's results, with the loop fixed but before the setup repair:
+
+.. list-table:: make eco1 on run 14's database, 4 threads, beside other jobs
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Step
+     - Time
+     - Result
+   * - eco1-sources and eco1-synth
+     - 5 min
+     - 13 cases, netlist
+   * - flow/eco_revision.tcl
+     - 63 min
+     - 615 gates added, 154 cells removed, 47 buffers, no hold cell, 1,141
+       nets routed again; detailed route 43 min after 14 min of pin access
+   * - extraction, open nets
+     - 3 min
+     - one open clock net, as before
+   * - flow/eco_route_round.tcl
+     - 40 min
+     - the net routed again, 19 diodes for 8 antenna nets, none left
+   * - last extraction
+     - 2 min
+     - no open net
+   * - eco1-final, eco1-handoff
+     - 27 min
+     - GDS and hand-off views
+
+Sign-off on its 5_route.odb (every check but the function, size, decks, power and
+project groups) passed structure, placement, antenna, equiv, crossings, frozen,
+grid, macros, routing, parasitics, corners, clocks, sdc, constrained and
+exceptions. It failed slack: setup -5.60 ns in mode func
+at the slow corner, on the rounded products (u_lanes.g_lane[1].u_lane.prod_ri[0] to
+prod[23], through a ripple of 30 new X1 gates on long wires), 134 endpoints, and
+the base's hold misses (-0.21 ns at the slow corner, bank 3's read data to its own
+A_DIN[0]). It failed electrical with 45 slew and 9 capacitance pins over at the slow
+corner (run 14's base: 81 and 17). The setup repair of the new logic was added
+after this run, and has not been routed. On placement estimates (mode func, slow
+corner) it takes the rounded products from -4.62 ns on 65 endpoints to -0.47 ns on
+23, with 105 new cells sized up and 135 buffers. Letting it size the database's
+gates that the new logic reads as well (620 cells) gave -0.49 ns and moved 12 cells,
+so the rest is the depth of the new logic itself: the ECO netlist rounds with a
+ripple of about 30 gates after the sums.
+
+The project's scripts on that revision's final database and RTL copy, as ``make
+signoff`` runs them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Script
+     - Result
+   * - scripts/clock_tree.tcl, hand-off slow SPEF
+     - pass: clk 2.600 ns insertion, 0.494 ns skew; hclk 0.590 ns, 0.035 ns
+   * - scripts/utilization.tcl
+     - 49.47%, 3.38 points over run 14's floorplan
+   * - scripts/moved_cells.tcl
+     - 0.121%, pass
+   * - tests/latency/run.sh of the copy
+     - 15 cycles at every offset, bound 17
+   * - scripts/four_state.sh on the copy's RTL
+     - pass
+
+The setup repair leaves the placed ECO 1 equivalent (equiv, structure and frozen
+pass), and moves no old cell (0.121%). ``signoff run signoff/frf_eco1.toml`` and
+``frf_eco2.toml`` with ``--only lock,design,bench`` pass on the present RTL, with
+the twelve bench runs of each revision's cases.
+
+The ECO 2 patch has been placed and proved but not routed. ``make eco2`` was
+stopped at its route stage. ECO 1 took 2 hours 20 minutes from its sources to its
+hand-off views at 4 threads beside other jobs, 1 hour 48 minutes of it in the route
+stage. ``make signoff`` with both ECOs has not been run from a clean checkout. The
+base alone took 7 hours at 14 threads in run 14, so the whole target does not yet
+fit the six hours that it is meant to.
