@@ -30,20 +30,17 @@ export FRF_PIN_HOLD_GUARD = 1.5
 export PRE_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FRF_FLOW)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# One antenna round after detailed routing: each round is a detailed route of
-# its own, and run 14's five rounds took 80 minutes
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# No antenna round in the route stage's own session: the repair stage after
+# it (flow/route_repair.tcl) fixes the antenna nets that are left together
+# with the timing and electrical misses, in one detailed route. Run 18's
+# antenna round in the route session rerouted the die (15,762 violations in
+# its first pass) and then ran on one thread for over two hours
+# (runs/18_module_mapping.rst).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Detailed route and fill. Decap cells in the fill list break the kit's
 # Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# Repair after detailed routing, in the route stage's own session, on
-# parasitics extracted from its wires (flow/route_repair.tcl). The trunk's
-# double-width wires stay in the router's memory there; a detailed route in a
-# fresh session that read them from a saved database left trunk nets open
-# (runs/12_clock_balance.rst).
-export POST_DETAIL_ROUTE_TCL = $(FRF_FLOW)/route_repair.tcl
 
 # Final. Metal fill on Metal1 to TopMetal1 only, from a run-time copy of the
 # platform's rules made by the top Makefile, and the SRAM layout merged into
@@ -51,8 +48,10 @@ export POST_DETAIL_ROUTE_TCL = $(FRF_FLOW)/route_repair.tcl
 export FILL_CONFIG = $(FRF_ROOT)/build/flow/lib/fill.json
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
 
-# Repair after detailed routing (flow/eco.tcl), off. Its detailed route of
-# the trunk nets, routed afresh beside the finished wiring, stalled at about
-# 1,500 Metal4 shorts (runs/12_clock_balance.rst), so the routed database
-# goes to the final stage as it is.
-export FRF_REPAIR = 0
+# Repair after detailed routing is a stage of its own on the routed
+# database (flow/route_repair.tcl, make repair): bounded rounds of repair of
+# the remaining violators, judged on parasitics extracted from routed wires.
+# Its detailed routes run with the trunk's non-default rule taken off, as the
+# ECO revisions' do (flow/eco_route_round.tcl): with the rule on, a detailed
+# route in a fresh session left trunk nets open (runs/12_clock_balance.rst).
+export FRF_ROUTE_REPAIR_ROUNDS = 2
