@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/tracks.t
 PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_check.tcl \
   flow/supply_check.tcl
 
-.PHONY: all synth constraints floorplan place cts grt route eco final handoff check place-report \
+.PHONY: all synth constraints floorplan place cts grt route repair final handoff check place-report \
   power-sources signoff clean eco1-netlist eco2-netlist eco1 eco2
 
 all: place
@@ -62,8 +62,8 @@ place: floorplan
 # Back end, each stage from the database that the one before saved
 CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
 GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl
-ROUTE_INPUTS = flow/back_end.mk flow/route_repair.tcl flow/extract.tcl $(wildcard constraints/*.sdc)
-ECO_INPUTS = flow/back_end.mk flow/extract.tcl flow/eco.tcl flow/eco_finish.tcl flow/global_route.tcl flow/open_nets.py \
+ROUTE_INPUTS = flow/back_end.mk
+REPAIR_INPUTS = flow/back_end.mk flow/route_repair.tcl flow/extract.tcl flow/global_route.tcl flow/open_nets.py \
   $(wildcard constraints/*.sdc)
 OBJECTS = build/flow/objects/ihp-sg13g2/frf/base
 FINAL_INPUTS = flow/back_end.mk
@@ -76,30 +76,25 @@ grt: cts
 	$(STAGE) grt $(RESULTS)/5_1_grt.odb cts -- $(GRT_INPUTS) -- \
 	  $(ORFS) do-grt
 
+# Detailed route alone, saved as 5_2_route.odb
 route: grt
-	$(STAGE) route $(RESULTS)/5_3_fillcell.odb grt -- $(ROUTE_INPUTS) -- \
-	  $(ORFS) do-5_2_route do-5_3_fillcell
+	$(STAGE) route $(RESULTS)/5_2_route.odb grt -- $(ROUTE_INPUTS) -- \
+	  $(ORFS) do-5_2_route
 
-# Repair on the routed database when FRF_REPAIR is 1 in flow/back_end.mk,
-# written as the flow's 5_route.odb once an extraction of the result finds
-# no open net. Otherwise the routed database is taken as it is.
-eco: route
-	$(STAGE) eco $(RESULTS)/5_route.odb route -- $(ECO_INPUTS) -- \
-	  bash -c 'rm -f $(RESULTS)/5_4_eco_route.odb $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
-	    if ! grep -q "^export FRF_REPAIR = 1" flow/back_end.mk; then \
-	      cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc; exit; fi && \
-	    mkdir -p $(OBJECTS) && \
-	    for corner in slow fast; do FRF_ODB=$(RESULTS)/5_3_fillcell.odb FRF_CORNER=$$corner \
-	      FRF_SPEF=$(OBJECTS)/5_4_eco_$$corner.spef $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl || exit 1; done && \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_5_eco_finish && \
-	    FRF_ODB=$(RESULTS)/5_4_eco.odb FRF_CORNER=slow FRF_SPEF=$(OBJECTS)/5_5_eco_check.spef \
-	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl && \
-	    python3 flow/open_nets.py $(OBJECTS)/5_5_eco_check.spef > $(OBJECTS)/5_5_open_nets.txt && \
-	    cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc'
+# Repair on the routed database (flow/route_repair.tcl), then fill cells,
+# written as the flow's 5_route.odb once an extraction of the result at the
+# slow corner finds no open net
+repair: route
+	$(STAGE) repair $(RESULTS)/5_route.odb route -- $(REPAIR_INPUTS) -- \
+	  bash -c 'rm -f $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc && mkdir -p $(OBJECTS) && \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair && \
+	    cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc && \
+	    FRF_ODB=$(RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(OBJECTS)/5_route_check.spef \
+	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > build/flow/5_route_extract.log 2>&1 && \
+	    python3 flow/open_nets.py $(OBJECTS)/5_route_check.spef || { rm -f $(RESULTS)/5_route.odb; exit 1; }'
 
-final: eco $(FILL_RULES)
-	$(STAGE) final $(RESULTS)/6_final.gds eco -- $(FINAL_INPUTS) -- \
+final: repair $(FILL_RULES)
+	$(STAGE) final $(RESULTS)/6_final.gds repair -- $(FINAL_INPUTS) -- \
 	  $(ORFS) do-finish do-gds
 
 # Hand-off views: GDS, LEF, netlist, the mode constraints, and SPEF and

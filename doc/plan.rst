@@ -554,19 +554,25 @@ narrower window keeps the bank slices nearer their planned 0.25 ns. Balancing th
 routed tree instead, in a repair stage after routing, left 120 trunk nets open when
 they were routed again (run 11).
 
-Timing and electrical repair after routing runs in the route stage's own session
-(flow/route_repair.tcl, sourced after the detailed route and its antenna rounds).
-Nets that detour around the SRAM array come out far longer than the global route
-estimated, so the stage writes the routed database, extracts it at the slow and
-fast corners in separate processes, and reads both back. If a setup, hold, slew or
-capacitance miss remains, it repairs with margins (30% on slew and capacitance,
-0.05 ns on setup and hold), legalizes the new and resized cells around the others,
-which stay where they are, routes the changed nets globally and in detail, and
-repeats the antenna rounds; one round, and the extraction after it is only
-reported (in run 13 the round's detailed route alone took 74 minutes at 8 threads). Repair in a later session of its own is off (FRF_REPAIR = 0 in
-flow/back_end.mk): a detailed route that reads the trunk's double-width wires from
-a saved database left trunk nets open (runs/12_clock_balance.rst), and routing the
-trunk afresh beside the finished wiring did not converge.
+Timing and electrical repair after routing is a stage of its own, ``make repair``
+(flow/route_repair.tcl), in a fresh openroad session on the route stage's
+database. The route stage runs the detailed route alone: no antenna round and no
+repair in its session, since run 18's antenna round there rerouted the die and then
+ran on one thread for over two hours (runs/18_module_mapping.rst). Nets that detour
+around the SRAM array come out far longer than the global route estimated, so each
+repair round writes the database, extracts it at the slow and fast corners in
+separate processes, reads both back and checks the antenna rule on the wires. The
+classes that miss are repaired (diodes for antenna nets, repair_design with 10%
+margins on slew and capacitance, repair_timing with 0.05 ns on setup and 0.1 ns on
+hold); new and resized cells are legalized around the others, which stay where
+they are; the wires of every net whose pins changed or moved are removed, and those
+nets are routed globally and then in detail, with one more antenna round if the
+detailed route leaves any. The trunk's double-width rule is off while the detailed
+router runs: read back from a saved database with the rule on, it left trunk nets
+open (runs/12_clock_balance.rst), and the ECO revisions' routes with the rule off
+kept them whole (runs/eco_trial.rst). FRF_ROUTE_REPAIR_ROUNDS (2) bounds the rounds;
+the extraction after the last one is only reported. Fill cells follow, and an
+extraction of the result must find no open net before it becomes 5_route.odb.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

@@ -1,39 +1,50 @@
-# Repair after detailed routing, sourced by the route stage once its detailed
-# route and antenna rounds are done (POST_DETAIL_ROUTE_TCL), so that every
-# later detailed route runs in the same session as the first one.
+# Repair stage after detailed routing (make repair), in an openroad session
+# of its own on the route stage's database (5_2_route.odb).
 #
-# A round: the routed database is extracted at the slow and fast corners in
-# separate openroad processes (flow/extract.tcl), the parasitics are read
-# here, and if any setup, hold, slew or capacitance miss is left, the repair
-# runs with margins: new and resized cells are legalized around the others,
-# which stay where they are, and the nets that changed are routed again
-# globally and in detail, with antenna rounds after. FRF_ROUTE_REPAIR_ROUNDS
-# (default 1) bounds the rounds; the last extraction is only reported. One
-# round: in run 13 the first round's detailed route of the changed nets took
-# 74 minutes at 8 threads and its antenna check then found 50 nets, so a
-# second round would add about as much again (runs/13_route_repair.rst).
+# A round: the database is extracted at the slow and fast corners in
+# separate openroad processes (flow/extract.tcl), the parasitics are read,
+# and the classes that miss are repaired: antenna nets by diodes, slew and
+# capacitance pins by repair_design, setup and hold by repair_timing. New and
+# resized cells are legalized around the others, which stay where they are;
+# the wires of every net whose pins changed or moved are removed, and those
+# nets are routed again, globally and in detail. One more antenna round
+# follows if the detailed route leaves antenna nets. FRF_ROUTE_REPAIR_ROUNDS
+# bounds the rounds, and the extraction after the last one is only reported.
+# Then fill cells, and the result is 5_route.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
 
-set ::frf_rr_block [ord::get_db_block]
-set ::frf_rr_rounds 1
-if {[info exists ::env(FRF_ROUTE_REPAIR_ROUNDS)]} {
-  set ::frf_rr_rounds $::env(FRF_ROUTE_REPAIR_ROUNDS)
-}
-set ::frf_rr_openroad openroad
+# Constraints with the built tree. The saved SDC is not read: the timer
+# crashed (ORD-2018) when constraints were read again over it.
+set ::clock_tree_built 1
+source $::env(FRF_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_max_fanout 8 [current_design]
+# Layer figures of the global route, for the incremental global routes
+source $::env(FRF_FLOW)/global_route.tcl
+
+set rounds $::env(FRF_ROUTE_REPAIR_ROUNDS)
+set openroad_exe openroad
 if {[info exists ::env(OPENROAD_EXE)]} {
-  set ::frf_rr_openroad $::env(OPENROAD_EXE)
+  set openroad_exe $::env(OPENROAD_EXE)
 }
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
 
 # Extracts the database as it is now and reads both corners' parasitics
-proc frf_rr_extract {round} {
-  set odb $::env(OBJECTS_DIR)/5_2_repair_$round.odb
+proc frf_extract {round} {
+  global openroad_exe
+  set odb $::env(OBJECTS_DIR)/5_3_repair_$round.odb
   write_db $odb
   foreach corner {slow fast} {
-    set spef $::env(OBJECTS_DIR)/5_2_repair_${round}_$corner.spef
-    set log $::env(LOG_DIR)/5_2_repair_${round}_$corner.log
+    set spef $::env(OBJECTS_DIR)/5_3_repair_${round}_$corner.spef
+    set log $::env(LOG_DIR)/5_3_repair_${round}_$corner.log
     set ::env(FRF_ODB) $odb
     set ::env(FRF_CORNER) $corner
     set ::env(FRF_SPEF) $spef
-    if {[catch {exec $::frf_rr_openroad -exit -no_splash -no_init -threads $::env(NUM_CORES) \
+    if {[catch {exec $openroad_exe -exit -no_splash -no_init -threads $::env(NUM_CORES) \
                   $::env(FRF_FLOW)/extract.tcl >& $log} message]} {
       utl::error FLW 790 "extraction at the $corner corner failed ($log): $message"
     }
@@ -45,61 +56,116 @@ proc frf_rr_extract {round} {
   file delete $odb
 }
 
-# Misses on the parasitics read last: setup and hold slack against zero,
-# and slew and capacitance pins over their limits at either corner
-proc frf_rr_misses {} {
+# Misses on the parasitics read last, and antenna nets on the wires
+proc frf_misses {round} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  utl::info FLW 792 [format "setup %.4f ns, hold %.4f ns, %d slew and %d capacitance pins over" \
-                       $setup $hold $slew $cap]
+  set antennas [check_antennas]
+  utl::info FLW 792 [format "round %d: setup %.4f ns, hold %.4f ns, %d slew and %d capacitance pins over, antenna check %s" \
+                       $round $setup $hold $slew $cap $antennas]
   report_tns
-  set ::frf_rr_found [dict create setup [expr {$setup < 0}] hold [expr {$hold < 0}] \
-                        electrical [expr {$slew > 0 || $cap > 0}]]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0}]
+  set ::frf_found [dict create setup [expr {$setup < 0}] hold [expr {$hold < 0}] \
+                     electrical [expr {$slew > 0 || $cap > 0}] antennas [expr {$antennas != 0}]]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $antennas != 0}]
 }
 
-# Master, location and orientation of every instance, and the pins of
-# every net, before an edit
-proc frf_rr_snapshot {} {
+# Master, location and orientation of every instance
+proc frf_places {} {
   set places {}
-  foreach inst [$::frf_rr_block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
 
-set_max_fanout 8 [current_design]
-set frf_rr_route_args $::all_args
+# Pins of every net
+proc frf_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 
-for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
-  frf_rr_extract $round
-  if {![frf_rr_misses]} {
-    utl::info FLW 793 "round $round: no timing or electrical miss on extracted parasitics"
+# repair_antennas names its diodes ANTENNA_1 and up in each session, and
+# crashed (signal 11 in setDiodeLoc) on a name that an earlier session's
+# diode had taken (runs/eco_trial.rst). Those keep their names, held under
+# others while it runs, and the new diodes take the round's prefix.
+proc frf_antennas {prefix} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend held $inst [$inst getName]
+      $inst rename "held_[$inst getName]"
+    }
+  }
+  repair_antennas -diode_only -allow_congestion
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
+      $inst rename "${prefix}_[$inst getName]"
+      incr added
+    }
+  }
+  foreach {inst name} $held {
+    $inst rename $name
+  }
+  utl::info FLW 796 "$prefix: $added diodes"
+}
+
+# The trunk's double-width rule is off while the router runs. Read back from
+# a saved database with the rule on, the detailed router left trunk nets
+# open (runs/12_clock_balance.rst); with it off, the ECO revisions' routes
+# kept them whole (runs/eco_trial.rst).
+proc frf_detailed_route {} {
+  global route_args
+  set trunk {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunk $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route {*}$route_args
+  foreach {net rule} $trunk {
+    $net setNonDefaultRule $rule
+  }
+}
+
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+  frf_extract $round
+  if {![frf_misses $round]} {
+    utl::info FLW 793 "round $round: no miss on extracted parasitics and no antenna net"
     break
   }
-  if {$round > $::frf_rr_rounds} {
-    utl::warn FLW 794 "misses left after $::frf_rr_rounds repair rounds"
+  if {$round > $rounds} {
+    utl::warn FLW 794 "misses left after $rounds repair rounds"
     break
   }
 
   global_route -start_incremental
-  set places [frf_rr_snapshot]
+  set places [frf_places]
+  set pins [frf_pins]
 
   # Only the classes that miss are repaired, so that the round touches the
-  # violators and leaves the rest of the routed design alone. New nets have
-  # no parasitics until they are routed (EST-0027); the margins allow for
-  # their wires, and the next extraction judges the result. Margins of 30%
-  # took run 16's round from 45 pins over to 473 repaired, and the detailed
-  # route of its 181 new buffers stalled (runs/16_closure.rst).
-  if {[dict get $::frf_rr_found electrical]} {
+  # violators alone. New nets have no parasitics until they are routed
+  # (EST-0027); the margins allow for their wires, and the next extraction
+  # judges the result. Margins of 30% took run 16's round from 45 pins over
+  # to 473 repaired (runs/16_closure.rst).
+  if {[dict get $::frf_found electrical]} {
     repair_design -slew_margin 10 -cap_margin 10
   }
-  if {[dict get $::frf_rr_found setup]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  if {[dict get $::frf_found setup]} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
   }
-  if {[dict get $::frf_rr_found hold]} {
+  if {[dict get $::frf_found hold]} {
     repair_timing -hold -hold_margin 0.1
   }
   report_worst_slack -max
@@ -107,7 +173,7 @@ for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
 
   # New and resized cells are legalized around the others, which stay put
   set locked {}
-  foreach inst [$::frf_rr_block getInsts] {
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
         [$inst getPlacementStatus] eq "PLACED"} {
@@ -120,25 +186,63 @@ for {set round 1} {$round <= $::frf_rr_rounds + 1} {incr round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  set moved 0
-  foreach inst [$::frf_rr_block getInsts] {
+
+  # Wires of every net whose pins changed or moved are removed
+  set changed 0
+  set touched 0
+  foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name] ||
         [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      incr moved
+      incr changed
     }
   }
-  utl::info FLW 795 "round $round: $moved new, resized or moved instances"
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set dirty [expr {![dict exists $pins $name]}]
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {![dict exists $places [$inst getName]] ||
+          [dict get $places [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        set dirty 1
+      }
+    }
+    if {!$dirty && [lsort $names] ne [dict get $pins $name]} {
+      set dirty 1
+    }
+    if {$dirty && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  utl::info FLW 795 "round $round: $changed new, resized or moved instances, $touched nets to route again"
 
   # The global router routes the changed nets; congestion is left to the
-  # detailed router, which is given the stage's own arguments
+  # detailed router
   global_route -end_incremental -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-  detailed_route {*}$frf_rr_route_args
 
-  # One antenna round at most, as after the first detailed route
+  # Diodes for the antenna nets, on the wires that are left and the new
+  # global routes, then one detailed route for all of it
+  if {[dict get $::frf_found antennas]} {
+    frf_antennas repair_${round}
+  }
+  frf_detailed_route
+
+  # One more antenna round at most
   if {[check_antennas]} {
-    repair_antennas -allow_congestion
-    detailed_route {*}$frf_rr_route_args
+    frf_antennas repair_${round}b
+    frf_detailed_route
   }
 }
+
+# Fill cells, after the last detailed route
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
+write_db $::env(RESULTS_DIR)/5_route.odb
