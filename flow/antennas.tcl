@@ -8,7 +8,18 @@
 # the rule. A jumper is a layer change in the global route, which the detailed
 # router need not keep, while a diode serves whatever the wires become, so
 # only diodes are inserted here.
+#
+# The diodes are legalized among the placed cells, and every cell that drives
+# a clock net stays where it is while they are: in a first try the
+# legalization moved 1,230 cells, among them trunk and leaf buffers, and the
+# incremental global route then took clknet_8_139__leaf_solver_clk_trunk_regs
+# round a detour (34 guides to 70, 0.22 to 0.36 pF), which put one leaf
+# 0.48 ns late and gave hold -0.32 ns at the fast corner in u_det
+# (runs/19_route_stage.rst).
+source $::env(FRF_FLOW)/hold_clock_cells.tcl
+set held_clock_cells [frf_hold_clock_cells]
 repair_antennas -iterations 5 -ratio_margin 70 -diode_only
+frf_release_cells $held_clock_cells
 global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

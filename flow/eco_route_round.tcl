@@ -28,7 +28,10 @@ utl::info FLW 871 "[llength $open] open nets, antenna violations: $antennas"
 # repair_antennas names its diodes ANTENNA_1 and up in each session, and
 # crashed (signal 11 in setDiodeLoc) on a name that the base flow's diodes
 # had taken. Those keep their names, held under others while it runs, and
-# the new diodes take the revision's prefix and a round number.
+# the new diodes take the revision's prefix and a round number. The clock
+# tree's cells stay in place while the diodes are legalized, as in the base
+# flow (flow/antennas.tcl).
+source $::env(FRF_FLOW)/hold_clock_cells.tcl
 proc frf_eco_antennas {round} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,7 +40,9 @@ proc frf_eco_antennas {round} {
       $inst rename "held_[$inst getName]"
     }
   }
+  set clock_cells [frf_hold_clock_cells]
   repair_antennas
+  frf_release_cells $clock_cells
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
       $inst rename "$::env(FRF_ECO_NAME)_${round}_[$inst getName]"

@@ -31,6 +31,7 @@ set openroad_exe openroad
 if {[info exists ::env(OPENROAD_EXE)]} {
   set openroad_exe $::env(OPENROAD_EXE)
 }
+source $::env(FRF_FLOW)/hold_clock_cells.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
 
 # Extracts the database as it is now and reads both corners' parasitics
@@ -96,7 +97,9 @@ proc frf_pins {} {
 # repair_antennas names its diodes ANTENNA_1 and up in each session, and
 # crashed (signal 11 in setDiodeLoc) on a name that an earlier session's
 # diode had taken (runs/eco_trial.rst). Those keep their names, held under
-# others while it runs, and the new diodes take the round's prefix.
+# others while it runs, and the new diodes take the round's prefix. The clock
+# tree's cells stay in place while the diodes are legalized, as after global
+# route (flow/antennas.tcl).
 proc frf_antennas {prefix} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -105,7 +108,9 @@ proc frf_antennas {prefix} {
       $inst rename "held_[$inst getName]"
     }
   }
+  set clock_cells [frf_hold_clock_cells]
   repair_antennas -diode_only -allow_congestion
+  frf_release_cells $clock_cells
   set added 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
