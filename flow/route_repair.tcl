@@ -128,17 +128,54 @@ proc frf_antennas {prefix} {
 # a saved database with the rule on, the detailed router left trunk nets
 # open (runs/12_clock_balance.rst); with it off, the ECO revisions' routes
 # kept them whole (runs/eco_trial.rst).
+#
+# The detailed route of run 19's first repair round stopped in its first pass
+# with DRT-1231 on two pins of nets that the round had not touched
+# (u_solver.u_response.b_term_q[0]'s SCD and place53147/X): a pin without an
+# access point beside the new cells. The wires of the nets on such pins are
+# removed and the detailed route is run again, three tries at most.
 proc frf_detailed_route {} {
   global route_args
+  set block [ord::get_db_block]
   set trunk {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL"} {
       lappend trunk $net $rule
       $net setNonDefaultRule NULL
     }
   }
-  detailed_route {*}$route_args
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $try == 3} {
+      error $message
+    }
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        utl::error FLW 799 "pin $pin from DRT-1231 is not in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 798 "detailed route try $try: [llength [lsort -unique $pins]] pins without an access point, wires of $cleared nets removed"
+  }
   foreach {net rule} $trunk {
     $net setNonDefaultRule $rule
   }
