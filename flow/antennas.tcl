@@ -2,12 +2,13 @@
 # detailed route still found 274 nets over the rule and took five repair rounds,
 # each with its own detailed route (runs/14_clean_signoff.rst). With 70%, run
 # 16's detailed route still found 318 nets and left 36 after one round
-# (runs/16_closure.rst). The repair fixed most nets with jumpers, which
-# are layer changes in the global routes alone (run 18: 406 jumpers on 352 of
-# 463 nets, 266 diodes), and run 18's detailed route then found 290 nets over
-# the rule. A jumper is a layer change in the global route, which the detailed
-# router need not keep, while a diode serves whatever the wires become, so
-# only diodes are inserted here.
+# (runs/16_closure.rst). Run 18's repair fixed most nets with jumpers (406
+# jumpers on 352 of 463 nets, 266 diodes), which are layer changes in the
+# global routes alone; only diodes are inserted here, since a diode serves
+# whatever the wires become. That did not change what the detailed route
+# finds: run 19's found 295 nets against run 18's 290, most over the
+# cumulative ratio on Metal3 (runs/19_route_stage.rst). The repair stage
+# fixes those on the routed wires (flow/route_repair.tcl).
 #
 # The diodes are legalized among the placed cells, and every cell that drives
 # a clock net stays where it is while they are: in a first try the

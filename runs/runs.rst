@@ -7,7 +7,7 @@ mode func at the stage reached: after detailed placement with ideal clocks up to
 its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
 the func SDC (probe grt_paths.tcl); run 16 at the route session's first
 extraction (flow SDC, both corners); runs 17 and 18 on global-route parasitics
-with the func SDC. Overflow is the
+with the func SDC; run 19 as its row says. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
