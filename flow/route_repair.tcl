@@ -181,6 +181,73 @@ proc frf_detailed_route {} {
   }
 }
 
+# Wires of the nets on cells that abut a new, resized or moved cell in its
+# row. Run 19's first repair round stopped three times with DRT-1231 on pins
+# of untouched nets (b_term_q[0]'s SCD, place53147/X, then _349863_/A1): the
+# new cells beside them left their wires' pin accesses invalid. Those nets
+# are routed again with the changed ones. Trunk nets (with a non-default
+# rule) keep their wires.
+proc frf_clear_neighbours {places} {
+  set block [ord::get_db_block]
+  set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+  set rows {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    set name [$inst getName]
+    if {![dict exists $places $name] ||
+        [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+      lappend changed $inst
+    }
+  }
+  set starts {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    dict set rows $y $cells
+    set xs {}
+    foreach cell $cells {
+      lappend xs [lindex $cell 0]
+    }
+    dict set starts $y $xs
+  }
+  set nets {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set cells [dict get $rows $y]
+    set xs [dict get $starts $y]
+    set first [lsearch -integer -sorted -bisect $xs [expr {[$box xMin] - $gap - 100000}]]
+    for {set i [expr {max($first, 0)}]} {$i < [llength $cells]} {incr i} {
+      lassign [lindex $cells $i] x0 x1 other
+      if {$x0 > [$box xMax] + $gap} {
+        break
+      }
+      if {$x1 < [$box xMin] - $gap || $other eq $inst} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" &&
+            [$net getNonDefaultRule] eq "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 800 "[llength $changed] new, resized or moved cells: wires of $cleared more nets on their row neighbours removed"
+}
+
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_extract $round
   if {![frf_misses $round]} {
@@ -273,11 +340,14 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   if {[dict get $::frf_found antennas]} {
     frf_antennas repair_${round}
   }
+  frf_clear_neighbours $places
   frf_detailed_route
 
   # One more antenna round at most
   if {[check_antennas]} {
+    set places [frf_places]
     frf_antennas repair_${round}b
+    frf_clear_neighbours $places
     frf_detailed_route
   }
 }
