@@ -567,7 +567,11 @@ margins on slew and capacitance, repair_timing with 0.05 ns on setup and 0.1 ns 
 hold); new and resized cells are legalized around the others, which stay where
 they are; the wires of every net whose pins changed or moved are removed, and those
 nets are routed globally and then in detail, with one more antenna round if the
-detailed route leaves any. The trunk's double-width rule is off while the detailed
+detailed route leaves any. The nets on the row neighbours of every new, resized or
+moved cell are routed afresh as well, and a detailed route that stops on a pin
+without an access point (DRT-1231) has that pin's net routed afresh and runs again,
+three tries at most; in run 19 neither got the first round's detailed route past
+that error (runs/19_route_stage.rst). The trunk's double-width rule is off while the detailed
 router runs: read back from a saved database with the rule on, it left trunk nets
 open (runs/12_clock_balance.rst), and the ECO revisions' routes with the rule off
 kept them whole (runs/eco_trial.rst). FRF_ROUTE_REPAIR_ROUNDS (2) bounds the rounds;

@@ -341,6 +341,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     frf_antennas repair_${round}
   }
   frf_clear_neighbours $places
+  # Saved before the detailed route, so that a route that stops can be read
+  write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
   frf_detailed_route
 
   # One more antenna round at most

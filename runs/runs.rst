@@ -206,6 +206,19 @@ mode func at the fast corner, as the route stage reads it).
      - 0 after the first detailed route
      - 3,381 x 2,601
      - 95,542 logic; 46.83% of the core
+   * - `19 <19_route_stage.rst>`_
+     - e4770e2 to the route stage, repair stage of 75ad657 (branch run19,
+       d801228)
+     - run 18's placement; diodes only at global route with the clock tree held;
+       detailed route alone (1 h 50 min at 13 threads), then the repair stage;
+       figures of the first extraction after the detailed route (flow SDC)
+     - -1.82
+     - -32.6
+     - -0.037
+     - 0
+     - 0 after the detailed route; 295 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
