@@ -150,3 +150,81 @@ access point, on u_solver.u_response.b_term_q[0]'s SCD and place53147/X, nets th
 round had not touched. flow/route_repair.tcl now removes the wires of the nets on
 such pins and runs the detailed route again (three tries at most), and the stage
 started again at a0dfc20.
+
+At a0dfc20 (in the stage's second start, from 07:05) the round's figures were
+the same, and the detailed route stopped on DRT-1231 at each of its three tries:
+b_term_q[0]/SCD and place53147/X, then _349863_/A1, then _215567_/A2, each
+within the first pass. Clearing the named pin's net did not give it an access
+point; each try met another pin. The third try's first pass had reached 90% with
+67,167 violations before it stopped.
+
+Branch run19 (d801228) takes the repair stage of 75ad657 on the flow of a0dfc20,
+so that the stage keys up to the route stage stay those of the routed database.
+It removes as well the wires of every net on a row neighbour of a new, resized
+or moved cell: 849 such cells (with the round's 595 diodes), 1,907 more nets.
+Started at 07:47, it read the same first extraction, and its first try stopped
+again on b_term_q[0]/SCD and place53147/X.
+Its second try stopped on _350012_/A1.
+
+To read the pins, the round was made again in a scratch folder at 4ab8294, which
+saves the database before the detailed route (2 threads; the same first
+extraction, 849 changed cells and 1,907 neighbour nets), and stopped there. Of the
+pins named so far:
+
+* u_solver.u_response.b_term_q[0] (SCD) is where it was, with its master, and so
+  is every cell within 3 um in its row and the rows above and below: nothing
+  around it changed, yet its pin had no access point in the new session.
+* place53147 was resized from buf_8 to buf_16 and moved 23 um by the
+  legalization, into a row under clkbuf_leaf_857.
+* _215567_ was resized from a21oi_1 to a21oi_2 and moved 4.8 um, beside
+  _215571_, which went from nor2b_1 to nor2b_2 and moved as well.
+* _349863_ (A1) kept its place and master; _350012_ was not read.
+
+So the error is not only at the round's own cells, and clearing the wires of
+the named pins' nets does not give them access points. A pin access recomputed
+in a fresh session on a routed database loses some pins that the first detailed
+route reached. The records of runs 13, 14 and 16, whose repair rounds ran in the
+route stage's own session, and the record of the ECO trial name no such error. What the router needs was not found in this run. Next
+options, none tried: the round's detailed route with every wire removed and the
+guides kept (a whole detailed route, about 1 hour 50 minutes here), or the round
+back in the route stage's own session, whose earlier form stalled in its
+detailed route (runs/16_closure.rst).
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+   * - clock tree (d37d8d0)
+     - 14
+     - about 9 minutes (03:22 to 03:31)
+   * - global route, first try (d37d8d0)
+     - 5
+     - 31 minutes
+   * - global route (e4770e2)
+     - 14
+     - 24 minutes
+   * - detailed route
+     - 13
+     - 1 hour 50 minutes
+   * - repair stage, first round to its detailed route
+     - 14
+     - about 20 minutes (two extractions of about 3 minutes each, repair,
+       legalization, diodes), then about 8 minutes a try (pin access about 5
+       minutes) before each DRT-1231
+
+Not done in run 19: a repair round on the routed wires, the final stage, the
+hand-off views, the sign-off run and the project's scripts. The routed database
+of the route stage (no repair, no fill) is drawn below.
+
+.. image:: images/route_19.png
+   :width: 480
+
+Run 19's routed database after the detailed route (5_2_route.odb, before the
+repair stage): the solver's cells spread north of the array in clumps, the
+channel above the top row of macros is densely wired, and the west column and
+the north-east corner are mostly empty.
