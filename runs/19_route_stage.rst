@@ -164,7 +164,10 @@ It removes as well the wires of every net on a row neighbour of a new, resized
 or moved cell: 849 such cells (with the round's 595 diodes), 1,907 more nets.
 Started at 07:47, it read the same first extraction, and its first try stopped
 again on b_term_q[0]/SCD and place53147/X.
-Its second try stopped on _350012_/A1.
+Its second try stopped on _350012_/A1. Its third try finished the first pass,
+with 79,885 violations (the whole route's first pass had 60,956), and stopped in
+the second pass on clkbuf_leaf_953_solver_clk_trunk_regs/X; the stage then failed
+at 08:40.
 
 To read the pins, the round was made again in a scratch folder at 4ab8294, which
 saves the database before the detailed route (2 threads; the same first
@@ -181,9 +184,16 @@ pins named so far:
 * _349863_ (A1) kept its place and master; _350012_ was not read.
 
 So the error is not only at the round's own cells, and clearing the wires of
-the named pins' nets does not give them access points. A pin access recomputed
-in a fresh session on a routed database loses some pins that the first detailed
-route reached. The records of runs 13, 14 and 16, whose repair rounds ran in the
+the named pins' nets does not give them access points.
+
+A detailed route in a fresh session on the routed database as the route stage
+left it, with the trunk rule off and no change (probe script outside the
+repository, 4 threads), reached 80% of its first pass with 2 violations and no
+DRT-1231 before it was stopped at 09:00. The fresh session alone does not raise
+the error; the round's changes (resized and moved cells, new buffers, 595 diodes
+and the incremental global route) do, at pins near them and at some pins the
+round did not touch. A pin access recomputed
+after the round's changes loses some pins that the first detailed route reached. The records of runs 13, 14 and 16, whose repair rounds ran in the
 route stage's own session, and the record of the ECO trial name no such error. What the router needs was not found in this run. Next
 options, none tried: the round's detailed route with every wire removed and the
 guides kept (a whole detailed route, about 1 hour 50 minutes here), or the round
