@@ -1,5 +1,11 @@
 # Flow settings from the clock tree on, included by flow/config.mk
 
+# Slow-corner wire capacitance of the flow's estimates against the platform's
+# RC figures (flow/set_rc.tcl): run 19's extraction at the slow corner read
+# 1.25 times the placement estimates' wire capacitance over all signal nets
+# (runs/20_estimates.rst).
+export FRF_RC_SLOW_CAP = 1.25
+
 # Clock tree. The coarse gates are moved beside the clk pin first, and the
 # SRAM clock pins join their slices' leaves afterwards. The Liberty fanout
 # limit of 8 holds on clock nets too, so clusters stay at 8 sinks or fewer.

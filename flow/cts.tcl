@@ -69,8 +69,8 @@ estimate_parasitics -placement
 # Chains trimmed, early sinks buffered, clock fanout split
 source $::env(FRF_FLOW)/clock_balance.tcl
 detailed_placement
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Estimate RC for each corner from here on (flow/set_rc.tcl)
+source $::env(FRF_FLOW)/set_rc.tcl
 
 # Timing with the built tree. The port budgets now count from the tree's
 # mean arrival, so the constraints are read again before repair.
