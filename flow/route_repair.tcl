@@ -6,15 +6,17 @@
 # and the classes that miss are repaired: antenna nets by diodes, slew and
 # capacitance pins by repair_design, setup and hold by repair_timing. New and
 # resized cells are legalized around the others, which stay where they are;
-# the wires of every net whose pins changed or moved are removed, and those
-# nets are routed again, globally and in detail. One more antenna round
-# follows if the detailed route leaves antenna nets. FRF_ROUTE_REPAIR_ROUNDS
-# bounds the rounds, and the extraction after the last one is only reported.
+# the nets whose pins changed or moved are routed again globally. The first
+# detailed route of the session routes every net again on the global routes
+# that the database keeps, and later ones only the changed nets. One more
+# antenna round follows if the detailed route leaves antenna nets.
+# FRF_ROUTE_REPAIR_ROUNDS bounds the rounds, and the extraction after the
+# last one is only reported.
 # Then fill cells, and the result is 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FRF_FLOW)/set_rc.tcl
 set block [ord::get_db_block]
 
 # Constraints with the built tree. The saved SDC is not read: the timer
@@ -181,71 +183,28 @@ proc frf_detailed_route {} {
   }
 }
 
-# Wires of the nets on cells that abut a new, resized or moved cell in its
-# row. Run 19's first repair round stopped three times with DRT-1231 on pins
-# of untouched nets (b_term_q[0]'s SCD, place53147/X, then _349863_/A1): the
-# new cells beside them left their wires' pin accesses invalid. Those nets
-# are routed again with the changed ones. Trunk nets (with a non-default
-# rule) keep their wires.
-proc frf_clear_neighbours {places} {
-  set block [ord::get_db_block]
-  set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-  set rows {}
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    set name [$inst getName]
-    if {![dict exists $places $name] ||
-        [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      lappend changed $inst
-    }
-  }
-  set starts {}
-  dict for {y cells} $rows {
-    set cells [lsort -integer -index 0 $cells]
-    dict set rows $y $cells
-    set xs {}
-    foreach cell $cells {
-      lappend xs [lindex $cell 0]
-    }
-    dict set starts $y $xs
-  }
-  set nets {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set y [$box yMin]
-    set cells [dict get $rows $y]
-    set xs [dict get $starts $y]
-    set first [lsearch -integer -sorted -bisect $xs [expr {[$box xMin] - $gap - 100000}]]
-    for {set i [expr {max($first, 0)}]} {$i < [llength $cells]} {incr i} {
-      lassign [lindex $cells $i] x0 x1 other
-      if {$x0 > [$box xMax] + $gap} {
-        break
-      }
-      if {$x1 < [$box xMin] - $gap || $other eq $inst} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" &&
-            [$net getNonDefaultRule] eq "NULL"} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
+# Every signal and clock wire is removed before the first detailed route of
+# this session, which then routes the whole design again on the global
+# routes (guides) that the database keeps. A detailed route in a session of
+# its own on a routed database, with the round's changes, stopped with
+# DRT-1231 (a pin without an access point) on pins of nets that the round had
+# not touched: in run 19's first round at the first pass, after the nets on
+# the changed cells' row neighbours had been cleared, and in run 20's probe at
+# the third pass, after the nets on every run of abutting cells that held a
+# changed cell had been cleared (runs/20_estimates.rst). Pin access there gave
+# the same access points as the route stage's on every unchanged cell. Later
+# detailed routes in the same session route only the changed nets, as the
+# stock flow's antenna rounds do after its detailed route.
+set ::frf_routed 0
+proc frf_clear_all {} {
   set cleared 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  utl::info FLW 800 "[llength $changed] new, resized or moved cells: wires of $cleared more nets on their row neighbours removed"
+  utl::info FLW 800 "wires of all $cleared routed nets removed: the first detailed route of the session routes the design again on its global routes"
 }
 
 for {set round 1} {$round <= $rounds + 1} {incr round} {
@@ -340,16 +299,17 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   if {[dict get $::frf_found antennas]} {
     frf_antennas repair_${round}
   }
-  frf_clear_neighbours $places
+  if {!$::frf_routed} {
+    frf_clear_all
+  }
   # Saved before the detailed route, so that a route that stops can be read
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
   frf_detailed_route
+  set ::frf_routed 1
 
   # One more antenna round at most
   if {[check_antennas]} {
-    set places [frf_places]
     frf_antennas repair_${round}b
-    frf_clear_neighbours $places
     frf_detailed_route
   }
 }
