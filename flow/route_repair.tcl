@@ -306,6 +306,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
   frf_detailed_route
   set ::frf_routed 1
+  write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
   # One more antenna round at most
   if {[check_antennas]} {
