@@ -565,13 +565,16 @@ separate processes, reads both back and checks the antenna rule on the wires. Th
 classes that miss are repaired (diodes for antenna nets, repair_design with 10%
 margins on slew and capacitance, repair_timing with 0.05 ns on setup and 0.1 ns on
 hold); new and resized cells are legalized around the others, which stay where
-they are; the wires of every net whose pins changed or moved are removed, and those
-nets are routed globally and then in detail, with one more antenna round if the
-detailed route leaves any. The nets on the row neighbours of every new, resized or
-moved cell are routed afresh as well, and a detailed route that stops on a pin
-without an access point (DRT-1231) has that pin's net routed afresh and runs again,
-three tries at most; in run 19 neither got the first round's detailed route past
-that error (runs/19_route_stage.rst). The trunk's double-width rule is off while the detailed
+they are, and the nets whose pins changed or moved are routed again globally.
+The first detailed route of the stage's session removes every signal and clock
+wire and routes the whole design again on the global routes that the database
+keeps; later detailed routes in the same session route only the changed nets,
+with one more antenna round if a detailed route leaves any. A detailed route in a
+fresh session on a routed database with the round's changes stopped on pins
+without an access point (DRT-1231) at nets that the round had not touched, even
+with the nets of every run of abutting cells around the changes cleared, while
+the fresh pin access matched the route stage's on every unchanged cell
+(runs/19_route_stage.rst, runs/20_estimates.rst). The trunk's double-width rule is off while the detailed
 router runs: read back from a saved database with the rule on, it left trunk nets
 open (runs/12_clock_balance.rst), and the ECO revisions' routes with the rule off
 kept them whole (runs/eco_trial.rst). FRF_ROUTE_REPAIR_ROUNDS (2) bounds the rounds;

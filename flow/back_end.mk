@@ -48,9 +48,10 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
-# Final. Metal fill on Metal1 to TopMetal1 only, from a run-time copy of the
-# platform's rules made by the top Makefile, and the SRAM layout merged into
-# the block's GDS.
+# Final. The SRAM layout is merged into the block's GDS. Metal fill is not
+# drawn, since USE_FILL is not set, and fill and density are left to the chip
+# (doc/integration.rst). FILL_CONFIG, the Makefile's copy of the platform's
+# rules without TopMetal2, is there for a fill step and read by none now.
 export FILL_CONFIG = $(FRF_ROOT)/build/flow/lib/fill.json
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
 
