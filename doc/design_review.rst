@@ -212,3 +212,28 @@ it. Bench runs are named by their case (for example
      - tests/banks/run.sh (LANES = 2, three seeds); sign-off bench (15 of 15),
        coverage and mutants on the RTL of commit d642594; equivalence, size and
        timing in the sign-off run of run 16 (runs/16_closure.rst)
+   * - R19
+     - high
+     - The flow estimated wires at every corner with the platform's nominal RC
+       figures. On run 19's routed database the slow corner's extraction read
+       1.25 times the placement estimates' wire capacitance over all signal
+       nets and 1.37 times on nets of 300 to 1,000 um, and the global route's
+       estimates put such nets at three quarters of their extracted
+       capacitance. The setup miss of 1.82 ns after the detailed route sat on
+       five such nets behind buf_2, buf_1, nand2_1 and xnor2_1 drivers, on a
+       path the global route's repair had judged well inside -0.73 ns.
+     - Estimate RC per corner (flow/set_rc.tcl): at the slow corner 1.12 times
+       the resistance and 1.25 times the wire capacitance.
+     - Open: run 20's clock tree and global route stages on run 19's placed
+       database (runs/20_estimates.rst); not routed yet
+   * - R20
+     - low
+     - flow/scan.tcl keeps the first stage of every synchronizer out of the
+       scan chains. u_cfg_cdc.u_want_sync.stage1 takes its D through an
+       inverter from u_input.cfg_want, which the script does not take for a
+       crossing, so it sits in chain 7 (hclk) while its data comes from the
+       clk domain.
+     - None yet. Test patterns must not depend on the flop
+       (doc/integration.rst).
+     - Chain walk on run 19's routed database (doc/integration.rst, Test and
+       scan). Open: the flop is still in the chain
