@@ -259,3 +259,80 @@ stage keys of the repair and final stages were not written by these steps, so
 Run 19's final database after the repair stage (6_final.odb): the solver's
 cells in the north half, dense Metal3 in the channel above the top row of macros
 and between the rows, the west column and the north-east corner mostly empty.
+
+Sign-off run and scripts
+------------------------
+
+``signoff run signoff/frf.toml --record -j 8`` on that final database (the
+branch's pending rows, written for run 14, gave the open items their reasons),
+13:13 to 14:17, beside the hand-off views and then the project's scripts::
+
+    SIGNOFF FAIL frf (not signed off): 26 passed; failed: antenna; open: slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - setup, func, slow
+     - -0.919 ns, 48 of 28,186 endpoints, -10.56 ns in all; worst
+       ``u_det.left_q[9]`` to ``u_det.partial_low[0][97]`` through
+       ``place59629`` (buf_2, 264 fF) and ``fanout69199`` (buf_1 that the
+       round inserted, 244 fF, 1.54 ns slew)
+   * - hold
+     - -0.019 ns at the fast corner in every mode, 2 endpoints
+       (``u_lanes.g_lane[0].u_lane.prod[22]`` to bank 0's ``transport[5]``
+       scan input); met at the slow and typical corners
+   * - slew, capacitance
+     - slow 86 and 58 pins over (worst ``_345774_/A`` 5.48 ns,
+       ``wire69173/X`` 852 fF), typical 8 and 28, fast 0 and 15
+   * - antenna
+     - 165 nets (worst net64662, 620 against 200 on Metal3)
+   * - DRC, LVS, IR drop, routing, equivalence, clocks, sdc, gatesim, mutants
+     - pass (DRC took 3,845 s of the run)
+   * - recorded figures (runs/signoff.csv of the branch)
+     - setup -0.918719 ns, hold -0.018764 ns, power 99.55 mW, wire 7.78 m,
+       cell area 2.088 mm2
+
+.. list-table:: Project scripts
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scripts/scan_shift.sh
+     - pass, chains 0 to 5 with 1,942 flops, chain 6 with 1,941, chain 7 with 96
+       (314 s)
+   * - scripts/idle_power.sh (typical, hand-off SPEF)
+     - pass, idle 5.793 mW against replay 91.922 mW, 6.3% (2,271 s)
+   * - scripts/clock_tree.tcl, CTS database
+     - pass, clk 2.376 ns and skew 0.431 ns, hclk 0.606 ns and 0.018 ns
+   * - scripts/clock_tree.tcl, final database, slow SPEF
+     - fail, clk 1.980 to 2.661 ns, skew 0.681 ns against 0.6 ns (latest in
+       banks 1 and 2, bank slices spread 0.225 to 0.436 ns); hclk 0.592 ns and
+       0.026 ns
+   * - scripts/utilization.tcl
+     - pass, 46.83% at the floorplan, +4.02 points routed, cell area +20.3%
+   * - tests/latency/run.sh
+     - pass, 15 cycles against 17
+   * - scripts/four_state.sh
+     - pass, 12,993 checks
+
+The skew was met on the CTS database and in run 14's extraction (0.500 ns).
+Here the repair stage routed every clock net again, with the trunk's
+double-width rule off as in every detailed route of that stage; the clock nets'
+wires were not compared with the route stage's, so the cause is not settled.
+
+What the run leaves for the next one
+------------------------------------
+
+* The repair stage's repairs judge the nets they change at no wire. A probe on
+  run 19's database (rr_est.tcl: a full global route first, placement
+  estimates under the extracted parasitics, the same repairs, legalization and
+  a full global route again) ran without GRT-0703 or a crash and ended at setup
+  -0.14 ns and hold +0.10 ns on its figures, with 12 slew and 31 capacitance pins
+  still over on the estimates, where the stage's round claimed +0.051 ns.
+* Antennas after a detailed route: the round's diodes protected the nets that
+  were over the rule before, and the reroute put 159 others over it. Long nets
+  run on Metal3 while Metal4 and Metal5 are nearly empty.
+* Run 20's database is ready for its detailed route.

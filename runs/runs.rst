@@ -7,7 +7,7 @@ mode func at the stage reached: after detailed placement with ideal clocks up to
 its repair round; run 14: the sign-off run); run 15 on global-route parasitics with
 the func SDC (probe grt_paths.tcl); run 16 at the route session's first
 extraction (flow SDC, both corners); runs 17 and 18 on global-route parasitics
-with the func SDC; run 19 as its row says. Overflow is the
+with the func SDC; runs 19 and 20 as their rows say. Overflow is the
 global-route estimate or result, hold the worst over every mode and corner (run 13:
 mode func at the fast corner, as the route stage reads it).
 
@@ -217,6 +217,30 @@ mode func at the fast corner, as the route stage reads it).
      - -0.037
      - 0
      - 0 after the detailed route; 295 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `19, repair <20_estimates.rst>`_
+     - branch run19 at ea98186 (repair stage of e9caf85 and 14a1c47 on run
+       19's routed database)
+     - one repair round, the whole design routed again (1 h 15 min at 13
+       threads), the stage's end and the final stage by hand; whole sign-off
+       run (func, slow corner)
+     - -0.92
+     - -10.6
+     - -0.019 (fast)
+     - 0
+     - 0; 165 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `20 <20_estimates.rst>`_
+     - branch run20, 9e1d280 (estimate RC per corner, 7555d7f)
+     - run 18's placement; clock tree and global route on the scaled
+       estimates (func SDC, global-route estimates)
+     - -1.20
+     - -213.9
+     - +0.13
+     - 0
+     - not routed
      - 3,381 x 2,601
      - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
