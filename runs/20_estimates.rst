@@ -335,4 +335,14 @@ What the run leaves for the next one
 * Antennas after a detailed route: the round's diodes protected the nets that
   were over the rule before, and the reroute put 159 others over it. Long nets
   run on Metal3 while Metal4 and Metal5 are nearly empty.
+* Antenna round with the wires around the new diodes removed: a probe on the
+  round's routed database (ant_round.tcl, a session of its own, 5 threads)
+  inserted the same 273 diodes, then removed the wires of the diodes' nets, of
+  the nets on every cell within 1 um of a diode (1,932) and of every net whose
+  pins span a diode (4,213), 6,145 in all. Its detailed route passed the first
+  pass with 33,229 violations, the second with 4,979 and the third with 3,717,
+  with no DRT-1231, where the stage's own antenna round had stopped on 32 of the
+  diodes' pins in its first pass. The probe was stopped at 15:04 in its fourth
+  pass, so whether it ends clean and how many antenna nets it leaves are not
+  known.
 * Run 20's database is ready for its detailed route.
