@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 source $::env(FRF_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_max_fanout 8 [current_design]
+source $::env(FRF_FLOW)/hold_clock_cells.tcl
+source $::env(FRF_FLOW)/route_procs.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set started [clock seconds]
@@ -273,24 +275,23 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 frf_eco_step "global route of the changed nets done"
 
-# The detailed router misreads wires on a non-default rule from a saved
-# database and breaks the nets (run 12's record). The clock
-# trunk's rule is taken off while it routes, and its wires stay as they are.
-set trunk {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend trunk $net $rule
-    $net setNonDefaultRule NULL
+# The wires around the new, resized and moved cells are removed as well,
+# and the detailed route runs with the trunk's rule off and tries again on
+# pins without an access point (flow/route_procs.tcl). On run 19's database,
+# a detailed route in a session of its own after the repair stage's changes
+# stopped with DRT-1231 on untouched pins beside them
+# (runs/20_estimates.rst).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] ||
+      [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
   }
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+frf_clear_near $changed
+frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 frf_eco_step "detailed route done"
-
-foreach {net rule} $trunk {
-  $net setNonDefaultRule $rule
-}
 
 # The round for open nets and antennas runs in a session of its own
 # (flow/eco_route_round.tcl), which needs the open nets from an extraction

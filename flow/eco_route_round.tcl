@@ -25,56 +25,22 @@ if {![info exists line] || ![string match "* open nets in *" $line]} {
 set antennas [check_antennas]
 utl::info FLW 871 "[llength $open] open nets, antenna violations: $antennas"
 
-# repair_antennas names its diodes ANTENNA_1 and up in each session, and
-# crashed (signal 11 in setDiodeLoc) on a name that the base flow's diodes
-# had taken. Those keep their names, held under others while it runs, and
-# the new diodes take the revision's prefix and a round number. The clock
-# tree's cells stay in place while the diodes are legalized, as in the base
-# flow (flow/antennas.tcl).
+# Diodes, their names and the detailed routes (flow/route_procs.tcl): the
+# earlier revisions' diodes are held under other names for the session, the
+# wires around each round's new diodes are removed before its detailed route,
+# and the session's diodes take the revision's name after the last one.
 source $::env(FRF_FLOW)/hold_clock_cells.tcl
-proc frf_eco_antennas {round} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      lappend held $inst [$inst getName]
-      $inst rename "held_[$inst getName]"
-    }
-  }
-  set clock_cells [frf_hold_clock_cells]
-  repair_antennas
-  frf_release_cells $clock_cells
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
-      $inst rename "$::env(FRF_ECO_NAME)_${round}_[$inst getName]"
-    }
-  }
-  foreach {inst name} $held {
-    $inst rename $name
-  }
-}
-
-# The trunk's rule is off while the router runs, as in flow/eco_revision.tcl
-proc frf_eco_detailed_route {} {
-  set trunk {}
-  foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend trunk $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1
-  foreach {net rule} $trunk {
-    $net setNonDefaultRule $rule
-  }
-}
+source $::env(FRF_FLOW)/route_procs.tcl
+frf_hold_diode_names
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1]
 
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 if {[llength $open] > 0 || $antennas} {
+  set diodes {}
   if {$antennas} {
-    frf_eco_antennas 1
+    set diodes [frf_antennas "$::env(FRF_ECO_NAME) round 1" 0]
   }
 
   # The open nets are routed again from scratch. A pin of each is taken off
@@ -95,16 +61,19 @@ if {[llength $open] > 0 || $antennas} {
   }
   global_route -end_incremental -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
-  frf_eco_detailed_route
+  frf_clear_near $diodes
+  frf_detailed_route {*}$route_args
 }
 
 # Up to two more antenna rounds. On run 14's database the first round left
 # one of 12 nets.
 for {set round 2} {$round <= 3 && [check_antennas]} {incr round} {
-  frf_eco_antennas $round
-  frf_eco_detailed_route
+  set diodes [frf_antennas "$::env(FRF_ECO_NAME) round $round" 0]
+  frf_clear_near $diodes
+  frf_detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+frf_settle_diode_names $::env(FRF_ECO_NAME)
 
 # Fill cells
 filler_placement $::env(FILL_CELLS)

@@ -2,13 +2,16 @@
 # of its own on the route stage's database (5_2_route.odb).
 #
 # A round: the database is extracted at the slow and fast corners in
-# separate openroad processes (flow/extract.tcl), the parasitics are read,
-# and the classes that miss are repaired: antenna nets by diodes, slew and
-# capacitance pins by repair_design, setup and hold by repair_timing. New and
-# resized cells are legalized around the others, which stay where they are;
-# the nets whose pins changed or moved are routed again globally. The first
-# detailed route of the session routes every net again on the global routes
-# that the database keeps, and later ones only the changed nets. One more
+# separate openroad processes (flow/extract.tcl), and the parasitics are read
+# over placement estimates, so that the nets that a repair changes are judged
+# on estimates of their wires. Diodes go on the nets near or over the antenna
+# rule, then the classes that miss are repaired: slew and capacitance pins by
+# repair_design, setup and hold by repair_timing. New and resized cells are
+# legalized around the others, which stay where they are; the nets whose pins
+# changed or moved are routed again globally. The first detailed route of the
+# session routes every signal net again on the global routes that the
+# database keeps, while clock nets keep their wires; later ones route the
+# changed nets with the wires around the changed cells removed. One more
 # antenna round follows if the detailed route leaves antenna nets.
 # FRF_ROUTE_REPAIR_ROUNDS bounds the rounds, and the extraction after the
 # last one is only reported.
@@ -54,9 +57,18 @@ proc frf_extract {round} {
     if {![file exists $spef] || [file size $spef] == 0} {
       utl::error FLW 791 "extraction at the $corner corner wrote no parasitics ($spef)"
     }
-    read_spef -corner $corner $spef
   }
   file delete $odb
+  frf_read_spefs $round
+}
+
+# Reads the round's extracted parasitics at both corners. Read over
+# placement estimates, they replace them on every net that the extraction
+# holds; nets that a repair then changes are estimated again.
+proc frf_read_spefs {round} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_3_repair_${round}_$corner.spef
+  }
 }
 
 # Misses on the parasitics read last, and antenna nets on the wires
@@ -96,116 +108,47 @@ proc frf_pins {} {
   return $pins
 }
 
-# repair_antennas names its diodes ANTENNA_1 and up in each session, and
-# crashed (signal 11 in setDiodeLoc) on a name that an earlier session's
-# diode had taken (runs/eco_trial.rst). Those keep their names, held under
-# others while it runs, and the new diodes take the round's prefix. The clock
-# tree's cells stay in place while the diodes are legalized, as after global
-# route (flow/antennas.tcl).
-proc frf_antennas {prefix} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      lappend held $inst [$inst getName]
-      $inst rename "held_[$inst getName]"
-    }
-  }
-  set clock_cells [frf_hold_clock_cells]
-  repair_antennas -diode_only -allow_congestion
-  frf_release_cells $clock_cells
-  set added 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
-      $inst rename "${prefix}_[$inst getName]"
-      incr added
-    }
-  }
-  foreach {inst name} $held {
-    $inst rename $name
-  }
-  utl::info FLW 796 "$prefix: $added diodes"
-}
+source $::env(FRF_FLOW)/route_procs.tcl
+frf_hold_diode_names
 
-# The trunk's double-width rule is off while the router runs. Read back from
-# a saved database with the rule on, the detailed router left trunk nets
-# open (runs/12_clock_balance.rst); with it off, the ECO revisions' routes
-# kept them whole (runs/eco_trial.rst).
+# Every signal wire is removed before the first detailed route of this
+# session, which then routes the signal nets again on the global routes
+# (guides) that the database keeps. A detailed route in a session of its own
+# on a routed database, with the round's changes, stopped with DRT-1231 (a
+# pin without an access point) on pins of nets that the round had not
+# touched: in run 19's first round at the first pass, after the nets on the
+# changed cells' row neighbours had been cleared, and in run 20's probe at the
+# third pass, after the nets on every run of abutting cells that held a
+# changed cell had been cleared (runs/20_estimates.rst).
 #
-# The detailed route of run 19's first repair round stopped in its first pass
-# with DRT-1231 on two pins of nets that the round had not touched
-# (u_solver.u_response.b_term_q[0]'s SCD and place53147/X): a pin without an
-# access point beside the new cells. The wires of the nets on such pins are
-# removed and the detailed route is run again, three tries at most.
-proc frf_detailed_route {} {
-  global route_args
-  set block [ord::get_db_block]
-  set trunk {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend trunk $net $rule
-      $net setNonDefaultRule NULL
-    }
-  }
-  for {set try 1} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins {}
-    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-      lappend pins $pin
-    }
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $try == 3} {
-      error $message
-    }
-    set cleared 0
-    foreach pin [lsort -unique $pins] {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $pin]]
-      }
-      if {$iterm eq "NULL"} {
-        utl::error FLW 799 "pin $pin from DRT-1231 is not in the database"
-      }
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    utl::warn FLW 798 "detailed route try $try: [llength [lsort -unique $pins]] pins without an access point, wires of $cleared nets removed"
-  }
-  foreach {net rule} $trunk {
-    $net setNonDefaultRule $rule
-  }
-}
-
-# Every signal and clock wire is removed before the first detailed route of
-# this session, which then routes the whole design again on the global
-# routes (guides) that the database keeps. A detailed route in a session of
-# its own on a routed database, with the round's changes, stopped with
-# DRT-1231 (a pin without an access point) on pins of nets that the round had
-# not touched: in run 19's first round at the first pass, after the nets on
-# the changed cells' row neighbours had been cleared, and in run 20's probe at
-# the third pass, after the nets on every run of abutting cells that held a
-# changed cell had been cleared (runs/20_estimates.rst). Pin access there gave
-# the same access points as the route stage's on every unchanged cell. Later
-# detailed routes in the same session route only the changed nets, as the
-# stock flow's antenna rounds do after its detailed route.
+# Clock nets keep the route stage's wires, double-width trunk included,
+# unless the round changed their pins. Run 19's first round routed them again
+# with the trunk rule off, and the clock skew at the slow corner went from
+# 0.535 ns on the route stage's database to 0.681 ns, against 0.6 ns
+# (runs/21_repair_stage.rst).
 set ::frf_routed 0
 proc frf_clear_all {} {
   set cleared 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "SIGNAL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      incr kept
     }
   }
-  utl::info FLW 800 "wires of all $cleared routed nets removed: the first detailed route of the session routes the design again on its global routes"
+  utl::info FLW 800 "wires of all $cleared routed signal nets removed, $kept clock nets keep theirs: the first detailed route of the session routes the signal nets again on their global routes"
 }
+
+# Antenna ratio margin of the round's diodes, judged on the wires before the
+# round's detailed route, which routes the signal nets again. Run 19's first
+# round repaired the 295 nets over the rule itself (595 diodes, no margin);
+# its detailed route then put 159 others over it (runs/20_estimates.rst).
+set round_antenna_margin 50
 
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_extract $round
@@ -218,15 +161,24 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     break
   }
 
-  global_route -start_incremental
+  # The global router's data for the repairs. It routes no net that keeps
+  # its detailed wires (0 nets routed on run 19's routed database).
+  global_route -allow_congestion
+  # Placement estimates, scaled per corner (flow/set_rc.tcl), under the
+  # extracted parasitics: the nets that the repairs change are judged on
+  # estimates of their wires. Judged at no wire, as in run 19's first round
+  # (EST-0027), its new buffers drove 244 to 852 fF after routing. A probe
+  # with incremental global routes during the repairs stopped them with
+  # GRT-0703 (runs/20_estimates.rst).
+  estimate_parasitics -placement
+  frf_read_spefs $round
   set places [frf_places]
   set pins [frf_pins]
 
-  # Only the classes that miss are repaired, so that the round touches the
-  # violators alone. New nets have no parasitics until they are routed
-  # (EST-0027); the margins allow for their wires, and the next extraction
-  # judges the result. Margins of 30% took run 16's round from 45 pins over
-  # to 473 repaired (runs/16_closure.rst).
+  # Diodes first, so that the repairs see their load. Then only the classes
+  # that miss are repaired. Margins of 30% took run 16's round from 45 pins
+  # over to 473 repaired (runs/16_closure.rst).
+  frf_antennas repair_${round} $round_antenna_margin
   if {[dict get $::frf_found electrical]} {
     repair_design -slew_margin 10 -cap_margin 10
   }
@@ -238,6 +190,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
   report_worst_slack -max
   report_worst_slack -min
+  utl::info FLW 803 [format "round %d on estimates for changed nets: %d slew and %d capacitance pins over" \
+                       $round [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
   # New and resized cells are legalized around the others, which stay put
   set locked {}
@@ -256,13 +210,13 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   check_placement -verbose
 
   # Wires of every net whose pins changed or moved are removed
-  set changed 0
+  set changed {}
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $places $name] ||
         [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      incr changed
+      lappend changed $inst
     }
   }
   foreach net [$block getNets] {
@@ -287,33 +241,35 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       incr touched
     }
   }
-  utl::info FLW 795 "round $round: $changed new, resized or moved instances, $touched nets to route again"
+  utl::info FLW 795 "round $round: [llength $changed] new, resized or moved instances, $touched nets to route again"
 
-  # The global router routes the changed nets; congestion is left to the
-  # detailed router
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  # The global router routes the nets without wires, that is the changed
+  # ones; congestion is left to the detailed router
+  global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
-  # Diodes for the antenna nets, on the wires that are left and the new
-  # global routes, then one detailed route for all of it
-  if {[dict get $::frf_found antennas]} {
-    frf_antennas repair_${round}
-  }
   if {!$::frf_routed} {
     frf_clear_all
+  } else {
+    frf_clear_near $changed
   }
   # Saved before the detailed route, so that a route that stops can be read
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
-  frf_detailed_route
+  frf_detailed_route {*}$route_args
   set ::frf_routed 1
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
-  # One more antenna round at most
+  # One more antenna round at most, on the routed wires
   if {[check_antennas]} {
-    frf_antennas repair_${round}b
-    frf_detailed_route
+    set diodes [frf_antennas repair_${round}b 0]
+    frf_clear_near $diodes
+    frf_detailed_route {*}$route_args
+    write_db $::env(OBJECTS_DIR)/5_3_repair_${round}b_routed.odb
   }
 }
+
+# Names of this stage's diodes, after the last detailed route
+frf_settle_diode_names repair
 
 # Fill cells, after the last detailed route
 filler_placement $::env(FILL_CELLS)

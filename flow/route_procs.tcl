@@ -1,0 +1,182 @@
+# Procedures for the detailed routes on a routed database, shared by the
+# repair stage (flow/route_repair.tcl) and the ECO revisions
+# (flow/eco_revision.tcl, flow/eco_route_round.tcl). Needs
+# flow/hold_clock_cells.tcl.
+
+# repair_antennas names its diodes ANTENNA_1 and up in each session, and
+# crashed (signal 11 in setDiodeLoc) on a name that an earlier session's
+# diode had taken (runs/eco_trial.rst). The earlier sessions' diodes are
+# therefore held under other names for the whole session, and every name is
+# settled after the last detailed route: run 19's antenna round renamed its
+# new diodes between two detailed routes of one session, and the second one
+# stopped with DRT-1231 on exactly those diodes' pins, under the names that
+# they had before the renaming (runs/21_repair_stage.rst).
+# frf_hold_diode_names runs before the session's first repair_antennas, and
+# frf_settle_diode_names PREFIX after its last detailed route, which names the
+# session's own diodes PREFIX_ANTENNA_*.
+set ::frf_held_diodes {}
+proc frf_hold_diode_names {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+      lappend ::frf_held_diodes $inst [$inst getName]
+      $inst rename "held_[$inst getName]"
+    }
+  }
+}
+proc frf_settle_diode_names {prefix} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+      $inst rename "${prefix}_[$inst getName]"
+      incr added
+    }
+  }
+  foreach {inst name} $::frf_held_diodes {
+    $inst rename $name
+  }
+  utl::info FLW 801 "$added diodes of this session named ${prefix}_ANTENNA_*"
+}
+
+# Diodes on the nets whose antenna ratio is above (100 - margin)% of the
+# rule on their present wires. The clock tree's cells stay in place while the
+# diodes are legalized, as after global route (flow/antennas.tcl). Returns
+# the new diodes.
+proc frf_antennas {label margin} {
+  set before {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set clock_cells [frf_hold_clock_cells]
+  repair_antennas -diode_only -allow_congestion -ratio_margin $margin
+  frf_release_cells $clock_cells
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  utl::info FLW 796 "$label: [llength $added] diodes at a ratio margin of $margin%"
+  return $added
+}
+
+# The trunk's double-width rule is off while the router runs. Read back from
+# a saved database with the rule on, the detailed router left trunk nets
+# open (runs/12_clock_balance.rst); with it off, the ECO revisions' routes
+# kept them whole (runs/eco_trial.rst).
+#
+# The detailed route of run 19's first repair round stopped in its first pass
+# with DRT-1231 on two pins of nets that the round had not touched
+# (u_solver.u_response.b_term_q[0]'s SCD and place53147/X): a pin without an
+# access point beside the new cells. The wires of the nets on such pins are
+# removed and the detailed route is run again, three tries at most.
+proc frf_detailed_route {args} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend trunk $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  for {set try 1} {1} {incr try} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $try == 3} {
+      error $message
+    }
+    set cleared 0
+    foreach pin [lsort -unique $pins] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        utl::error FLW 799 "pin $pin from DRT-1231 is not in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 798 "detailed route try $try: [llength [lsort -unique $pins]] pins without an access point, wires of $cleared nets removed"
+  }
+  foreach {net rule} $trunk {
+    $net setNonDefaultRule $rule
+  }
+}
+
+# Wires around new or changed cells are removed ahead of a detailed route on
+# a routed database: the cells' own nets, the nets of every cell within
+# 1 um across and 0.5 um up or down, and the signal nets whose pins span one
+# of them, whose wires may pass over it. The clock trunk's nets, on their
+# double-width rule, keep their wires unless a cell is on them. A probe of this on run 19's routed
+# database removed 6,145 nets around 273 new diodes and routed three passes
+# without DRT-1231 (runs/20_estimates.rst).
+proc frf_clear_near {insts} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set nets {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 500}] \
+                     [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 500}]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set near 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" &&
+              [$net getNonDefaultRule] eq "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr near
+          }
+        }
+        break
+      }
+    }
+  }
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set box [$net getTermBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        dict set nets [$net getName] $net
+        incr over
+        break
+      }
+    }
+  }
+  set cleared 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 802 "around [llength $insts] cells: $near nets of cells beside them and $over nets across them added, wires of $cleared nets removed"
+}
+
