@@ -86,6 +86,42 @@ proc frf_misses {round} {
   return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $antennas != 0}]
 }
 
+# Repair of the classes that missed on the round's extraction. Margins of
+# 30% took run 16's round from 45 pins over to 473 repaired
+# (runs/16_closure.rst). The setup repair may buffer here: on run 19's
+# database, sizing, pin swaps, cloning and load splitting left -0.14 ns at
+# gates without a stronger size (a nand2_2 on 337 fF in u_det), and adding
+# the buffer move met setup with 4 buffers (runs/21_repair_stage.rst).
+proc frf_repair {} {
+  if {[dict get $::frf_found electrical]} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  if {[dict get $::frf_found setup]} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+  }
+  if {[dict get $::frf_found hold]} {
+    repair_timing -hold -hold_margin 0.1
+  }
+}
+
+# New and resized cells are legalized around the others, which stay put
+proc frf_legalize {places} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Master, location and orientation of every instance
 proc frf_places {} {
   set places {}
@@ -164,6 +200,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # The global router's data for the repairs. It routes no net that keeps
   # its detailed wires (0 nets routed on run 19's routed database).
   global_route -allow_congestion
+  # Diodes first, so that the repairs see their load
+  set places [frf_places]
+  set pins [frf_pins]
+  frf_antennas repair_${round} $round_antenna_margin
+
   # Placement estimates, scaled per corner (flow/set_rc.tcl), under the
   # extracted parasitics: the nets that the repairs change are judged on
   # estimates of their wires. Judged at no wire, as in run 19's first round
@@ -171,43 +212,24 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # with incremental global routes during the repairs stopped them with
   # GRT-0703 (runs/20_estimates.rst).
   estimate_parasitics -placement
+  # Read after the diodes: over parasitics that repair_antennas had left,
+  # repair_design stopped with EST-0104 (inconsistent parasitics state).
   frf_read_spefs $round
-  set places [frf_places]
-  set pins [frf_pins]
 
-  # Diodes first, so that the repairs see their load. Then only the classes
-  # that miss are repaired. Margins of 30% took run 16's round from 45 pins
-  # over to 473 repaired (runs/16_closure.rst).
-  frf_antennas repair_${round} $round_antenna_margin
-  if {[dict get $::frf_found electrical]} {
-    repair_design -slew_margin 10 -cap_margin 10
-  }
-  if {[dict get $::frf_found setup]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,split"
-  }
-  if {[dict get $::frf_found hold]} {
-    repair_timing -hold -hold_margin 0.1
-  }
+  # Only the classes that miss are repaired, then the new and resized cells
+  # are legalized, twice: run 21's legalization put new buffers up to 180 um
+  # from where the repair had meant them, and setup went from -0.14 ns to
+  # -0.61 ns on the estimates; a second repair after it, with the buffer
+  # move, met setup again
+  # (runs/21_repair_stage.rst).
+  frf_repair
+  frf_legalize $places
+  frf_repair
+  frf_legalize $places
   report_worst_slack -max
   report_worst_slack -min
   utl::info FLW 803 [format "round %d on estimates for changed nets: %d slew and %d capacitance pins over" \
                        $round [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-
-  # New and resized cells are legalized around the others, which stay put
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
   # Wires of every net whose pins changed or moved are removed
   set changed {}
