@@ -110,7 +110,6 @@ handoff: final
 	    for corner in slow typ fast; do \
 	      $(HANDOFF_ENV) FRF_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/handoff.tcl || exit 1; done && \
 	    cp $(RESULTS)/6_final.gds $(HANDOFF)/frf.gds && \
-	    cp $(RESULTS)/6_final.v $(HANDOFF)/frf.v && \
 	    $(HANDOFF_ENV) $(OPENROAD) -threads $(NUM_CORES) flow/abstract.tcl'
 
 # ECO revisions. Each is built in a copy of the sources with its patches
@@ -172,7 +171,6 @@ define eco_layout
 	    for corner in slow typ fast; do FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)/$(1) \
 	      FRF_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/handoff.tcl || exit 1; done && \
 	    cp $(ECO)/$(1)/$(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(1)/frf.gds && \
-	    cp $(ECO)/$(1)/$(ECO_RESULTS)/6_final.v $(HANDOFF)/$(1)/frf.v && \
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)/$(1) $(OPENROAD) -threads $(NUM_CORES) \
 	      flow/abstract.tcl'
 endef

@@ -6,12 +6,15 @@ set handoff [file normalize $::env(FRF_HANDOFF)]
 set libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-# The extraction rules are nominal. The slow and fast views scale them to
-# the max and min RC corners that sign-off times against.
+# The extraction rules are nominal. Sign-off takes its max and min RC corners
+# as their capacitance times 1.12 and 0.88 with the resistance left nominal,
+# and the slow and fast views do the same. With the resistance scaled as
+# well, the clock sinks came out up to 62 ps later than sign-off's at the
+# slow corner and up to 53 ps earlier at the fast one.
 set corners {
-  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C rc 1.12}
-  typ {stdcell typ_1p20V_25C sram typ_1p20V_25C rc 1.0}
-  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C rc 0.88}
+  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C capacitance 1.12}
+  typ {stdcell typ_1p20V_25C sram typ_1p20V_25C capacitance 1.0}
+  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C capacitance 0.88}
 }
 set setting [dict get $corners $corner]
 
@@ -23,8 +26,8 @@ read_db $::env(FRF_ODB)
 set spef $handoff/spef/frf_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set factor [dict get $setting rc]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+set factor [dict get $setting capacitance]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $spef
 read_spef $spef
 
