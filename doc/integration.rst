@@ -424,8 +424,9 @@ the slow corner's clock-to-output.
        -bloat_occupied_layers
      - flow/abstract.tcl
    * - frf.v
-     - Netlist of the final database
-     - the final stage, copied
+     - Netlist of the final database with its antenna diodes, without fill
+       and decap cells
+     - flow/abstract.tcl
    * - lib/frf_CORNER.lib
      - Timing model in mode func with the built clock tree
      - flow/handoff.tcl
@@ -442,7 +443,7 @@ the slow corner's clock-to-output.
    * - CORNER
      - Standard cells
      - SRAM
-     - RC scale
+     - Capacitance scale
    * - slow
      - slow_1p08V_125C
      - slow_1p08V_125C
@@ -455,6 +456,10 @@ the slow corner's clock-to-output.
      - fast_1p32V_m40C
      - fast_1p32V_m55C
      - 0.88
+
+The extraction rules are nominal. As in sign-off, the slow and fast corners scale
+their capacitance and keep the nominal resistance. The netlist keeps the antenna
+diodes because the SPEF's RC trees run through their pins.
 
 The Liberty model is written with the clock source latency set to zero, so the
 tree's insertion delay is inside the model. It is written with test_mode and
@@ -470,10 +475,17 @@ and the writer puts that pin in place of the call, as ``-clock clk -reference_pi
 Each file sets ``::clock_tree_built`` first, so its clocks are propagated, and it is
 Tcl (variables and procs), read by OpenSTA and OpenROAD. A plain OpenSTA session
 with frf.v, the corner's Liberty of the cells and the SRAM, its SPEF and one of
-these files is meant to time the ports as sign-off does, which no recorded run has
-checked yet. The SRAM Liberty must give A_DOUT a maximum capacitance of 0.064 pF, as
-the kit's own files and the Makefile's copies in build/flow/lib do, since the flow
-platform's copies give a figure in farads that no net meets.
+these files is meant to time the ports as sign-off does. The SRAM Liberty must give
+A_DOUT a maximum capacitance of 0.064 pF, as the kit's own files and the Makefile's
+copies in build/flow/lib do, since the flow platform's copies give a figure in
+farads that no net meets.
+
+``scripts/handoff_sdc.sh HANDOFF SIGNOFF_OUT MODE CORNER`` runs that session and
+compares it with a sign-off run's facts. Every endpoint whose worst path starts at
+an input port or ends at an output port must agree within 1 ps. On run 19's views
+it found the netlist without the diodes and the resistance scaled at slow and
+fast, both changed since. With both changes emulated on those views, every mode
+and corner agreed within 0.01 ps (run record Stand-alone hand-off SDC).
 
 ``make eco1`` and ``make eco2`` write the same views of the ECO revisions to
 build/handoff/eco1 and build/handoff/eco2 (ECO revisions: build and checks).
@@ -481,10 +493,12 @@ build/handoff/eco1 and build/handoff/eco2 (ECO revisions: build and checks).
 Open points
 -----------
 
-* The current netlist has no final database, so its hand-off views have not been
-  built. Run 19 stopped in the repair stage (runs/19_route_stage.rst). The last
-  views are run 14's, made before flow/handoff_sdc.tcl existed, and no run recorded
-  in runs/ has run that script.
+* The current netlist has no final database made by the flow, so its hand-off
+  views have not been built by ``make handoff``. Run 19 stopped in the repair
+  stage (runs/19_route_stage.rst). The views of run 19's database after its
+  repair round were checked with scripts/handoff_sdc.sh before the changes to the
+  netlist and the SPEF scaling, and the changed hand-off stage has not run on a
+  database.
 * The block is not signed off. Its setup, hold and electrical misses stand in
   signoff/pending, and the Liberty views will carry them.
 * The repository does not fix the chip's share of the IR drop, nor the width of

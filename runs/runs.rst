@@ -255,3 +255,5 @@ mode func at the fast corner, as the route stage reads it).
      - 154 removed, 662 added (ECO 1)
 
 Sizing synthesis: `sizing.rst`.
+
+Stand-alone hand-off SDC against sign-off, on run 19's views: `sdc_standalone.rst`.
