@@ -86,12 +86,24 @@ of range wrap modulo 2^24, as in the base.
 What changes in the netlist
 ---------------------------
 
-The rounding sits in stage S3 of each lane, between the two sum adders and the
-product register. The specification keeps 2.5 ns of slack in that stage for it
-(Interval counter and pipeline). No stage is added, so a product reaches its bank
+The rounding sits in stage S3 of each lane, in the two sum adders and between them
+and the product register. The specification keeps 2.5 ns of slack in that stage for
+it (Interval counter and pipeline). No stage is added, so a product reaches its bank
 slice in the same cycle as before, and the latency from acceptance to the last
 accumulator write stays at 15 cycles at two lanes (tests/latency/run.sh on the
 changed RTL, bound 17). No flop is added or removed.
+
+Rounding half to even is the same as adding a half (128) and then clearing bit 8
+of the result when its bits 7..0 are all zero, which happens only on an exact tie.
+For example, 640 + 128 = 768 keeps 3 with a zero low byte, so bit 8 is cleared and
+the product is 2, while 384 + 128 = 512 keeps 2 as it is. Each sum adder therefore
+takes the half as a third operand, which a carry-save step in front of the adder
+folds into its two inputs. The imaginary adder takes 129, the half and the one
+that completes the two's complement of the subtracted product. Behind the adders
+there is only the tie test on the low byte and the clamp, as in the base. The real
+adder is 34 bits wide and the clamp reads its top three bits (a sum plus a half of
+2^31 or more), so that product registers loaded with values that no operands give
+clamp exactly as with the exact 33-bit sum.
 
 .. list-table:: Changes per lane
    :header-rows: 1
@@ -100,21 +112,71 @@ changed RTL, bound 17). No flop is added or removed.
    * - Object
      - Change
    * - prod[47:24] (u_lanes.g_lane[n].u_lane)
-     - D is the rounded real sum. The clamp select gains one term, the carry
-       of the rounding into bit 31.
+     - D is the rounded real sum. The clamp select reads bits 33..31 of the real
+       sum plus a half.
    * - prod[23:0]
      - D is the rounded imaginary sum
-   * - Round-up term, each sum
-     - New: bit 7 and (bit 8 or any of bits 6..0)
-   * - Incrementer, each sum
-     - New: 24 bits, on bits 31..8 of the adder's output
-   * - Sum adders, products, operand select
+   * - Sum adders
+     - Each adds the half through a carry-save step in front of it. The real one
+       is 34 bits wide.
+   * - Tie term, each sum
+     - New: bits 7..0 of the adder's output all zero, which clears bit 8
+   * - Products, operand select
      - Unchanged
 
-A synthesis of one lane alone (eco/eco1/lane_cells.sh, the flow's Yosys
-settings with Booth multipliers and ABC in area mode, typical Liberty) gives these
-figures. The timing is the slow corner with ideal clocks and no wires or derate,
-so it shows only the added logic depth.
+The first form of the patch kept the sum adders and incremented bits 31..8 of
+their outputs behind them. In the synthesized netlist that incrementer lies behind
+the adder's carry chain on the worst S3 path. The present form was proved to give
+the same product as that form for every value of the product registers (see
+Verification), and its worst S3 path is about as deep as the base's. A
+carry-select form, which added a second adder for the sum plus 256 and let the
+round bit pick one of the two sums, was also synthesized. Its worst S3 path
+arrived at 6.11 ns in lane 0, with 835 cells in S3, so it was not taken.
+
+The figures below come from ``make synth`` (base) and ``make eco1-netlist``, read
+by eco/eco1/lane_timing.tcl in a plain openroad session. It uses the slow corner
+Liberty, a 9.537 ns ideal clock, no wires and no uncertainty, and removes ABC's
+buffers as the floorplan stage does. The incrementer form is the patch of commit
+f3f45a8.
+
+.. list-table:: S3 from the product registers to prod, synthesized netlist
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Incrementer form
+     - ECO 1
+   * - Worst arrival, lane 0 and lane 1
+     - 5.24 and 5.31 ns
+     - 7.02 and 6.82 ns
+     - 5.44 and 5.05 ns
+   * - Cells on that path, lane 0 and lane 1
+     - 36 and 35
+     - 53 and 51
+     - 38 and 36
+   * - Cells in S3, lane 0
+     - 388
+     - 524
+     - 557
+   * - Cells in the netlist, without ABC's buffers
+     - 95,551
+     - 95,782
+     - 95,994 (+443)
+   * - Worst arrival with ABC's buffers, lane 0
+     - 8.21 ns
+     - 10.67 ns
+     - 8.05 ns
+
+ABC maps in area mode and relaxes every cone to the depth of the design's deepest
+one, so the S3 figures move by a few tenths of a nanosecond between netlists with
+the same lane RTL. The ECO 2 netlist, built on this patch, reads 5.11 ns in both
+lanes.
+
+A synthesis of one lane alone (eco/eco1/lane_cells.sh, the flow's Yosys settings
+with Booth multipliers and ABC in area mode, typical Liberty) gives these figures.
+The timing is the slow corner with ideal clocks and no wires or derate. Alone, the
+multipliers set ABC's depth (S2 arrives at 6.19 ns in the base), and S3 is relaxed
+towards it, so this arrival says little about the rounder's depth.
 
 .. list-table:: One lane, synthesized alone
    :header-rows: 1
@@ -124,20 +186,19 @@ so it shows only the added logic depth.
      - ECO 1
    * - Cells
      - 5,559
-     - 5,679 (+120)
+     - 5,646 (+87)
    * - Flops
      - unchanged
      - unchanged
    * - S3 arrival at the product register (slow, 0.29 ns uncertainty)
-     - 5.37 ns
-     - 5.85 ns
+     - 5.35 ns
+     - 5.77 ns
    * - S3 slack
      - 3.68 ns
-     - 3.19 ns
+     - 3.27 ns
 
-The rounder is about 60 cells for each sum, so about 240 cells at two lanes, or
-0.2% of the placed cells. No flop is added, so no clock gate or scan chain
-changes.
+The netlist grows by 443 cells at two lanes, 0.35% of the placed cells. No flop is
+added, so no clock gate or scan chain changes.
 
 Verification
 ------------
@@ -166,10 +227,18 @@ run.
        round half to even
    * - tests/latency/run.sh
      - 15 cycles, as in the base
-   * - ``signoff run signoff/frf.toml --only bench``, with the cases of
-       ``model/gen_cases.py --revision eco1``
-     - All twelve runs pass (the eleven base cases with rounded results, and
-       rounding)
+   * - ``make eco1-netlist``, then ``signoff run signoff/frf_eco1.toml --only
+       lock,design,bench`` (cases of ``model/gen_cases.py --revision eco1``)
+     - Design and bench pass, with all twelve runs (the eleven base cases with
+       rounded results, and rounding)
+   * - eco/eco1/lane_equiv.sh
+     - The lane is equivalent to the incrementer form at lanes 0 and 1 (Yosys
+       equiv_make, equiv_simple and equiv_induct), both as written and with the
+       four product registers cut into free inputs
+
+The equivalence check fails on a form without the tie test, which rounds half up.
+A clamp that reads a 33-bit sum passes it as written but fails it with free
+product registers, because it differs only for sums that no operands give.
 
 Both testbenches fail on the base RTL (truncation). The lane testbench also fails
 on a rounder that goes half up, on a clamp without the rounding carry (on the
