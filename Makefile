@@ -124,7 +124,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_SOURCES = rtl tb tests model design.json
 ECO_SOURCE_INPUTS = $(shell find $(ECO_SOURCES) -type f -not -path 'tests/cases/eco*' -not -name '*.pyc') \
   flow/eco_design.py
-ECO_ROUTE_INPUTS = flow/back_end.mk flow/eco_revision.tcl flow/eco_patch.py flow/eco_route_round.tcl flow/route_procs.tcl flow/hold_clock_cells.tcl \
+ECO_ROUTE_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/eco_revision.tcl flow/eco_patch.py flow/eco_route_round.tcl flow/route_procs.tcl flow/hold_clock_cells.tcl \
   flow/extract.tcl flow/open_nets.py $(wildcard constraints/*.sdc)
 
 # Sources and synthesis of one revision, which need no database: $(1) its

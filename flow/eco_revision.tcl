@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FRF_START_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FRF_FLOW)/set_rc.tcl
 set ::clock_tree_built 1
 source $::env(FRF_SDC)
 set_dont_use $::env(DONT_USE_CELLS)

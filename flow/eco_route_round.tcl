@@ -4,7 +4,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_1_eco.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FRF_FLOW)/set_rc.tcl
 set ::clock_tree_built 1
 source $::env(FRF_SDC)
 set block [ord::get_db_block]
