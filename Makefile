@@ -207,6 +207,8 @@ power-sources: floorplan
 FINAL = $(RESULTS)/6_final.odb
 SIGNOFF_STEPS = \
   "signoff run signoff/frf.toml --record --out build/signoff/frf" \
+  $(foreach mode,func shift capture,$(foreach corner,slow fast, \
+    "scripts/handoff_sdc.sh $(HANDOFF) build/signoff/frf $(mode) $(corner) build/handoff_sdc/$(mode)_$(corner)")) \
   "sh tests/latency/run.sh" \
   "sh scripts/four_state.sh" \
   "scripts/scan_shift.sh $(FINAL) build/gate/scan" \
@@ -221,6 +223,8 @@ SIGNOFF_STEPS = \
 # alone, since its bench run reads the base revision's workload.
 define eco_signoff_steps
   "signoff run signoff/frf_$(1).toml --record --out build/signoff/frf_$(1)" \
+  $(foreach mode,func shift capture,$(foreach corner,slow fast, \
+    "scripts/handoff_sdc.sh $(HANDOFF)/$(1) build/signoff/frf_$(1) $(mode) $(corner) build/handoff_sdc/$(1)_$(mode)_$(corner)")) \
   "sh $(ECO)/$(1)/src/tests/latency/run.sh" \
   "sh scripts/four_state.sh $(ECO)/$(1)/src/rtl build/eco/$(1)/four_state" \
   "scripts/scan_shift.sh $(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb build/gate/$(1)/scan" \
