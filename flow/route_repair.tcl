@@ -4,15 +4,15 @@
 # A round: the database is extracted at the slow and fast corners in
 # separate openroad processes (flow/extract.tcl), and the parasitics are read
 # over placement estimates, so that the nets that a repair changes are judged
-# on estimates of their wires. Diodes go on the nets near or over the antenna
-# rule, then the classes that miss are repaired: slew and capacitance pins by
+# on estimates of their wires. Diodes go on the nets over the antenna rule,
+# then the classes that miss are repaired: slew and capacitance pins by
 # repair_design, setup and hold by repair_timing. New and resized cells are
 # legalized around the others, which stay where they are; the nets whose pins
-# changed or moved are routed again globally. The first detailed route of the
-# session routes every signal net again on the global routes that the
-# database keeps, while clock nets keep their wires; later ones route the
-# changed nets with the wires around the changed cells removed. One more
-# antenna round follows if the detailed route leaves antenna nets.
+# changed or moved are routed again globally. The session first reads the
+# routed database into the detailed router, and each round's detailed route
+# then routes the changed nets with the wires around the changed cells
+# removed. One more antenna round follows if the detailed route leaves
+# antenna nets.
 # FRF_ROUTE_REPAIR_ROUNDS bounds the rounds, and the extraction after the
 # last one is only reported.
 # Then fill cells, and the result is 5_route.odb.
@@ -147,44 +147,16 @@ proc frf_pins {} {
 source $::env(FRF_FLOW)/route_procs.tcl
 frf_hold_diode_names
 
-# Every signal wire is removed before the first detailed route of this
-# session, which then routes the signal nets again on the global routes
-# (guides) that the database keeps. A detailed route in a session of its own
-# on a routed database, with the round's changes, stopped with DRT-1231 (a
-# pin without an access point) on pins of nets that the round had not
-# touched: in run 19's first round at the first pass, after the nets on the
-# changed cells' row neighbours had been cleared, and in run 20's probe at the
-# third pass, after the nets on every run of abutting cells that held a
-# changed cell had been cleared (runs/20_estimates.rst).
-#
-# Clock nets keep the route stage's wires, double-width trunk included,
-# unless the round changed their pins. Run 19's first round routed them again
-# with the trunk rule off, and the clock skew at the slow corner went from
-# 0.535 ns on the route stage's database to 0.681 ns, against 0.6 ns
-# (runs/21_repair_stage.rst).
-set ::frf_routed 0
-proc frf_clear_all {} {
-  set cleared 0
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] eq "NULL"} {
-      continue
-    }
-    if {[$net getSigType] eq "SIGNAL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    } elseif {[$net getSigType] eq "CLOCK"} {
-      incr kept
-    }
-  }
-  utl::info FLW 800 "wires of all $cleared routed signal nets removed, $kept clock nets keep theirs: the first detailed route of the session routes the signal nets again on their global routes"
-}
-
-# Antenna ratio margin of the round's diodes, judged on the wires before the
-# round's detailed route, which routes the signal nets again. Run 19's first
-# round repaired the 295 nets over the rule itself (595 diodes, no margin);
-# its detailed route then put 159 others over it (runs/20_estimates.rst).
-set round_antenna_margin 50
+# The detailed router reads the routed database once at the start of the
+# session, and every later detailed route in the session then routes only the
+# changed nets, with the wires around the changed cells removed. A detailed
+# route whose session began with the changes stopped with DRT-1231 (a pin
+# without an access point) on pins that the changes had not touched, in run
+# 19's first round and in run 20's probes (runs/20_estimates.rst). Routing
+# every signal net again instead, as run 21's round did, made the round's
+# repairs worthless: setup went from +0.05 ns on the estimates to -1.64 ns
+# extracted (runs/21_repair_stage.rst).
+frf_detailed_route {*}$route_args
 
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_extract $round
@@ -200,10 +172,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # The global router's data for the repairs. It routes no net that keeps
   # its detailed wires (0 nets routed on run 19's routed database).
   global_route -allow_congestion
-  # Diodes first, so that the repairs see their load
+  # Diodes first, so that the repairs see their load. repair_antennas on
+  # detailed wires took no notice of a ratio margin: at 50% it found the same
+  # 295 nets as the check without one (runs/21_repair_stage.rst).
   set places [frf_places]
   set pins [frf_pins]
-  frf_antennas repair_${round} $round_antenna_margin
+  frf_antennas repair_${round} 0
 
   # Placement estimates, scaled per corner (flow/set_rc.tcl), under the
   # extracted parasitics: the nets that the repairs change are judged on
@@ -270,15 +244,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
-  if {!$::frf_routed} {
-    frf_clear_all
-  } else {
-    frf_clear_near $changed
-  }
+  frf_clear_near $changed
   # Saved before the detailed route, so that a route that stops can be read
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
   frf_detailed_route {*}$route_args
-  set ::frf_routed 1
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
   # One more antenna round at most, on the routed wires
