@@ -21,6 +21,12 @@ proc frf_eco_step {message} {
 # Fill cells out, placed again once the patch is routed
 remove_fillers
 
+# The detailed router reads the routed database before the patch, so that
+# its detailed route later in this session routes only the changed nets (as
+# in the repair stage, flow/route_repair.tcl)
+frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_prime_drc.rpt -verbose 1
+frf_eco_step "routed database read by the detailed router"
+
 # Netlist of the database, for the patch
 set dump_path $::env(OBJECTS_DIR)/eco_database.txt
 set dump [open $dump_path w]

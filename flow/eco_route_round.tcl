@@ -34,6 +34,12 @@ source $::env(FRF_FLOW)/route_procs.tcl
 frf_hold_diode_names
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_round_drc.rpt -verbose 1]
 
+# The detailed router reads the routed database before any change, so that
+# the detailed routes below route only the changed nets
+if {[llength $open] > 0 || $antennas} {
+  frf_detailed_route {*}$route_args
+}
+
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
