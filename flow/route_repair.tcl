@@ -60,6 +60,51 @@ proc frf_extract {round} {
   }
   file delete $odb
   frf_read_spefs $round
+  set ::frf_open [frf_open_nets $::env(OBJECTS_DIR)/5_3_repair_${round}_slow.spef]
+}
+
+# Nets whose pins the extracted wires do not join (flow/open_nets.py). Run
+# 21's detailed routes left seven clock nets open, five of them on the trunk,
+# whose wires the round had kept (runs/21_repair_stage.rst).
+proc frf_open_nets {spef} {
+  set report $::env(OBJECTS_DIR)/[file rootname [file tail $spef]]_open.txt
+  catch {exec python3 $::env(FRF_FLOW)/open_nets.py $spef > $report}
+  set names {}
+  set counted 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "* open nets in *" $line]} {
+      set counted 1
+      break
+    }
+    if {$line ne ""} {
+      lappend names [string map {"\\." . "\\/" /} $line]
+    }
+  }
+  close $file
+  if {!$counted} {
+    utl::error FLW 804 "open-net check of $spef wrote no count ($report)"
+  }
+  utl::info FLW 805 "[llength $names] open nets in $spef"
+  return $names
+}
+
+# Removes the wires of the open nets, so that the global and detailed routes
+# take them again from scratch
+proc frf_clear_open {} {
+  set block [ord::get_db_block]
+  foreach name $::frf_open {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 806 "open net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 # Reads the round's extracted parasitics at both corners. Read over
@@ -83,7 +128,7 @@ proc frf_misses {round} {
   report_tns
   set ::frf_found [dict create setup [expr {$setup < 0}] hold [expr {$hold < 0}] \
                      electrical [expr {$slew > 0 || $cap > 0}] antennas [expr {$antennas != 0}]]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $antennas != 0}]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $antennas != 0 || [llength $::frf_open] > 0}]
 }
 
 # Repair of the classes that missed on the round's extraction. Margins of
@@ -166,6 +211,13 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
   if {$round > $rounds} {
     utl::warn FLW 794 "misses left after $rounds repair rounds"
+    # Open nets are routed once more in any case
+    if {[llength $::frf_open] > 0} {
+      global_route -allow_congestion
+      frf_clear_open
+      global_route -allow_congestion -congestion_iterations 10
+      frf_detailed_route {*}$route_args
+    }
     break
   }
 
@@ -239,8 +291,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
   utl::info FLW 795 "round $round: [llength $changed] new, resized or moved instances, $touched nets to route again"
 
+  frf_clear_open
+
   # The global router routes the nets without wires, that is the changed
-  # ones; congestion is left to the detailed router
+  # and the open ones; congestion is left to the detailed router
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
