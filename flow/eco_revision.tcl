@@ -281,21 +281,8 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 frf_eco_step "global route of the changed nets done"
 
-# The wires around the new, resized and moved cells are removed as well,
-# and the detailed route runs with the trunk's rule off and tries again on
-# pins without an access point (flow/route_procs.tcl). On run 19's database,
-# a detailed route in a session of its own after the repair stage's changes
-# stopped with DRT-1231 on untouched pins beside them
-# (runs/20_estimates.rst).
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] ||
-      [dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend changed $inst
-  }
-}
-frf_clear_near $changed
+# The detailed route runs with the trunk's rule off and tries again on pins
+# without an access point (flow/route_procs.tcl)
 frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 frf_eco_step "detailed route done"
 

@@ -27,8 +27,8 @@ utl::info FLW 871 "[llength $open] open nets, antenna violations: $antennas"
 
 # Diodes, their names and the detailed routes (flow/route_procs.tcl): the
 # earlier revisions' diodes are held under other names for the session, the
-# wires around each round's new diodes are removed before its detailed route,
-# and the session's diodes take the revision's name after the last one.
+# nets of each round's new diodes are routed again from scratch, and the
+# session's diodes take the revision's name after the last one.
 source $::env(FRF_FLOW)/hold_clock_cells.tcl
 source $::env(FRF_FLOW)/route_procs.tcl
 frf_hold_diode_names
@@ -49,9 +49,9 @@ if {[llength $open] > 0 || $antennas} {
     set diodes [frf_antennas "$::env(FRF_ECO_NAME) round 1" 0]
   }
 
-  # The open nets are routed again from scratch. A pin of each is taken off
-  # and put back, so that the incremental global route takes the net.
-  global_route -start_incremental
+  # The diodes' nets and the open nets are routed again from scratch. The
+  # global router takes exactly the nets without wires.
+  frf_clear_nets_of $diodes
   foreach name $open {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -61,13 +61,9 @@ if {[llength $open] > 0 || $antennas} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
   }
-  global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+  global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round.rpt
-  frf_clear_near $diodes
   frf_detailed_route {*}$route_args
 }
 
@@ -75,7 +71,8 @@ if {[llength $open] > 0 || $antennas} {
 # one of 12 nets.
 for {set round 2} {$round <= 3 && [check_antennas]} {incr round} {
   set diodes [frf_antennas "$::env(FRF_ECO_NAME) round $round" 0]
-  frf_clear_near $diodes
+  frf_clear_nets_of $diodes
+  global_route -allow_congestion -congestion_iterations 10
   frf_detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

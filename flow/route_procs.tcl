@@ -115,68 +115,20 @@ proc frf_detailed_route {args} {
   }
 }
 
-# Wires around new or changed cells are removed ahead of a detailed route on
-# a routed database: the cells' own nets, the nets of every cell within
-# 1 um across and 0.5 um up or down, and the signal nets whose pins span one
-# of them, whose wires may pass over it. The clock trunk's nets, on their
-# double-width rule, keep their wires unless a cell is on them. A probe of this on run 19's routed
-# database removed 6,145 nets around 273 new diodes and routed three passes
-# without DRT-1231 (runs/20_estimates.rst).
-proc frf_clear_near {insts} {
-  set block [ord::get_db_block]
-  set boxes {}
+# Removes the wires of every signal net on the given cells, so that the
+# global and detailed routes take those nets again from scratch
+proc frf_clear_nets_of {insts} {
   set nets {}
   foreach inst $insts {
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 500}] \
-                     [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 500}]]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         dict set nets [$net getName] $net
       }
     }
   }
-  set near 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" &&
-              [$net getNonDefaultRule] eq "NULL" && ![dict exists $nets [$net getName]]} {
-            dict set nets [$net getName] $net
-            incr near
-          }
-        }
-        break
-      }
-    }
-  }
-  set over 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
-      continue
-    }
-    set box [$net getTermBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        dict set nets [$net getName] $net
-        incr over
-        break
-      }
-    }
-  }
-  set cleared 0
   dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+    odb::dbWire_destroy [$net getWire]
   }
-  utl::info FLW 802 "around [llength $insts] cells: $near nets of cells beside them and $over nets across them added, wires of $cleared nets removed"
+  utl::info FLW 802 "wires of [dict size $nets] nets on [llength $insts] cells removed"
 }
-

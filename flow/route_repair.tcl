@@ -10,8 +10,7 @@
 # legalized around the others, which stay where they are; the nets whose pins
 # changed or moved are routed again globally. The session first reads the
 # routed database into the detailed router, and each round's detailed route
-# then routes the changed nets with the wires around the changed cells
-# removed. One more antenna round follows if the detailed route leaves
+# then routes the changed nets alone. One more antenna round follows if the detailed route leaves
 # antenna nets.
 # FRF_ROUTE_REPAIR_ROUNDS bounds the rounds, and the extraction after the
 # last one is only reported.
@@ -194,13 +193,15 @@ frf_hold_diode_names
 
 # The detailed router reads the routed database once at the start of the
 # session, and every later detailed route in the session then routes only the
-# changed nets, with the wires around the changed cells removed. A detailed
-# route whose session began with the changes stopped with DRT-1231 (a pin
-# without an access point) on pins that the changes had not touched, in run
-# 19's first round and in run 20's probes (runs/20_estimates.rst). Routing
-# every signal net again instead, as run 21's round did, made the round's
-# repairs worthless: setup went from +0.05 ns on the estimates to -1.64 ns
-# extracted (runs/21_repair_stage.rst).
+# nets whose wires were removed. A detailed route whose session began with the
+# changes stopped with DRT-1231 (a pin without an access point) on pins that
+# the changes had not touched, in run 19's first round and in run 20's probes
+# (runs/20_estimates.rst). Routing every signal net again instead (run 21), or
+# the nets of every cell beside or under a changed one as well (run 22, 10,861
+# nets for 924 changed cells), gave the unchanged nets new wires, so the
+# round's repairs, judged on their old ones, did not hold: setup went from
+# +0.05 and +0.07 ns on the estimates to -1.64 and -1.41 ns extracted
+# (runs/21_repair_stage.rst).
 frf_detailed_route {*}$route_args
 
 for {set round 1} {$round <= $rounds + 1} {incr round} {
@@ -298,16 +299,17 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
-  frf_clear_near $changed
   # Saved before the detailed route, so that a route that stops can be read
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
   frf_detailed_route {*}$route_args
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
-  # One more antenna round at most, on the routed wires
+  # One more antenna round at most, on the routed wires. The diodes' nets are
+  # routed again from scratch.
   if {[check_antennas]} {
     set diodes [frf_antennas repair_${round}b 0]
-    frf_clear_near $diodes
+    frf_clear_nets_of $diodes
+    global_route -allow_congestion -congestion_iterations 10
     frf_detailed_route {*}$route_args
     write_db $::env(OBJECTS_DIR)/5_3_repair_${round}b_routed.odb
   }
