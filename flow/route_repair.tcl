@@ -135,13 +135,17 @@ proc frf_misses {round} {
 # (runs/16_closure.rst). The setup repair may buffer here: on run 19's
 # database, sizing, pin swaps, cloning and load splitting left -0.14 ns at
 # gates without a stronger size (a nand2_2 on 337 fF in u_det), and adding
-# the buffer move met setup with 4 buffers (runs/21_repair_stage.rst).
+# the buffer move met setup with 4 buffers. It may not remove buffers: in runs
+# 21 to 23 the unbuffer move took out place52940, a buf_1 that drove a 500 um
+# net to bank 7's address_q[5], judged on an estimate of a third of that
+# net's extracted load, and left a nand3_1 on 342 fF (-2.2 ns)
+# (runs/21_repair_stage.rst).
 proc frf_repair {} {
   if {[dict get $::frf_found electrical]} {
     repair_design -slew_margin 10 -cap_margin 10
   }
   if {[dict get $::frf_found setup]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
   }
   if {[dict get $::frf_found hold]} {
     repair_timing -hold -hold_margin 0.1

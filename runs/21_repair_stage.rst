@@ -1,0 +1,309 @@
+Run 21: the repair stage on run 19's route, judged on estimates of its changes
+=============================================================================
+
+Run 21 is the repair stage (flow/route_repair.tcl) run again on run 19's routed
+database (5_2_route.odb, the route stage's result of branch run19), with the
+changes below, followed by the final stage, the hand-off views and a whole
+sign-off run. It was made in the run19 worktree with
+``make handoff NUM_CORES=13 FRF_ROUTE_REPAIR_ROUNDS=1``; the stages before the
+repair were not rebuilt, since their inputs had not changed. The stage's
+scripts as run are those of branch run19 at 8ba1c32 (hand-off scripts from f43cea1); main carries the same
+stage with its procedures moved to flow/route_procs.tcl.
+
+What run 19's repair round left
+-------------------------------
+
+Run 19's round (runs/20_estimates.rst) judged the nets that it changed at no
+wire, routed every clock and signal net again with the trunk's double-width rule
+off, and stopped its antenna round on DRT-1231. Three of its misses at sign-off
+trace back to that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause read from the run
+     - Change in this run
+   * - setup -0.919 ns, 58 capacitance pins at slow
+     - the worst path and the worst pin (wire69173, 852 fF) run through buffers
+       that the round put in on nets it judged at no wire (EST-0027)
+     - placement estimates, scaled per corner (flow/set_rc.tcl), under the
+       extracted parasitics, so that each changed net is judged on an estimate
+       of its wire
+   * - clock skew 0.681 ns against 0.6 ns (scripts/clock_tree.tcl, hand-off
+       SPEF at slow)
+     - the same script on the route stage's database, with the round's first
+       slow extraction, read 0.535 ns, so the full detailed route of the round
+       added the difference when it routed the clock nets again without the
+       trunk rule
+     - clock nets keep the route stage's wires through the round's detailed
+       route, unless the round changed their pins
+   * - 165 antenna nets, and the antenna round stopped on DRT-1231
+     - the round had renamed its new diodes between two detailed routes of one
+       session, and DRT-1231 named exactly those diodes under their names from
+       before the renaming; a probe in a session of its own without renaming
+       (runs/20_estimates.rst) routed three passes without the error
+     - diode names are settled after the last detailed route of the session;
+       before it, the earlier sessions' diodes are held under other names so
+       that repair_antennas cannot take their names; the wires around the
+       antenna round's new diodes are removed before its detailed route
+
+Two starts that were stopped
+----------------------------
+
+* The first start (b3e851c) read the extracted parasitics over the placement
+  estimates before the round's diodes, and repair_design then stopped with
+  ``[ERROR EST-0104] inconsistent parasitics state``. The parasitics are now
+  estimated and read after repair_antennas (55291f6).
+* The second start (55291f6) repaired as run 19's round did, with sizing, pin
+  swaps, cloning and load splitting for setup. On the estimates it ended at
+  setup -0.14 ns and hold +0.10 ns, 12 slew and 29 capacitance pins over. The
+  legalization that followed moved a new cell by up to 179.6 um. Read back from
+  the database that the stage saved before its detailed route, with the same
+  estimates under the same extraction, setup was -0.610 ns (probe
+  worst_r1.tcl), on a path through u_det whose first gate is a nand2_2, the
+  library's strongest nand2, on 337 fF (1.66 ns slew), and a second nand2_2 on
+  210 fF further on. A probe (setup_r1.tcl) repaired that database again with
+  the buffer move added: 4 buffers, 4 sized up, 5 pin swaps in 19 s, setup
+  +0.05 ns; after a second legalization, repair_timing found no violation. The
+  start was stopped 10 minutes into its detailed route.
+
+The round now repairs and legalizes twice, and its setup repair may buffer
+(8ba1c32).
+
+The round
+---------
+
+The stage's own lines (log 5_3_repair.log of the run19 worktree):
+
+.. code-block:: text
+
+   [INFO FLW-0792] round 1: setup -1.8217 ns, hold -0.0368 ns, 66 slew and 53 capacitance pins over, antenna check 295
+   [INFO FLW-0796] repair_1: 584 diodes at a ratio margin of 50%
+   [INFO RSZ-0038] Inserted 187 buffers in 220 nets.
+   [INFO RSZ-0094] Found 208 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 27 buffers.
+   [INFO RSZ-0051] Resized 36 instances: 36 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 88 hold buffers.
+   max displacement          179.6 u
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0036] Found 67 capacitance violations.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   max displacement            0.0 u
+   worst slack max 0.05
+   worst slack min 0.10
+   [INFO FLW-0803] round 1 on estimates for changed nets: 12 slew and 29 capacitance pins over
+   [INFO FLW-0795] round 1: 928 new, resized or moved instances, 932 nets to route again
+   [INFO FLW-0800] wires of all 128605 routed signal nets removed, 3211 clock nets keep theirs: ...
+
+The second repair_design found 13 slew and 67 capacitance pins within its 10%
+margins and changed nothing. Those pins are on nets that keep their extracted
+parasitics, and the resizer plans its buffering on its own estimate of the
+net, which stays under the limit where the extraction is over it.
+
+The diode count at a ratio margin of 50% (584) came out below run 19's round
+at no margin (595); the antenna check before it counted 295 nets over the
+rule in both runs.
+
+The detailed routes
+-------------------
+
+The round's detailed route, with 128,605 signal nets cleared and the 3,211
+clock nets kept, converged in 34 minutes at 13 threads (run 19's round: 1 hour
+15 minutes on a loaded machine):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54037.
+   [INFO DRT-0199]   Number of violations = 16807.
+   [INFO DRT-0199]   Number of violations = 13581.
+   [INFO DRT-0199]   Number of violations = 586.
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 122 net violations.
+
+The antenna round in the same session put 232 diodes on those nets, removed
+the wires of 4,851 nets around them (their own, 1,905 of cells beside them,
+3,631 across them) and routed again without DRT-1231, in about 20 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0796] repair_1b: 232 diodes at a ratio margin of 0%
+   [INFO FLW-0802] around 232 cells: 1905 nets of cells beside them and 3631 nets across them added, wires of 4851 nets removed
+   [INFO DRT-0199]   Number of violations = 24001.
+   [INFO DRT-0199]   Number of violations = 3025.
+   [INFO DRT-0199]   Number of violations = 2377.
+   [INFO DRT-0199]   Number of violations = 120.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 54 net violations.
+
+So a detailed route later in a session, on wires that an earlier detailed
+route of the same session made, ran through with the wires around its new
+cells removed and its diodes unrenamed.
+
+The extraction after it
+-----------------------
+
+.. code-block:: text
+
+   [INFO FLW-0792] round 2: setup -1.6449 ns, hold -0.0367 ns, 47 slew and 38 capacitance pins over, antenna check 54
+
+.. list-table:: Slow and fast extraction of the stage (flow SDC)
+   :header-rows: 1
+
+   * - Figure
+     - Route stage (round 1's extraction)
+     - Round's estimates after its repairs
+     - After the round (round 2's extraction)
+   * - Setup, slow
+     - -1.822 ns
+     - +0.05 ns
+     - -1.645 ns
+   * - Hold
+     - -0.037 ns
+     - +0.10 ns
+     - -0.037 ns
+   * - Slew and capacitance pins over
+     - 66 and 53
+     - 12 and 29
+     - 47 and 38
+   * - Antenna nets
+     - 295
+     - not judged
+     - 54
+
+The repairs were judged on parasitics that the detailed route then threw away.
+With every signal net routed again, each net got new wires, and the worst path
+after it (probe worst_r2.tcl, 5_route.odb with round 2's slow extraction, TNS
+-6.59 ns) ends at bank 7's ``address_q[5]`` through a nand3_1 driving 297 fF
+at a 3.99 ns slew, a net that the round had not changed. 89 slew and
+capacitance violations in that report sit mostly on such rerouted nets, many of
+them with diodes of the global route stage on them.
+
+The stage was stopped before its fill cells had been extracted for the open-net
+check; its database and extractions are kept outside the checkout for the
+record. A hand-off extraction of that database afterwards (capacitance-only
+scaling, as sign-off does) found seven clock nets open: five trunk nets on the
+double-width rule (for example ``clknet_3_4_0_solver_clk_trunk_regs``) and two
+gate outputs (flow/open_nets.py). All seven had kept their wires through the
+round, so the detailed route, which runs with the trunk rule off, broke wires
+that it was meant to leave alone. scripts/clock_tree.tcl on that extraction
+read 0.729 ns of skew and failed on the unannotated trunk nets.
+
+Run 22: one detailed-route session
+----------------------------------
+
+The antenna round above showed that a detailed route later in the same
+session routes changed nets on a routed database without DRT-1231. Run 22
+(d9c962b's stage without its open-net step; branch run19 at 274ed5c) therefore
+started the session with a detailed route of the unchanged database, which
+found and mended 2 violations in 4 minutes 27 seconds, and then routed, in each
+round, the changed nets with the wires of every net on a cell beside or under a
+changed cell removed as well. FRF_ROUTE_REPAIR_ROUNDS was 2.
+
+.. code-block:: text
+
+   [INFO FLW-0792] round 1: setup -1.7898 ns, hold -0.0079 ns, 66 slew and 53 capacitance pins over, antenna check 295
+   worst slack max 0.07
+   worst slack min 0.10
+   [INFO FLW-0803] round 1 on estimates for changed nets: 12 slew and 29 capacitance pins over
+   [INFO FLW-0795] round 1: 924 new, resized or moved instances, 924 nets to route again
+   [INFO FLW-0802] around 924 cells: 6477 nets of cells beside them and 5937 nets across them added, wires of 10861 nets removed
+   [INFO DRT-0199]   Number of violations = 40869.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 151 net violations.
+   [INFO FLW-0796] repair_1b: 323 diodes at a ratio margin of 0%
+   [INFO FLW-0802] around 323 cells: 2417 nets of cells beside them and 4287 nets across them added, wires of 5883 nets removed
+   ...
+   [INFO FLW-0792] round 2: setup -1.4097 ns, hold -0.0630 ns, 48 slew and 35 capacitance pins over, antenna check 61
+
+No detailed route stopped on DRT-1231 (round 1's took 18 minutes 49 seconds at
+13 threads). But the nets taken along with the changed ones were nearly as
+damaging as routing everything: about 16,700 nets, many of them long nets whose
+pins merely span a changed cell, got new wires, so the round's repairs again did
+not hold (setup +0.07 ns on the estimates, -1.41 ns extracted), and those
+reroutes also made the new antenna violations. Run 22 was stopped in its second
+round.
+
+Run 23: the changed nets alone
+------------------------------
+
+Run 23 (c3a05aa's stage; branch run19 at d3bb372) keeps run 22's detailed
+route at the start of the session, and each round's detailed route then takes
+only the nets whose wires the round removed: the nets of new, resized or moved
+cells, the diodes' nets and the open nets, which the extraction now lists
+(flow/open_nets.py on each round's slow extraction), with the stage's retry on
+DRT-1231 as the fallback. FRF_ROUTE_REPAIR_ROUNDS was 2.
+
+
+.. code-block:: text
+
+   [INFO FLW-0805] 2 open nets in .../5_3_repair_1_slow.spef
+   [INFO FLW-0792] round 1: setup -1.7898 ns, hold -0.0079 ns, 66 slew and 53 capacitance pins over, antenna check 295
+   [INFO FLW-0796] repair_1: 584 diodes at a ratio margin of 0%
+   worst slack max 0.07
+   worst slack min 0.10
+   [INFO FLW-0795] round 1: 924 new, resized or moved instances, 924 nets to route again
+   [INFO ANT-0002] Found 50 net violations.
+   [INFO FLW-0796] repair_1b: 105 diodes at a ratio margin of 0%
+   [INFO FLW-0805] 1 open nets in .../5_3_repair_2_slow.spef
+   [INFO FLW-0792] round 2: setup -2.2166 ns, hold -0.0857 ns, 63 slew and 47 capacitance pins over, antenna check 6
+   [INFO FLW-0796] repair_2: 7 diodes at a ratio margin of 0%
+   worst slack max 0.08
+   worst slack min 0.10
+   [INFO FLW-0795] round 2: 235 new, resized or moved instances, 491 nets to route again
+   [INFO ANT-0002] Found 6 net violations.
+   [INFO FLW-0796] repair_2b: 9 diodes at a ratio margin of 0%
+ROUND3_LINES
+
+The two open nets on the first extraction are clock trunk nets
+(``clknet_3_4_0_solver_clk_trunk_regs`` and
+``clknet_8_134__leaf_solver_clk_trunk_regs``): the session's first detailed
+route, with the trunk rule off, mended two violations in 4 minutes 27 seconds
+and broke those two nets doing it. The round routed them again from scratch.
+Each detailed route now took minutes (round 1's: 7 minutes 11 seconds at 13
+threads, none stopped on DRT-1231), and the antenna nets fell from 295 to 50
+and then 6, since few long nets were routed again.
+
+Setup did not follow. The worst path on round 2's extraction (probe
+worst_r23.tcl on the round's routed database and slow extraction, TNS -6.95 ns)
+ends at bank 7's ``address_q[5]`` through ``_261956_``, a nand3_1 that drives
+347 fF at a 4.68 ns slew; its neighbours ``address_q[9]`` and ``address_q[4]``
+follow at -1.77 and -1.49 ns behind nand3_1 gates on 306 and 289 fF. The net was
+not among the round's changed nets; the detailed route's own repair passes
+moved its wires while they cleared violations in the crowded channel. A probe
+(spef_keep.tcl) on that database shows how the session judges it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics in the session
+     - Worst setup
+     - Path through ``_261956_``
+   * - round 2's extraction only
+     - -2.217 ns
+     - -2.217 ns
+   * - placement estimates (flow/set_rc.tcl)
+     - -0.733 ns
+     - +0.526 ns
+   * - estimates, then the extraction read over them
+     - -2.217 ns
+     - -2.217 ns
+   * - after repair_design (16 buffers, 10 resized)
+     - -1.769 ns
+     - +1.406 ns
+   * - after one pass of repair_timing
+     - -0.380 ns
+     - +2.769 ns
+
+So the extraction read over the estimates holds in the session, and the
+repairs do see and fix these nets; the estimate of this long net is a third of
+its extracted load. What does not hold is the assumption behind a round: that
+a net the round leaves alone keeps its parasitics. Every detailed route in runs
+21 to 23 moved long nets in the crowded channels that it had not been asked to
+touch, and long nets on the library's weak gates (nand3_1, nand2_2, buf_1)
+swing by a nanosecond or more with their wires.
