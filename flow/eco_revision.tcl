@@ -24,8 +24,11 @@ remove_fillers
 # The detailed router reads the routed database before the patch, so that
 # its detailed route later in this session routes only the changed nets (as
 # in the repair stage, flow/route_repair.tcl)
-frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_prime_drc.rpt -verbose 1
-frf_eco_step "routed database read by the detailed router"
+set no_route [expr {[info exists ::env(FRF_ECO_NO_ROUTE)] && $::env(FRF_ECO_NO_ROUTE)}]
+if {!$no_route} {
+  frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_prime_drc.rpt -verbose 1
+  frf_eco_step "routed database read by the detailed router"
+}
 
 # Netlist of the database, for the patch
 set dump_path $::env(OBJECTS_DIR)/eco_database.txt
@@ -242,7 +245,7 @@ frf_eco_step "new cells placed"
 
 # FRF_ECO_NO_ROUTE stops here, so that the patched netlist can be proved
 # against the ECO netlist before an hour of routing
-if {[info exists ::env(FRF_ECO_NO_ROUTE)] && $::env(FRF_ECO_NO_ROUTE)} {
+if {$no_route} {
   write_db $::env(RESULTS_DIR)/5_1_eco.odb
   frf_eco_step "written without routing"
   exit

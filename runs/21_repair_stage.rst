@@ -258,7 +258,9 @@ DRT-1231 as the fallback. FRF_ROUTE_REPAIR_ROUNDS was 2.
    [INFO FLW-0795] round 2: 235 new, resized or moved instances, 491 nets to route again
    [INFO ANT-0002] Found 6 net violations.
    [INFO FLW-0796] repair_2b: 9 diodes at a ratio margin of 0%
-ROUND3_LINES
+
+Run 23 was stopped during round 2's antenna round, once the cause below was
+found.
 
 The two open nets on the first extraction are clock trunk nets
 (``clknet_3_4_0_solver_clk_trunk_regs`` and
@@ -273,10 +275,13 @@ Setup did not follow. The worst path on round 2's extraction (probe
 worst_r23.tcl on the round's routed database and slow extraction, TNS -6.95 ns)
 ends at bank 7's ``address_q[5]`` through ``_261956_``, a nand3_1 that drives
 347 fF at a 4.68 ns slew; its neighbours ``address_q[9]`` and ``address_q[4]``
-follow at -1.77 and -1.49 ns behind nand3_1 gates on 306 and 289 fF. The net was
-not among the round's changed nets; the detailed route's own repair passes
-moved its wires while they cleared violations in the crowded channel. A probe
-(spef_keep.tcl) on that database shows how the session judges it:
+follow at -1.77 and -1.49 ns behind nand3_1 gates on 306 and 289 fF. On the
+route stage's database the same net (``_013049_``) was 11.7 fF: the nand3_1
+drove place52940, a buf_1 beside it, which drove the 500 um run to the flop.
+The round's setup repair removed that buffer (``RSZ-0059 Removed 6 buffers``),
+so the nand3_1 now drives the whole run. Run 21's round had removed it too
+(295 fF there). A probe (spef_keep.tcl) on round 2's database shows how the
+session judges such a net:
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +306,8 @@ moved its wires while they cleared violations in the crowded channel. A probe
      - +2.769 ns
 
 So the extraction read over the estimates holds in the session, and the
-repairs do see and fix these nets; the estimate of this long net is a third of
-its extracted load. What does not hold is the assumption behind a round: that
-a net the round leaves alone keeps its parasitics. Every detailed route in runs
-21 to 23 moved long nets in the crowded channels that it had not been asked to
-touch, and long nets on the library's weak gates (nand3_1, nand2_2, buf_1)
-swing by a nanosecond or more with their wires.
+repairs see and fix such nets. But a net that a repair creates or changes is
+judged on its placement estimate, and for this 500 um run in the crowded
+channel that estimate was a third of the extracted load. Removing a buffer
+from a long net is exactly such a change, and it cost 2.2 ns. Run 24 takes the
+unbuffer move out of the setup repair (3a82949).

@@ -243,6 +243,41 @@ mode func at the fast corner, as the route stage reads it).
      - not routed
      - 3,381 x 2,601
      - 95,542 logic
+   * - `21 <21_repair_stage.rst>`_
+     - branch run19 at 8ba1c32 (repair stage on run 19's route)
+     - one repair round on estimates under the extraction, every signal net
+       routed again with the clock wires kept; round 2's extraction (flow
+       SDC, both corners)
+     - -1.64
+     - not read
+     - -0.037
+     - 0
+     - 0; 54 antenna nets, 7 clock nets open
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `22 <21_repair_stage.rst>`_
+     - branch run19 at 274ed5c
+     - one detailed-route session; round 1 routed the changed nets and 9,937
+       nets around them; round 2's extraction
+     - -1.41
+     - -4.56
+     - -0.063
+     - 0
+     - 0; 61 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `23 <21_repair_stage.rst>`_
+     - branch run19 at d3bb372
+     - one detailed-route session; round 1 routed the changed, diode and open
+       nets alone; round 2's extraction
+     - -2.22
+     - -6.95
+     - -0.086
+     - 0
+     - 0; 6 antenna nets, 1 net open
+     - 3,381 x 2,601
+     - 95,542 logic
+RUN24_ROW
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
