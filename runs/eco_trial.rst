@@ -88,3 +88,31 @@ timing checks. A setup repair of the new logic alone followed, which leaves
 -0.47 ns on 23 of them on placement estimates and has not been routed. Not yet run on the ECO
 revisions: the whole sign-off command on a routed database of the present base, and
 ECO 2's route.
+
+ECO 1 with the rounding in the sum adders, placed on run 19's repaired database
+------------------------------------------------------------------------------
+
+The ECO 1 patch now adds the half inside each sum's adder and corrects bit 8 on
+a tie (doc/eco1.rst). Its netlist (``make eco1-netlist`` at da8cb24) was
+patched into the final database of run 19 after its repair stage
+(runs/20_estimates.rst) by flow/eco_revision.tcl with FRF_ECO_NO_ROUTE=1, by
+hand, at 2 threads:
+
+.. code-block:: text
+
+   database 134532 cells, ECO netlist 191805 cells
+   956 gates, 0 flops and 0 tie cells added, 506 cells removed
+   [INFO RSZ-0038] Inserted 115 buffers in 89 nets.
+   worst slack max -0.80
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   worst slack max -0.73
+   [INFO FLW-0860] 186 s: written without routing
+
+The worst slack there is the base's own (the base's cells are held during the
+ECO's setup repair). On the products alone (probe eco1_prod.tcl, placement
+estimates, slow corner, flow SDC), the worst of the 352 ``prod`` inputs is
+lane 0's ``prod[29]`` at -0.357 ns, against -0.47 ns for the incrementer form
+on run 14's database. The path runs from ``prod_rr[2]`` through 43 new gates,
+most of them an alternating nand2 and nand3 carry ripple, and its capture
+clock arrives 0.26 ns before its launch clock (0.17 ns of which comes back as
+reconvergence pessimism). The ECO has not been routed on this database.
