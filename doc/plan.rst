@@ -563,29 +563,31 @@ around the SRAM array come out far longer than the global route estimated, so ea
 repair round writes the database, extracts it at the slow and fast corners in
 separate processes, and reads both back over placement estimates, so that the
 nets that a repair changes are judged on estimates of their wires while the rest
-keep their extracted figures. Diodes go on every net above half the antenna
-ratio on its present wires, and then the classes that miss are repaired
-(repair_design with 10% margins on slew and capacitance, repair_timing with
-0.05 ns on setup, the buffer move included, and 0.1 ns on hold). New and resized
-cells are legalized around the others, which stay where they are, and repair and
-legalization run twice, since the legalization can put a new buffer well away
-from where the repair meant it (runs/21_repair_stage.rst). The nets whose pins
-changed or moved are routed again globally. The first detailed route of the
-stage's session removes every signal wire and routes the signal nets again on the
-global routes that the database keeps, while clock nets keep the route stage's
-wires, double-width trunk included. A detailed route in a fresh session on a
-routed database with the round's changes stopped on pins without an access
-point (DRT-1231) at nets that the round had not touched, even with the nets of
-every run of abutting cells around the changes cleared (runs/19_route_stage.rst,
-runs/20_estimates.rst). Later detailed routes in the same session first remove
-the wires around the changed cells, and one more antenna round follows if a
-detailed route leaves antenna nets. Diodes keep the names that repair_antennas
-gives them until the session's last detailed route. In run 19 the new diodes
-were renamed between two detailed routes, and the second one stopped with
-DRT-1231 on exactly those diodes, under their names from before the renaming. The trunk's double-width rule
-is off while the detailed router runs: read back from a saved database with the
-rule on, it left trunk nets open (runs/12_clock_balance.rst), and the ECO
-revisions' routes with the rule off kept them whole (runs/eco_trial.rst). FRF_ROUTE_REPAIR_ROUNDS (2) bounds the
+keep their extracted figures. Diodes go on the nets over the antenna rule, and
+then the classes that miss are repaired (repair_design with 10% margins on slew
+and capacitance, repair_timing with 0.05 ns on setup and 0.1 ns on hold). The
+setup repair may add buffers but not remove them: removing one from a long net
+leaves its driver on a load that the estimate puts at a third of the extracted
+one (runs/21_repair_stage.rst). New and resized cells are legalized around the
+others, which stay where they are, and repair and legalization run twice, since
+the legalization can put a new buffer well away from where the repair meant it.
+The session begins with a detailed route of the unchanged database, so that the
+detailed router holds the routed design; each round's detailed route then takes
+only the nets whose wires were removed: those of new, resized or moved cells and
+of new diodes, and the nets that the extraction found open. A detailed route in
+a session that began with the changes stopped on pins without an access point
+(DRT-1231) at nets that the changes had not touched (runs/19_route_stage.rst,
+runs/20_estimates.rst), and routing more than the changed nets gave unchanged
+nets new wires and undid the round's repairs (runs 21 and 22). One more antenna
+round follows if a detailed route leaves antenna nets. Diodes keep the names
+that repair_antennas gives them until the session's last detailed route. In run
+19 the new diodes were renamed between two detailed routes, and the second one
+stopped with DRT-1231 on exactly those diodes, under their names from before the
+renaming. The trunk's double-width rule is off while the detailed router runs:
+read back from a saved database with the rule on, it left trunk nets open
+(runs/12_clock_balance.rst). With the rule off it still broke trunk wires that
+it was meant to keep (runs 21, 23 and 24), which the open-net check catches and
+the next detailed route restores without the rule. FRF_ROUTE_REPAIR_ROUNDS (2) bounds the
 rounds; the extraction after the last one is only reported. Fill cells follow, and an
 extraction of the result must find no open net before it becomes 5_route.odb.
 

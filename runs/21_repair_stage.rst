@@ -1,5 +1,5 @@
-Run 21: the repair stage on run 19's route, judged on estimates of its changes
-=============================================================================
+Runs 21 to 24: the repair stage on run 19's route
+=================================================
 
 Run 21 is the repair stage (flow/route_repair.tcl) run again on run 19's routed
 database (5_2_route.odb, the route stage's result of branch run19), with the
@@ -311,3 +311,103 @@ judged on its placement estimate, and for this 500 um run in the crowded
 channel that estimate was a third of the extracted load. Removing a buffer
 from a long net is exactly such a change, and it cost 2.2 ns. Run 24 takes the
 unbuffer move out of the setup repair (3a82949).
+
+Run 24: no buffer removal
+-------------------------
+
+Run 24 is run 23 with the setup repair's move sequence at sizeup, swap,
+buffer, clone and split (3a82949; branch run19 at 13a63a2), with
+FRF_ROUTE_REPAIR_ROUNDS at 2.
+
+.. code-block:: text
+
+   [INFO FLW-0805] 2 open nets in .../5_3_repair_1_slow.spef
+   [INFO FLW-0792] round 1: setup -1.7898 ns, hold -0.0079 ns, 66 slew and 53 capacitance pins over, antenna check 295
+   [INFO RSZ-0038] Inserted 186 buffers in 219 nets.
+   [INFO RSZ-0040] Inserted 24 buffers.
+   [INFO RSZ-0051] Resized 42 instances: 42 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 85 hold buffers.
+   worst slack max 0.07
+   worst slack min 0.10
+   [INFO FLW-0795] round 1: 927 new, resized or moved instances, 921 nets to route again
+   [INFO ANT-0002] Found 53 net violations.
+   [INFO FLW-0796] repair_1b: 130 diodes at a ratio margin of 0%
+   [INFO FLW-0805] 3 open nets in .../5_3_repair_2_slow.spef
+   [INFO FLW-0792] round 2: setup -0.2874 ns, hold -0.0670 ns, 36 slew and 38 capacitance pins over, antenna check 5
+   worst slack max 0.10
+   worst slack min 0.10
+   [INFO FLW-0795] round 2: 225 new, resized or moved instances, 459 nets to route again
+
+.. list-table:: Extracted after the first round (flow SDC, slow and fast corners)
+   :header-rows: 1
+
+   * - Run
+     - Setup
+     - Hold
+     - Slew and capacitance pins over
+     - Antenna nets
+     - Open nets
+   * - 19, the route stage's database
+     - -1.822 ns
+     - -0.037 ns
+     - 66 and 53
+     - 295
+     - not checked
+   * - 21, every signal net routed again
+     - -1.645 ns
+     - -0.037 ns
+     - 47 and 38
+     - 54
+     - 7 (clock)
+   * - 22, changed nets and 9,937 around them
+     - -1.410 ns
+     - -0.063 ns
+     - 48 and 35
+     - 61
+     - not checked
+   * - 23, changed nets alone
+     - -2.217 ns
+     - -0.086 ns
+     - 63 and 47
+     - 6
+     - 1 (clock)
+   * - 24, changed nets alone, no buffer removal
+     - -0.287 ns
+     - -0.067 ns
+     - 36 and 38
+     - 5
+     - 3 (clock)
+
+Each detailed route of run 24 took 5 to 8 minutes at 13 threads, the
+session's first one 4 minutes 27 seconds, and none stopped on DRT-1231. Every
+detailed route broke two or three clock nets on the trunk or behind a gate
+(``clknet_3_4_0_solver_clk_trunk_regs`` and
+``clknet_8_134__leaf_solver_clk_trunk_regs`` after the first,
+``clknet_8_128__leaf_solver_clk_trunk_regs``, ``clknet_1_1_0_banks_clk_trunk``
+and a gate output of ``u_solver.u_output`` after the round), which the next
+round routes again from scratch without the trunk rule.
+
+Round 2 repaired on the estimates to setup +0.10 ns and hold +0.10 ns, with
+12 slew and 24 capacitance pins still over there, and routed 459 nets; its
+detailed route left 18 antenna nets, and its antenna round put 38 diodes on
+them. Run 24 was stopped in that antenna round's detailed route, to land within
+the session, so the stage's last extraction, its fill cells, the final stage,
+the hand-off views and a sign-off run were not made on it, and its clock skew
+was not measured.
+
+What is left
+------------
+
+* Setup and hold after run 24's first round (-0.287 and -0.067 ns) and round
+  2's effect on them are not known from an extraction. repair_design leaves
+  pins whose extracted load is over the limit while its own estimate of the net
+  is under it (13 slew and 66 capacitance pins within its margins in round 1,
+  none changed).
+* Every detailed route with the trunk rule off broke two or three clock nets
+  whose wires it was to keep. The stage routes them again from scratch, but the
+  last such route after the final round is not checked again inside the stage;
+  the open-net check after the stage (Makefile) would fail on what it breaks.
+* repair_antennas on detailed wires ignored the ratio margin.
+* flow/extract.tcl, which the rounds read, scales the resistance with the
+  corner as well as the capacitance; sign-off scales the capacitance alone
+  (runs/sdc_standalone.rst).

@@ -90,7 +90,7 @@ revisions: the whole sign-off command on a routed database of the present base, 
 ECO 2's route.
 
 ECO 1 with the rounding in the sum adders, placed on run 19's repaired database
-------------------------------------------------------------------------------
+-------------------------------------------------------------------------------
 
 The ECO 1 patch now adds the half inside each sum's adder and corrects bit 8 on
 a tie (doc/eco1.rst). Its netlist (``make eco1-netlist`` at da8cb24) was

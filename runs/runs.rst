@@ -249,7 +249,7 @@ mode func at the fast corner, as the route stage reads it).
        routed again with the clock wires kept; round 2's extraction (flow
        SDC, both corners)
      - -1.64
-     - not read
+     - -6.98
      - -0.037
      - 0
      - 0; 54 antenna nets, 7 clock nets open
@@ -277,7 +277,17 @@ mode func at the fast corner, as the route stage reads it).
      - 0; 6 antenna nets, 1 net open
      - 3,381 x 2,601
      - 95,542 logic
-RUN24_ROW
+   * - `24 <21_repair_stage.rst>`_
+     - branch run19 at 13a63a2 (no unbuffer move)
+     - one detailed-route session, changed, diode and open nets alone;
+       round 2's extraction
+     - -0.29
+     - -0.66
+     - -0.067
+     - 0
+     - 0; 5 antenna nets, 3 clock nets open
+     - 3,381 x 2,601
+     - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
