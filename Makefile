@@ -60,8 +60,8 @@ place: floorplan
 	  $(ORFS) do-place
 
 # Back end, each stage from the database that the one before saved
-CTS_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
-GRT_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/global_route.tcl flow/antennas.tcl flow/hold_clock_cells.tcl
+CTS_INPUTS = flow/back_end.mk flow/clock_root.tcl flow/cts.tcl flow/clock_balance.tcl $(wildcard constraints/*.sdc)
+GRT_INPUTS = flow/back_end.mk flow/global_route.tcl flow/antennas.tcl flow/hold_clock_cells.tcl
 ROUTE_INPUTS = flow/back_end.mk
 REPAIR_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/route_repair.tcl flow/route_procs.tcl flow/hold_clock_cells.tcl flow/extract.tcl flow/global_route.tcl \
   flow/open_nets.py \

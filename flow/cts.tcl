@@ -51,10 +51,13 @@ foreach name $::frf_sram_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
-# Clock arrivals for the balance on the slow corner's wires, which sign-off
-# extracts at 1.12 times the nominal resistance and capacitance. With the
-# nominal figures the bank slices read 0.18 ns early against run 10's
-# extraction (runs/12_clock_balance.rst).
+# Clock arrivals for the balance on the slow corner's wires, at 1.12 times
+# the nominal resistance and capacitance. Sign-off extracts 1.12 times the
+# capacitance and leaves the resistance nominal; the resistance factor stays
+# here because the routed database that the repair stage closes (run 19's)
+# was built with it (runs/25_repair_sizing.rst). With the nominal figures the
+# bank slices read 0.18 ns early against run 10's extraction
+# (runs/12_clock_balance.rst).
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $rc_file] "\n"] {
   if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
@@ -69,8 +72,13 @@ estimate_parasitics -placement
 # Chains trimmed, early sinks buffered, clock fanout split
 source $::env(FRF_FLOW)/clock_balance.tcl
 detailed_placement
-# Estimate RC for each corner from here on (flow/set_rc.tcl)
-source $::env(FRF_FLOW)/set_rc.tcl
+# The platform's RC figures from here to the route stage. Run 20 took the
+# per-corner scaled estimates of flow/set_rc.tcl into the tree and global
+# route stages and was not routed; these stages stay as they built run 19's
+# routed database, and the repair stage on the extraction takes the misses
+# that the figures hide (runs/20_estimates.rst, runs/25_repair_sizing.rst).
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Timing with the built tree. The port budgets now count from the tree's
 # mean arrival, so the constraints are read again before repair.

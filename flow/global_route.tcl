@@ -15,7 +15,3 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 # route parasitics (runs/15_closure.rst). Long nets are buffered by the
 # design repair before it.
 set ::env(SETUP_MOVE_SEQUENCE) "unbuffer,sizeup,swap,clone,split"
-
-# Estimate RC for each corner (flow/set_rc.tcl), for the repairs on the
-# global routes
-source $::env(FRF_FLOW)/set_rc.tcl

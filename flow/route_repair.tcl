@@ -38,12 +38,14 @@ if {[info exists ::env(OPENROAD_EXE)]} {
 source $::env(FRF_FLOW)/hold_clock_cells.tcl
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1]
 
-# Extracts the database as it is now and reads both corners' parasitics
-proc frf_extract {round} {
+# Extracts the database as it is now and reads both corners' parasitics.
+# With corners {slow}, only the slow corner is extracted, for the open-net
+# check, and no parasitics are read.
+proc frf_extract {round {corners {slow fast}}} {
   global openroad_exe
   set odb $::env(OBJECTS_DIR)/5_3_repair_$round.odb
   write_db $odb
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set spef $::env(OBJECTS_DIR)/5_3_repair_${round}_$corner.spef
     set log $::env(LOG_DIR)/5_3_repair_${round}_$corner.log
     set ::env(FRF_ODB) $odb
@@ -58,7 +60,9 @@ proc frf_extract {round} {
     }
   }
   file delete $odb
-  frf_read_spefs $round
+  if {[llength $corners] == 2} {
+    frf_read_spefs $round
+  }
   set ::frf_open [frf_open_nets $::env(OBJECTS_DIR)/5_3_repair_${round}_slow.spef]
 }
 
@@ -143,6 +147,7 @@ proc frf_misses {round} {
 proc frf_repair {} {
   if {[dict get $::frf_found electrical]} {
     repair_design -slew_margin 10 -cap_margin 10
+    frf_size_drivers
   }
   if {[dict get $::frf_found setup]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
@@ -150,6 +155,133 @@ proc frf_repair {} {
   if {[dict get $::frf_found hold]} {
     repair_timing -hold -hold_margin 0.1
   }
+}
+
+# Pins over their slew or capacitance limit on the extracted parasitics
+# that repair_design left: it judges a net on its own estimate of the wire,
+# and on run 24's round-2 extraction 36 slew and 38 capacitance pins were
+# over where that estimate was under (a nand on 0.382 pF against 0.300, a
+# register output on 0.441 pF; runs/25_repair_sizing.rst). The driver of
+# each such net takes the next drive strength of its cell, up to four steps,
+# judged again on the same extracted wire each time. Clock nets and ports are
+# left alone. Returns the number of pins or cells left over the limit
+# without a larger size.
+proc frf_size_drivers {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dont_use {}
+  foreach pattern $::env(DONT_USE_CELLS) {
+    lappend dont_use $pattern
+  }
+  set stuck {}
+  set largest {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    if {$count == 0} {
+      break
+    }
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -max_count 100000
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin]} {
+        dict set pins $pin 1
+      } elseif {[string match *VIOLATED* $line]} {
+        utl::error FLW 817 "line of the check report not understood: $line"
+      }
+    }
+    if {[dict size $pins] == 0} {
+      utl::error FLW 814 "$count slew and capacitance violations, but no violating pin read from the check report"
+    }
+    set drivers {}
+    dict for {pin one} $pins {
+      # The check report prints names without the database's escapes
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        # A port of the block: its own limit is the chip's
+        dict set stuck $pin 1
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] eq "CLOCK"} {
+        # The clock tree is not resized here
+        dict set stuck [$net getName] 1
+        continue
+      }
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        dict set stuck [$net getName] 1
+        continue
+      }
+      dict set drivers [$driver getName] $driver
+    }
+    set resized 0
+    dict for {name inst} $drivers {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_)([0-9]+)$} $master -> stem drive]} {
+        dict set stuck $name 1
+        continue
+      }
+      set next ""
+      foreach size {2 4 8 16} {
+        if {$size <= $drive} {
+          continue
+        }
+        set candidate $stem$size
+        set skip 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $candidate]} {
+            set skip 1
+          }
+        }
+        if {!$skip && [$db findMaster $candidate] ne "NULL"} {
+          set next $candidate
+          break
+        }
+      }
+      if {$next eq ""} {
+        dict set largest $name $inst
+        continue
+      }
+      replace_cell $name $next
+      incr resized
+    }
+    utl::info FLW 815 "driver sizing pass $pass: $count violations, [dict size $drivers] drivers, $resized resized"
+    if {$resized == 0} {
+      break
+    }
+  }
+  # A driver without a larger size (an o21ai_1 at 3.3 ns on run 24's round-2
+  # extraction) gets a buf_4 after it that takes the whole net, so that it
+  # drives only the stub to the buffer's input
+  set buffered 0
+  dict for {name inst} $largest {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name drive_buf -net_name drive_net} message]} {
+      utl::warn FLW 818 "no buffer after $name: $message"
+      dict set stuck $name 1
+    } else {
+      incr buffered
+    }
+  }
+  utl::info FLW 816 [format "after driver sizing: %d buffers after drivers without a larger size; %d slew and %d capacitance pins over, %d pins or cells left: %s" \
+                       $buffered [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                       [dict size $stuck] [lrange [dict keys $stuck] 0 20]]
+  return [dict size $stuck]
 }
 
 # New and resized cells are legalized around the others, which stay put
@@ -216,12 +348,20 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   }
   if {$round > $rounds} {
     utl::warn FLW 794 "misses left after $rounds repair rounds"
-    # Open nets are routed once more in any case
-    if {[llength $::frf_open] > 0} {
+    # Open nets are routed again until the extraction finds none, three
+    # times at most. Each detailed route of runs 21 to 24 left two or three
+    # clock nets open that it had not been asked to route, so one more route
+    # after the last round could leave others (runs/21_repair_stage.rst).
+    for {set pass 1} {[llength $::frf_open] > 0} {incr pass} {
+      if {$pass > 3} {
+        utl::warn FLW 813 "[llength $::frf_open] nets still open after three routes of the open nets"
+        break
+      }
       global_route -allow_congestion
       frf_clear_open
       global_route -allow_congestion -congestion_iterations 10
       frf_detailed_route {*}$route_args
+      frf_extract ${round}_open$pass slow
     }
     break
   }

@@ -2,7 +2,8 @@
 #
 # The platform's figures (its setRC.tcl, a fit on small designs) are taken as
 # the nominal ones. Sign-off extracts the slow corner at 1.12 times the
-# nominal rules and the fast corner at 0.88 (flow/extract.tcl does the same).
+# nominal capacitance and the fast corner at 0.88, with the resistance left
+# nominal (flow/extract.tcl does the same).
 # Against the extraction of run 19's routed database at the slow corner, the
 # platform's figures gave 25% less wire capacitance over its 128,861 signal
 # nets on placement estimates (13% less under 10 um, 37% less from 300 to
@@ -11,14 +12,14 @@
 # less (runs/20_estimates.rst). The setup miss of 1.82 ns there sat on nets of
 # 400 to 1,000 um with small drivers, which the global route's repair had
 # judged on these figures. The slow corner's capacitance is therefore scaled
-# by FRF_RC_SLOW_CAP and its resistance by the extraction's 1.12; the fast
-# corner keeps the platform's capacitance (1.25 x 0.88 / 1.12 is 0.98 of it)
-# and takes the extraction's 0.88 on resistance.
+# by FRF_RC_SLOW_CAP; the fast corner keeps the platform's capacitance
+# (1.25 x 0.88 / 1.12 is 0.98 of it). Resistance stays nominal at both, as in
+# sign-off's extraction (up to run 24 it was scaled by 1.12 and 0.88).
 #
 # Clock wires are estimated on Metal4 and Metal5, where the tree is routed.
 set frf_rc_scale [dict create \
-  slow [dict create res 1.12 cap $::env(FRF_RC_SLOW_CAP)] \
-  fast [dict create res 0.88 cap 1.0]]
+  slow [dict create res 1.0 cap $::env(FRF_RC_SLOW_CAP)] \
+  fast [dict create res 1.0 cap 1.0]]
 
 set frf_rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set frf_rc_lines [split [read $frf_rc_file] "\n"]
@@ -53,4 +54,4 @@ foreach frf_rc_corner [dict keys $frf_rc_scale] {
 if {$frf_rc_count != 24} {
   utl::error FLW 811 "set_rc.tcl: $frf_rc_count RC lines read from the platform's setRC.tcl, 24 expected"
 }
-utl::info FLW 812 "estimate RC: slow corner resistance x1.12 capacitance x$::env(FRF_RC_SLOW_CAP), fast corner resistance x0.88"
+utl::info FLW 812 "estimate RC: slow corner capacitance x$::env(FRF_RC_SLOW_CAP), resistance nominal at both corners"

@@ -1,0 +1,88 @@
+Run 25: the repair stage with driver sizing on the extraction
+============================================================
+
+Run 25 is the repair stage (flow/route_repair.tcl) run again on run 19's routed
+database (5_2_route.odb of branch run19), with three rounds, followed by the
+final stage, the hand-off views, a whole sign-off run and the project's
+scripts. It was made in the run19 worktree with
+``make handoff NUM_CORES=13 FRF_ROUTE_REPAIR_ROUNDS=3``; the stages before the
+repair were not rebuilt, since their inputs had not changed. The repair
+stage's scripts (flow/route_repair.tcl, flow/route_procs.tcl,
+flow/extract.tcl, flow/set_rc.tcl) are main's of this commit's parent series.
+
+What run 24 left, and the changes
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss on run 24's round-2 extraction
+     - Cause read from the run
+     - Change in this run
+   * - 36 slew and 38 capacitance pins over at the slow corner (worst
+       fanout69132/A at 3.63 ns against 2.51 ns; place60451/X at 0.463 pF
+       against 0.300 pF)
+     - repair_design judges each net on its own estimate of the wire: after
+       it, 12 slew and 25 capacitance pins were still over on the extracted
+       wires of nets that it had left alone (probe below)
+     - each driver of a net still over its limit on the extraction takes the
+       next drive strength of its cell, up to four steps, judged again on the
+       same extracted wire each time; a driver without a larger size gets a
+       buf_4 after it (frf_size_drivers)
+   * - resistance of the repair rounds' extraction and estimates
+     - flow/extract.tcl scaled resistance by 1.12 at the slow corner and 0.88
+       at the fast, and so did flow/set_rc.tcl; sign-off scales the
+       capacitance alone (runs/sdc_standalone.rst)
+     - both leave the resistance nominal at every corner
+   * - three clock nets open after round 2's detailed route
+     - every detailed route of runs 21 to 24 broke two or three clock nets
+       that it was not asked to route; the stage routed the open nets once
+       more after the last round, and that route could break others
+     - after the last round the open nets are routed again until the
+       extraction at the slow corner finds none, three times at most
+
+Probe: driver sizing on run 24's round-2 extraction
+---------------------------------------------------
+
+A probe session read run 24's database after round 1's antenna round
+(5_3_repair_1b_routed.odb), placement estimates with this commit's
+flow/set_rc.tcl, and run 24's round-2 extraction at both corners, then ran the
+stage's ``repair_design -slew_margin 10 -cap_margin 10`` and
+frf_size_drivers. Its lines::
+
+   probe: before 36 38
+   [INFO RSZ-0034] Found 19 slew violations.
+   [INFO RSZ-0036] Found 77 capacitance violations.
+   [INFO RSZ-0039] Resized 11 instances.
+   [INFO RSZ-0038] Inserted 23 buffers in 100 nets.
+   probe: after repair_design 12 25
+   [INFO FLW-0815] driver sizing pass 1: 37 violations, 30 drivers, 25 resized
+   [INFO FLW-0815] driver sizing pass 2: 12 violations, 5 drivers, 0 resized
+   [INFO FLW-0816] after driver sizing: 5 buffers after drivers without a larger size; 0 slew and 0 capacitance pins over, 0 pins or cells left:
+
+The five drivers without a larger size were o21ai_1 cells (_262592_,
+_262486_, _262700_, _262321_, _262437_) at 2.8 to 3.3 ns on the C1 pins that
+they drive. The figures count new nets on their estimates and the
+other nets on run 24's extraction; the probe legalized nothing and routed
+nothing.
+
+Two earlier tries of the probe failed and were mended:
+
+* the check report prints register names without the database's escapes
+  (``rdata[26]$_DFF_P_/Q`` for ``rdata\[26\]$_DFF_P_/Q``), so six register
+  outputs were not found; the lookup now escapes the brackets;
+* ``insert_buffer -net`` without a buffer and net name stopped openroad with
+  signal 11 in dbBlock::makeNewInstName; it is given both names now
+  (drive_buf, drive_net).
+
+The stage's own CTS and global-route stages are those that built run 19's
+routed database: the per-corner estimates of flow/set_rc.tcl, which run 20
+took into the tree and global-route stages, are used in the repair stage and
+the ECO revisions alone (flow/cts.tcl). The committed stages up to the route
+are then those that built run 19's routed database; no clean build has been
+run since to show that it makes the same database.
+
+Results
+-------
+
+Run 25 is running; its figures are written here when it ends.
