@@ -61,7 +61,7 @@ holds the flow's buffers, resized cells, clones, swapped pins and scan flops. Bo
 netlists are therefore reduced to the same form. A net is known by what computes it
 from the registers, macros, clock gates and ports. Buffers and inverter pairs are
 passed through, a cell is known by its Liberty function rather than its size, and
-inputs that the function lets us swap are sorted. On run 14's database against the
+inputs that the function leaves interchangeable are sorted. On run 14's database against the
 netlist it was made from, every register, macro and port input then has the same
 key, except the eight scan outputs, which the flow's scan stitching drives.
 

@@ -230,7 +230,7 @@ Since a rejected frame is never counted, an average still takes N counted frames
 and the next frame that is not rejected takes the rejected frame's place. An average
 takes its number at its first counted vector, so a rejected frame at the start of an
 average or of a run uses no average number. REJECTED counts each rejected frame once,
-at its first vector, and saturates at 255. We chose saturation, like SEQ_ERRORS and
+at its first vector, and saturates at 255. Saturation was chosen, like SEQ_ERRORS and
 SINGULAR, so that a host that reads it seldom never sees a small count after many
 rejections.
 

@@ -67,8 +67,8 @@ Interval counter and pipeline
 -----------------------------
 
 A free-running counter steps through the phases 0 to I-1. A vector is taken only at
-a rising edge that ends a phase-0 cycle. We call that edge E0 and count the later
-edges E1, E2 and so on, so edge Ek ends a cycle of phase k mod I. Every vector that
+a rising edge that ends a phase-0 cycle. That edge is called E0 and the later ones
+E1, E2 and so on, so edge Ek ends a cycle of phase k mod I. Every vector that
 is taken therefore starts the same static schedule, whatever the gap to the previous
 one. The 21 products of a vector are spread over I slots, and each lane handles one
 product per slot. The product in slot s (0 to I-1) passes these stages.
@@ -653,6 +653,6 @@ each net over the 160 um rails between macro columns. A Metal5 macro grid at a
 20 um pitch crosses the SRAMs' Metal4 pins (VDD! and VDDARRAY! on VDD, VSS!).
 TopMetal2 is left to the chip. The chip's TopMetal2 grid is taken to be horizontal
 straps at a 75.6 um pitch, and static IR drop (3% per rail, 36 mV) is judged with
-feed points where they cross our TopMetal1 straps (signoff/frf_power.toml,
+feed points where they cross the block's TopMetal1 straps (signoff/frf_power.toml,
 written by ``make power-sources``). IR drop has not been run yet.
 

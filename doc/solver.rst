@@ -38,7 +38,7 @@ and Q = Re(conj(g1) n1 + conj(g2) n2). Then h1 = n1 r, h2 = n2 r and the coheren
 is (Q/Gyy) r with r = 1/D. The datapath writes n1, n2 and Q/Gyy to the result
 store, and the output stage multiplies each of them by r as the word is sent.
 
-We cannot scale by r earlier. The read engine may return C0 and P0 last, 14 cycles
+Scaling by r cannot come earlier. The read engine may return C0 and P0 last, 14 cycles
 into the intake window, and D, its conversion and the division then take another
 28 cycles. The responses could then start only in the second window after the
 intake, so the intake would need a third buffer, and the line would still occupy a
@@ -207,8 +207,8 @@ Every numerator and g1 write, which set the group exponents, is in the store by
 age 21.
 
 A line uses each multiplier, sum, divider, intake port and store write port in a
-fixed set of ages, and the next line uses the same set shifted by at least 16. We
-placed the steps so that the two sets never meet, also when a line with one
+fixed set of ages, and the next line uses the same set shifted by at least 16. The
+steps are placed so that the two sets never meet, also when a line with one
 reference follows a line with two references or the other way round. For the
 dividers the tightest case is a change from one reference to two: divider 0 ends
 its division with one reference at age 19 and starts again at age 21 (age 5 of the
@@ -327,7 +327,7 @@ Size and timing
 ---------------
 
 The solver is synthesized alone by build/solver/synth/run.sh (read_slang, synth
--flatten, abc -D 9000 against the slow Liberty). We also synthesized it with the
+-flatten, abc -D 9000 against the slow Liberty). It was also synthesized with the
 Kogge-Stone carry map that the ORFS synthesis script adds (synth -extra-map
 lcu_kogge_stone.v), because that changes the count by several thousand cells.
 
@@ -387,7 +387,7 @@ with the Kogge-Stone map and timed from register to register without wires:
 For the whole solver, build/solver4/timing.sh (a copy of build/solver3/timing.sh)
 synthesizes the netlist with the Kogge-Stone map and abc -D 9000, places it with global_placement at 50 %
 utilization, buffers it by repair_design (fanout 16) and times it with placement
-parasitics. The buffers are not sized, so the slack is pessimistic. We take the
+parasitics. The buffers are not sized, so the slack is pessimistic. The
 delay of the logic cells on each path, without the buffers, as its depth, over the
 3,000 worst register-to-register endpoints. The budget is 7 ns, which leaves room
 for the scan flops (about 0.35 ns of setup) and for the wires.

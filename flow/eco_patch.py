@@ -200,7 +200,7 @@ def truth_table(tree, inputs):
 
 
 def symmetric_groups(table, count):
-    """Groups of input positions that the function lets us swap."""
+    """Groups of input positions that the function leaves interchangeable."""
     def swappable(i, j):
         for row in range(1 << count):
             other = row & ~((1 << i) | (1 << j)) | (((row >> j) & 1) << i) | (((row >> i) & 1) << j)

@@ -13,7 +13,7 @@ within 1 ps and at least one endpoint is compared. A missing file, an unparsed
 line of the facts, a warning while the SDC is read, a SPEF node or an endpoint
 that the netlist lacks, and an OpenSTA error all fail it.
 
-We ran it on run 19's database after its repair round (the database of the run
+It ran on run 19's database after its repair round (the database of the run
 20 record, whose whole sign-off run read setup -0.919 ns at slow and hold
 -0.019 ns at fast): the hand-off views written from that database before the
 changes below, and the timing facts of that sign-off run. Each mode and corner
@@ -175,7 +175,7 @@ Fix
 The hand-off stage now writes frf.v itself (flow/abstract.tcl) with the antenna
 diodes and without fill and decap cells, and flow/handoff.tcl scales the
 capacitance alone. Neither change has run on a database, since this record's
-material holds none. We emulated both on the same views with probes outside the
+material holds none. Both were emulated on the same views with probes outside the
 repository: a netlist with the 1,665 diodes added from the SPEF's connection
 lists, slow and fast SPEF with every resistance divided by 1.12 and 0.88, and the
 SDC with the pins that session puts nearest the mean. The netlist writer was
@@ -236,14 +236,15 @@ Open
 
 * The final database's views must be built with the changed stage and checked
   with the script in every mode at slow and fast. The Makefile's sign-off
-  target does not run it yet.
+  target runs it since 3fe95e3; run 25 is the first to build such views
+  (runs/25_repair_sizing.rst).
 * scripts/clock_tree.tcl reads the hand-off slow SPEF on the final database. On
-  run 19's views our session gives its figures exactly (1.980 to 2.661 ns, skew
-  0.681 ns). On the emulated views the same late arrivals read 1.957 to 2.602 ns,
+  run 19's views it gives the figures of run 19's record exactly (1.980 to
+  2.661 ns, skew 0.681 ns). On the emulated views the same late arrivals read 1.957 to 2.602 ns,
   skew 0.645 ns, still over 0.6 ns. This estimate has not been run through the
   script itself.
 * flow/extract.tcl, which the repair stage and the ECO route read, still scales
   the resistance by 1.12 and 0.88, so the repair stage judges the slow corner on
   12% more wire resistance than sign-off. flow/set_rc.tcl takes the same factors
-  for its estimates. Both were left as they are, because they shape the base
-  revision's database.
+  for its estimates. Both were left as they were here; since e95fe49 both
+  leave the resistance nominal (runs/25_repair_sizing.rst).

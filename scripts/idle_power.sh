@@ -27,7 +27,7 @@ openroad -exit -no_splash -no_init -threads 4 "$build/write_netlist.tcl" > "$bui
   fail "openroad could not write the netlist, see $build/write_netlist.log"
 [ -s "$build/frf.v" ] || fail "no netlist written from $design"
 
-# Cell models from the typical Liberty, our own clock gate model and the kit's SRAM model
+# Cell models from the typical Liberty, the project's own clock gate model and the kit's SRAM model
 yosys -q -l "$build/cells.log" -p "
   read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   write_verilog -noattr $build/cells.v

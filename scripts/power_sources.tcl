@@ -1,6 +1,6 @@
 # Writes the [power] feed points of signoff/frf_power.toml for a database with
 # its grid: the chip's horizontal TopMetal2 straps, VDD and VSS at a 75.6 um
-# pitch half a pitch apart, cross our TopMetal1 straps of the same net. Run with
+# pitch half a pitch apart, cross the block's TopMetal1 straps of the same net. Run with
 #   FRF_ODB=build/.../2_floorplan.odb openroad -exit -no_splash -no_init scripts/power_sources.tcl
 read_db $::env(FRF_ODB)
 set block [ord::get_db_block]

@@ -35,7 +35,7 @@ esac
 [ -s "$netlist" ] || fail "no netlist at $netlist"
 
 # Cell models from the typical Liberty. read_liberty leaves out the clock gate,
-# which takes our own model, and the SRAM takes the kit's.
+# which takes the project's own model, and the SRAM takes the kit's.
 yosys -q -l "$build/cells.log" -p "
   read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   write_verilog -noattr $build/cells.v
