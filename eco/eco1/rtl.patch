@@ -21,9 +21,9 @@ index 96c2640..bee04ba 100644
 -  logic signed [32:0] sum_re;
 -  logic signed [32:0] sum_im;
 +  // S3 sums plus a half
-+  // An incrementer behind the sum adders missed setup on the frozen layout, so we
-+  // add the half (128, with the difference's carry-in) in a carry-save step ahead of
-+  // each sum's one adder and leave the rounding only bit 8 to correct. The real sum
++  // An incrementer behind the sum adders missed setup on the frozen layout, so the
++  // half (128, with the difference's carry-in) is added in a carry-save step ahead of
++  // each sum's one adder, which leaves the rounding only bit 8 to correct. The real sum
 +  // is 34 bits wide, so that register values beyond any product still clamp as the
 +  // exact sum says.
 +  logic [33:0] save_re;
