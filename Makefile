@@ -124,8 +124,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 ECO_SOURCES = rtl tb tests model design.json
 ECO_SOURCE_INPUTS = $(shell find $(ECO_SOURCES) -type f -not -path 'tests/cases/eco*' -not -name '*.pyc') \
   flow/eco_design.py
-ECO_ROUTE_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/eco_revision.tcl flow/eco_patch.py flow/eco_route_round.tcl flow/route_procs.tcl flow/hold_clock_cells.tcl \
-  flow/extract.tcl flow/open_nets.py $(wildcard constraints/*.sdc)
+ECO_ROUTE_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/eco_revision.tcl flow/eco_patch.py flow/route_repair.tcl flow/route_procs.tcl \
+  flow/hold_clock_cells.tcl flow/global_route.tcl flow/extract.tcl flow/open_nets.py $(wildcard constraints/*.sdc)
 
 # Sources and synthesis of one revision, which need no database: $(1) its
 # name, $(2) the folders it copies. The ECO's bench cases are generated in
@@ -155,12 +155,10 @@ define eco_layout
 	    FRF_START_ODB=$(CURDIR)/$(3) FRF_ECO_NETLIST=$(CURDIR)/$(ECO)/$(1)/$(ECO_RESULTS)/1_2_yosys.v FRF_ECO_NAME=$(1) \
 	      $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run RUN_SCRIPT=$(CURDIR)/flow/eco_revision.tcl \
 	      RUN_LOG_NAME_STEM=5_1_eco && \
-	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_1_eco.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/5_1_eco.spef \
-	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/5_1_eco_extract.log 2>&1 && \
-	    { python3 flow/open_nets.py $(ECO)/$(1)/5_1_eco.spef > $(ECO)/$(1)/5_1_open_nets.txt || true; } && \
-	    FRF_OPEN_NETS=$(CURDIR)/$(ECO)/$(1)/5_1_open_nets.txt FRF_ECO_NAME=$(1) \
+	    mkdir -p $(ECO)/$(1)/flow/objects/ihp-sg13g2/frf/base && \
+	    FRF_REPAIR_INPUT=5_1_eco.odb FRF_DIODE_PREFIX=$(1) \
 	      $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_round.tcl RUN_LOG_NAME_STEM=5_2_eco_round && \
+	      RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair && \
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/5_route.spef \
 	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/5_route_extract.log 2>&1 && \
 	    python3 flow/open_nets.py $(ECO)/$(1)/5_route.spef'

@@ -38,10 +38,9 @@ a change of the base rebuilds both ECOs and an unchanged revision is not built a
        of its own (WORK_HOME build/eco/eco1/flow)
      - 1_2_yosys.v, the ECO netlist that sign-off proves the layout against
    * - eco1-route
-     - flow/eco_revision.tcl on the previous revision's 6_final.odb, a slow
-       extraction that lists the open nets, flow/eco_route_round.tcl, and a last
-       slow extraction, which fails the stage if flow/open_nets.py finds an open
-       net
+     - flow/eco_revision.tcl on the previous revision's 6_final.odb, the base's
+       repair stage (flow/route_repair.tcl) on its result, and a last slow
+       extraction, which fails the stage if flow/open_nets.py finds an open net
      - 5_route.odb and 5_route.sdc of the revision's flow folder
    * - eco1-final
      - The flow's final stage: fill, reports, GDS
@@ -94,7 +93,7 @@ tree and chains:
 The physical ECO
 ----------------
 
-flow/eco_revision.tcl and flow/eco_route_round.tcl run in the flow's environment,
+flow/eco_revision.tcl and flow/route_repair.tcl run in the flow's environment,
 one after the other in sessions of their own, and write the route stage's results
 of the revision's flow folder.
 
@@ -121,14 +120,17 @@ of the revision's flow folder.
    double-width rule when it reads them from a saved database, so the rule is
    taken off the trunk nets while it routes and put back after. The result is
    5_1_eco.odb.
-#. A slow extraction of 5_1_eco.odb, and flow/open_nets.py lists the nets that
-   the router left open.
-#. flow/eco_route_round.tcl routes the open nets again from scratch and repairs
-   the antennas, with one detailed route for both, and then gives antennas up to
-   two more rounds. repair_antennas names its diodes ANTENNA_1 and up in each
-   session and crashed on a name that the base flow's diodes had taken, so those
-   keep their names under others while it runs, and the new diodes take the
-   revision's prefix.
+#. The base's repair stage (flow/route_repair.tcl) runs on 5_1_eco.odb
+   (FRF_REPAIR_INPUT) with the base's number of rounds: each round extracts
+   the slow and fast corners, lists the open nets, puts diodes on the antenna
+   nets, repairs the classes that miss on the extraction, legalizes and routes
+   the changed and open nets again; open nets are routed again after the last
+   round until the extraction finds none. repair_antennas names its diodes
+   ANTENNA_1 and up in each session and crashed on a name that the base flow's
+   diodes had taken, so those keep their names under others while it runs, and
+   the new diodes take the revision's prefix (FRF_DIODE_PREFIX). Up to e95fe49 a
+   script of its own (eco_route_round.tcl) routed the open nets and repaired
+   antennas alone.
 #. Fill cells, and the database and SDC are written.
 
 The rule on the trunk was measured on run 14's final database, with a detailed
@@ -289,7 +291,7 @@ were given run 14's results, with the loop fixed but before the setup repair:
    * - extraction, open nets
      - 3 min
      - one open clock net, as before
-   * - flow/eco_route_round.tcl
+   * - eco_route_round.tcl (since replaced by the repair stage)
      - 40 min
      - the net routed again, 19 diodes for 8 antenna nets, none left
    * - last extraction

@@ -59,6 +59,6 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
 # database (flow/route_repair.tcl, make repair): bounded rounds of repair of
 # the remaining violators, judged on parasitics extracted from routed wires.
 # Its detailed routes run with the trunk's non-default rule taken off, as the
-# ECO revisions' do (flow/eco_route_round.tcl): with the rule on, a detailed
+# ECO revisions' do (flow/eco_revision.tcl): with the rule on, a detailed
 # route in a fresh session left trunk nets open (runs/12_clock_balance.rst).
 export FRF_ROUTE_REPAIR_ROUNDS = 2

@@ -289,7 +289,7 @@ frf_eco_step "global route of the changed nets done"
 frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 frf_eco_step "detailed route done"
 
-# The round for open nets and antennas runs in a session of its own
-# (flow/eco_route_round.tcl), which needs the open nets from an extraction
+# The repair stage (flow/route_repair.tcl) follows in a session of its own,
+# with its rounds on the extraction of this result
 write_db $::env(RESULTS_DIR)/5_1_eco.odb
 frf_eco_step "written"

@@ -1,6 +1,6 @@
 # Procedures for the detailed routes on a routed database, shared by the
 # repair stage (flow/route_repair.tcl) and the ECO revisions
-# (flow/eco_revision.tcl, flow/eco_route_round.tcl). Needs
+# (flow/eco_revision.tcl, which the repair stage follows there). Needs
 # flow/hold_clock_cells.tcl.
 
 # repair_antennas names its diodes ANTENNA_1 and up in each session, and

@@ -1,5 +1,8 @@
 # Repair stage after detailed routing (make repair), in an openroad session
-# of its own on the route stage's database (5_2_route.odb).
+# of its own on the route stage's database (5_2_route.odb). The ECO
+# revisions run it on their own routed database (FRF_REPAIR_INPUT, in the
+# revision's results folder), and name its diodes after the revision
+# (FRF_DIODE_PREFIX).
 #
 # A round: the database is extracted at the slow and fast corners in
 # separate openroad processes (flow/extract.tcl), and the parasitics are read
@@ -17,7 +20,15 @@
 # Then fill cells, and the result is 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+set repair_input 5_2_route.odb
+if {[info exists ::env(FRF_REPAIR_INPUT)]} {
+  set repair_input $::env(FRF_REPAIR_INPUT)
+}
+set diode_prefix repair
+if {[info exists ::env(FRF_DIODE_PREFIX)]} {
+  set diode_prefix $::env(FRF_DIODE_PREFIX)
+}
+read_db $::env(RESULTS_DIR)/$repair_input
 source $::env(FRF_FLOW)/set_rc.tcl
 set block [ord::get_db_block]
 
@@ -460,7 +471,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 }
 
 # Names of this stage's diodes, after the last detailed route
-frf_settle_diode_names repair
+frf_settle_diode_names $diode_prefix
 
 # Fill cells, after the last detailed route
 filler_placement $::env(FILL_CELLS)
@@ -468,3 +479,4 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
 write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
