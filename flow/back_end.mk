@@ -53,6 +53,13 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # (doc/integration.rst). FILL_CONFIG, the Makefile's copy of the platform's
 # rules without TopMetal2, is there for a fill step and read by none now.
 export FILL_CONFIG = $(FRF_ROOT)/build/flow/lib/fill.json
+
+# The final report's static IR analysis is left out: sign-off's ir check
+# judges the drop with the chip's feed points (signoff/frf_power.toml), and the
+# flow's own analysis fed only its report. Run 19's final report took 12.6
+# minutes with it.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
 
 # Repair after detailed routing is a stage of its own on the routed
