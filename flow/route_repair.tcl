@@ -157,8 +157,20 @@ proc frf_misses {round} {
 # (runs/21_repair_stage.rst).
 proc frf_repair {} {
   if {[dict get $::frf_found electrical]} {
-    repair_design -slew_margin 10 -cap_margin 10
+    # Drivers are sized first, on the extracted wires. Run 25 called
+    # repair_design first: it took 50 capacitance pins of round 2 as
+    # violations and repaired 69 nets, 18 of them with buffers, after which
+    # the sizing found 7 of the extraction's 47 pins over. That points to the
+    # nets that repair_design examined being judged on their estimates from
+    # then on (not traced in the tool); the same buffers (place60449 to
+    # place60455, buf_1 on 0.46 to 0.50 pF) were over again after round 1 in
+    # runs 24 and 25 (runs/25_repair_sizing.rst).
+    # repair_design then runs only while pins are still over.
     frf_size_drivers
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
+        [sta::max_fanout_violation_count] > 0} {
+      repair_design -slew_margin 10 -cap_margin 10
+    }
   }
   if {[dict get $::frf_found setup]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"

@@ -1,5 +1,5 @@
-Run 25: the repair stage with driver sizing on the extraction
-============================================================
+Runs 25 and 26: the repair stage with driver sizing on the extraction
+=====================================================================
 
 Run 25 is the repair stage (flow/route_repair.tcl) run again on run 19's routed
 database (5_2_route.odb of branch run19), with three rounds, followed by the
@@ -82,7 +82,60 @@ the ECO revisions alone (flow/cts.tcl). The committed stages up to the route
 are then those that built run 19's routed database; no clean build has been
 run since to show that it makes the same database.
 
-Results
--------
+Run 25 (e95fe49's stage, stopped in round 2)
+--------------------------------------------
 
-Run 25 is running; its figures are written here when it ends.
+Started at 21:47 with the stage of e95fe49 (repair_design, then the driver
+sizing). Figures from the stage's log (5_3_repair.log) and a probe of round 2's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - round 1, extraction of the route stage's database
+     - setup -1.8035 ns, hold -0.0131 ns, 66 slew and 53 capacitance pins
+       over, 295 antenna nets, 2 open nets (flow SDC, slow and fast)
+   * - round 1, repair
+     - 584 diodes; repair_design found 34 slew, 83 fanout and 115
+       capacitance violations with its margins, resized 17 cells and inserted
+       182 buffers in 218 nets; driver sizing: 43 violations, 36 drivers, 31
+       sized up, 5 buffers after o21ai_1 drivers, then 0 pins over; the setup
+       repair started at -2.774 ns on the estimates and ended at +0.057 ns (40
+       cells sized, 21 buffers, 16 pin swaps); 96 hold buffers (hold +0.100 ns
+       on the estimates); legalization moved 965 cells, at most 187 um
+   * - round 1, route
+     - 965 new, resized or moved instances, 1,035 nets routed again; the
+       antenna round after it put 101 diodes
+   * - round 2, extraction
+     - setup -0.4623 ns, hold -0.0928 ns, 32 slew and 15 capacitance pins
+       over, 7 antenna nets, 2 open nets
+   * - round 2, repair
+     - repair_design found 13 slew, 7 fanout and 50 capacitance violations,
+       resized 9 cells and inserted 18 buffers in 69 nets; the driver sizing
+       then found 7 violations (7 drivers sized up)
+
+The worst path of round 2's extraction (probe with the flow SDC, slow corner)
+runs from u_det's partial[5][1] to pair_low[18]: place53153, a buf_1 on
+0.236 pF (1.130 ns), then _177908_, a nand2_2 on 0.344 pF (1.182 ns), and an
+xnor2_1 at 1.546 ns with a 0.985 ns input slew. Round 1's setup repair had met
+setup on the estimates (+0.057 ns), so the loss came with nets that the round
+changed and judged on placement estimates.
+
+The electrical pins over after round 2's extraction include the same buffers
+as run 24's (place60449, place60451, place60453 and place60455, all buf_1, at
+0.457 to 0.502 pF against 0.300 pF) and _265506_ (nand2_1, 3.19 ns). A probe
+of both runs' databases after round 1 read them as buf_1 and nand2_1 still:
+the driver sizing had not taken them. In round 2 the sizing found 7 pins over
+where the extraction had 47, right after repair_design had repaired 69 nets.
+That points to repair_design leaving every net that it examined on its
+placement estimate, where the pins were under their limits; it was not traced
+in the tool. Run 25 was stopped at 22:39 in round 2's detailed route.
+
+Run 26: driver sizing first
+---------------------------
+
+Run 26 (started at 22:40, same command and worktree) sizes the drivers first,
+on the extraction, and calls repair_design only while pins are still over
+their slew, capacitance or fanout limits (flow/route_repair.tcl, frf_repair).
