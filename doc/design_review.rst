@@ -233,7 +233,14 @@ it. Bench runs are named by their case (for example
        inverter from u_input.cfg_want, which the script does not take for a
        crossing, so it sits in chain 7 (hclk) while its data comes from the
        clk domain.
-     - None yet. Test patterns must not depend on the flop
-       (doc/integration.rst).
-     - Chain walk on run 19's routed database (doc/integration.rst, Test and
-       scan). Open: the flop is still in the chain
+     - flow/scan.tcl follows a flop's D back through buffers and inverters
+       (up to eight cells) before it judges whether the flop is a first stage.
+       On run 19's placed database the changed script keeps u_want_sync.stage1
+       and u_status_cdc.u_ready_sync.stage1 out as well, so all seven
+       synchronizers' first stages and u_cfg_cdc.awake stay out of the chains
+       (probe with the script on 3_place.odb, clk 3 and hclk 5 flops out).
+     - scripts/check_floorplan.tcl with the changed script on run 19's placed
+       database: FAIL, scan chain 7 on hclk: 96 flops, 1 flop of another clock
+       or first stage (the check seen to fail on a database stitched before
+       the fix). Open until a placement with the fix is built and the check
+       passes there

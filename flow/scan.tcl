@@ -40,14 +40,27 @@ proc frf_driver {iterm} {
 }
 
 # A first stage takes its D from another clock's flop, from a tie cell
-# (a reset synchronizer) or straight from the asynchronous reset port
+# (a reset synchronizer) or straight from the asynchronous reset port. The D
+# is followed back through buffers and inverters: u_cfg_cdc.u_want_sync.stage1
+# takes u_input.cfg_want through an inverter, and sat in chain 7 while only
+# the direct driver was read (R20, doc/design_review.rst).
 proc frf_first_stage {inst foreign} {
-  lassign [frf_driver [$inst findITerm D]] kind driver
-  if {$kind eq "inst"} {
+  set iterm [$inst findITerm D]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    lassign [frf_driver $iterm] kind driver
+    if {$kind ne "inst"} {
+      return [expr {$kind eq "port" && $driver eq "rst_n"}]
+    }
     set master [[$driver getMaster] getName]
-    return [expr {[string match sg13g2_tie* $master] || [dict exists $foreign [$driver getName]]}]
+    if {[string match sg13g2_tie* $master] || [dict exists $foreign [$driver getName]]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} $master]} {
+      return 0
+    }
+    set iterm [$driver findITerm A]
   }
-  return [expr {$kind eq "port" && $driver eq "rst_n"}]
+  return 0
 }
 
 # Flops that may join a chain, as {clk {instances} hclk {instances}}
