@@ -165,11 +165,16 @@ proc frf_repair {} {
     # then on (not traced in the tool); the same buffers (place60449 to
     # place60455, buf_1 on 0.46 to 0.50 pF) were over again after round 1 in
     # runs 24 and 25 (runs/25_repair_sizing.rst).
-    # repair_design then runs only while pins are still over.
+    # repair_design then runs only while slew or capacitance pins are still
+    # over.
+    # insert_buffer works only after repair_design here, so the drivers
+    # without a larger size are buffered after it. sta::max_fanout_violation_count
+    # stopped openroad with signal 11 at this point in run 26, and sign-off
+    # has found no fanout pin over its limit, so fanout is not asked.
     frf_size_drivers
-    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
-        [sta::max_fanout_violation_count] > 0} {
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
       repair_design -slew_margin 10 -cap_margin 10
+      frf_buffer_drivers
     }
   }
   if {[dict get $::frf_found setup]} {
@@ -283,10 +288,9 @@ proc frf_size_drivers {} {
       break
     }
   }
-  # A driver without a larger size (an o21ai_1 at 3.3 ns on run 24's round-2
-  # extraction) gets a buf_4 after it that takes the whole net, so that it
-  # drives only the stub to the buffer's input
-  set buffered 0
+  # Drivers without a larger size are buffered by frf_buffer_drivers, after
+  # repair_design (insert_buffer stopped with EST-0104 before it, in run 26)
+  set ::frf_unsized {}
   dict for {name inst} $largest {
     set net NULL
     foreach iterm [$inst getITerms] {
@@ -294,17 +298,44 @@ proc frf_size_drivers {} {
         set net [$iterm getNet]
       }
     }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set ::frf_unsized $name [list $inst $net [lsort $loads]]
+  }
+  utl::info FLW 816 [format "after driver sizing: %d slew and %d capacitance pins over, %d drivers without a larger size, %d pins or cells left: %s" \
+                       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+                       [dict size $largest] [dict size $stuck] [lrange [dict keys $stuck] 0 20]]
+  return [dict size $stuck]
+}
+
+# A driver without a larger size (an o21ai_1 at 3.3 ns on run 24's round-2
+# extraction) gets a buf_4 after it that takes the whole net, so that it
+# drives only the stub to the buffer's input; not if repair_design has
+# changed that net's loads already
+proc frf_buffer_drivers {} {
+  set buffered 0
+  set skipped 0
+  dict for {name entry} $::frf_unsized {
+    lassign $entry inst net loads
+    set now {}
+    foreach iterm [$net getITerms] {
+      lappend now "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[lsort $now] ne $loads} {
+      incr skipped
+      continue
+    }
     if {[catch {insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 -buffer_name drive_buf -net_name drive_net} message]} {
       utl::warn FLW 818 "no buffer after $name: $message"
-      dict set stuck $name 1
-    } else {
-      incr buffered
+      continue
     }
+    incr buffered
   }
-  utl::info FLW 816 [format "after driver sizing: %d buffers after drivers without a larger size; %d slew and %d capacitance pins over, %d pins or cells left: %s" \
-                       $buffered [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-                       [dict size $stuck] [lrange [dict keys $stuck] 0 20]]
-  return [dict size $stuck]
+  set ::frf_unsized {}
+  utl::info FLW 819 [format "%d buffers after drivers without a larger size, %d nets changed by repair_design left alone; %d slew and %d capacitance pins over" \
+                       $buffered $skipped [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # New and resized cells are legalized around the others, which stay put

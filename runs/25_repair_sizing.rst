@@ -136,6 +136,24 @@ in the tool. Run 25 was stopped at 22:39 in round 2's detailed route.
 Run 26: driver sizing first
 ---------------------------
 
-Run 26 (started at 22:40, same command and worktree) sizes the drivers first,
-on the extraction, and calls repair_design only while pins are still over
-their slew, capacitance or fanout limits (flow/route_repair.tcl, frf_repair).
+Run 26 sizes the drivers first, on the extraction, and calls repair_design
+only while pins are still over their limits (flow/route_repair.tcl,
+frf_repair). Same command and worktree as run 25.
+
+Its first start (22:40, b6991bf) stopped in round 1. The sizing read 120
+violations and sized up 56 of 63 drivers; 21 slew pins were left on the nets
+of seven drivers without a larger size (o21ai_1 cells such as _262592_, and
+_175313_, _201770_). ``insert_buffer`` after them stopped with ``[ERROR
+EST-0104] inconsistent parasitics state`` each time, where in run 25, after
+repair_design, it had inserted five buffers. Then ``sta::max_fanout_violation_count``
+stopped openroad with signal 11 (in sta::CheckFanouts::check). The stage now
+buffers those drivers after repair_design, and only if repair_design left
+their nets' loads as they were, and asks the slew and capacitance counts
+alone before repair_design (sign-off has found no fanout pin over its limit).
+
+A probe of the changed procedures on run 25's database after round 1, with
+its round-2 extraction and the same diode step, read 32 slew and 15
+capacitance pins before and sized up 15 drivers in one pass, after which none
+was over, so repair_design did not run; a second call found nothing to do.
+
+The second start began at 23:05 (this commit's parent's stage).
