@@ -171,7 +171,15 @@ proc frf_repair {} {
     # without a larger size are buffered after it. sta::max_fanout_violation_count
     # stopped openroad with signal 11 at this point in run 26, and sign-off
     # has found no fanout pin over its limit, so fanout is not asked.
+    # After a resize, repair_design stopped with EST-0104 (inconsistent
+    # parasitics state) in run 26's second start, so the estimates and the
+    # round's extraction are read again first, as at the round's start; the
+    # resized drivers' nets then keep their extracted wires.
     frf_size_drivers
+    if {$::frf_resized > 0} {
+      estimate_parasitics -placement
+      frf_read_spefs $::frf_round
+    }
     if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
       repair_design -slew_margin 10 -cap_margin 10
       frf_buffer_drivers
@@ -203,6 +211,7 @@ proc frf_size_drivers {} {
   }
   set stuck {}
   set largest {}
+  set ::frf_resized 0
   for {set pass 1} {$pass <= 4} {incr pass} {
     set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     if {$count == 0} {
@@ -282,6 +291,7 @@ proc frf_size_drivers {} {
       }
       replace_cell $name $next
       incr resized
+      incr ::frf_resized
     }
     utl::info FLW 815 "driver sizing pass $pass: $count violations, [dict size $drivers] drivers, $resized resized"
     if {$resized == 0} {
@@ -395,6 +405,7 @@ frf_hold_diode_names
 frf_detailed_route {*}$route_args
 
 for {set round 1} {$round <= $rounds + 1} {incr round} {
+  set ::frf_round $round
   frf_extract $round
   if {![frf_misses $round]} {
     utl::info FLW 793 "round $round: no miss on extracted parasitics and no antenna net"

@@ -156,4 +156,14 @@ its round-2 extraction and the same diode step, read 32 slew and 15
 capacitance pins before and sized up 15 drivers in one pass, after which none
 was over, so repair_design did not run; a second call found nothing to do.
 
-The second start began at 23:05 (this commit's parent's stage).
+The second start (23:05, 0da0ba3) stopped in round 1 as well: after the
+sizing (the same 120 violations, 56 drivers sized up, 21 slew pins on seven
+drivers without a larger size), repair_design stopped with ``[ERROR EST-0104]
+inconsistent parasitics state``. The probe above had not reached
+repair_design, since its sizing left no pin over. After a resize the stage now
+reads the placement estimates and the round's extraction again, as at the
+round's start, before repair_design; the resized drivers' nets keep their
+extracted wires that way.
+
+The third start began at 23:27 with two rounds (the flow's
+FRF_ROUTE_REPAIR_ROUNDS), to land within the session.
