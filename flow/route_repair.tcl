@@ -37,7 +37,13 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FRF_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-set_max_fanout 8 [current_design]
+# No fanout limit here. On run 19's routed database 47 nets have more than 8
+# loads, every one of them only with its antenna diodes counted, and sign-off
+# sets diodes aside; repair_design counted 83 fanout violations in round 1 of
+# runs 24 to 26 and repaired them with the slew and capacitance pins (171 to
+# 186 buffers in all), each new net then judged on its estimate
+# (runs/25_repair_sizing.rst). The flow before the route keeps the logic's
+# fanout at 8.
 # Layer figures of the global route, for the incremental global routes
 source $::env(FRF_FLOW)/global_route.tcl
 

@@ -167,3 +167,20 @@ extracted wires that way.
 
 The third start began at 23:27 with two rounds (the flow's
 FRF_ROUTE_REPAIR_ROUNDS), to land within the session.
+
+Two probes beside the third start, both on the route stage's database
+(5_2_route.odb):
+
+* The changed procedures on round 1's state (the same 584 diodes, round 1's
+  extraction): the sizing read 120 violations and sized up 56 drivers;
+  repair_design then ran without EST-0104 (18 slew, 83 fanout and 74
+  capacitance violations found, 7 cells resized, 171 buffers in 170 nets);
+  5 buffers went after drivers without a larger size and 2 nets that
+  repair_design had changed were left alone; 0 slew and 0 capacitance pins
+  were over after it, and the setup repair that followed reached +0.06 ns on
+  the estimates.
+* Fanout: 47 nets have more than 8 loads, and none has more than 8 once its
+  antenna diodes are set aside, as sign-off sets them aside.
+  ``sta::max_fanout_violation_count`` stopped openroad with signal 11 on that
+  database too. The repair stage no longer sets a fanout limit (after af649ef;
+  the third start of run 26 still has it).
