@@ -165,8 +165,8 @@ reads the placement estimates and the round's extraction again, as at the
 round's start, before repair_design; the resized drivers' nets keep their
 extracted wires that way.
 
-The third start began at 23:27 with two rounds (the flow's
-FRF_ROUTE_REPAIR_ROUNDS), to land within the session.
+The third start began at 23:27 (stage of af649ef) with two rounds (the
+flow's FRF_ROUTE_REPAIR_ROUNDS), to land within the session.
 
 Two probes beside the third start, both on the route stage's database
 (5_2_route.odb):
@@ -184,3 +184,63 @@ Two probes beside the third start, both on the route stage's database
   ``sta::max_fanout_violation_count`` stopped openroad with signal 11 on that
   database too. The repair stage no longer sets a fanout limit (after af649ef;
   the third start of run 26 still has it).
+
+Run 26, third start: round 1
+----------------------------
+
+From the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - extraction of the route stage's database
+     - setup -1.8035 ns, hold -0.0131 ns, 66 slew and 53 capacitance pins,
+       295 antenna nets, 2 open nets
+   * - diodes
+     - 584
+   * - driver sizing
+     - 120 violations (pins at both corners), 63 drivers, 56 sized up; 21
+       slew pins left on seven drivers without a larger size
+   * - repair_design
+     - 18 slew, 83 fanout and 74 capacitance violations found, 7 cells
+       resized, 171 buffers in 170 nets; then 5 buffers after the drivers
+       without a larger size; 0 pins over on the estimates
+   * - setup repair
+     - from -2.774 ns (after repair_design's buffers, on their estimates) to
+       +0.057 ns: 40 cells sized up, 21 buffers, 16 pin swaps
+   * - hold repair
+     - 96 delay buffers, +0.100 ns on the estimates
+   * - legalization, second pass
+     - 969 cells moved, at most 151 um; the second pass found nothing more
+   * - detailed route
+     - 1,052 nets routed again, clean after five iterations (17,184, 1,071,
+       832, 6, 0 violations)
+
+A slow and fast extraction of the round's routed database
+(5_3_repair_1_routed.odb, before the antenna round; flow/extract.tcl of this
+commit) and a timing probe with the flow SDC read:
+
+* setup -0.605 ns (TNS -2.48 ns), u_det's partial_low[0][17], then
+  join_carry[0], partial_low[0][37], u_intake's held_data[122] and
+  u_banks.return_last[0] (-0.24 to -0.27 ns);
+* hold -0.052 ns;
+* 21 slew and 15 capacitance pins over at the slow corner. The worst are
+  place60453, place60455 and place60449, buf_1 cells on 0.454 to 0.508 pF,
+  still buf_1: the nets carry diodes of the round (ANTENNA_291,
+  held_ANTENNA_609), so a diode put on them in the round routed them again
+  from scratch, and the sizing, judged on the extraction from before that
+  route, had no reason to size them;
+* 52 antenna nets (check_antennas), and 2 clock nets open
+  (clknet_1_1_0_banks_clk_trunk and a gated net of u_output's store).
+
+The setup repair started 0.97 ns below the extraction's figure, after
+repair_design's 171 buffers on nets judged at their estimates, 83 of which
+were counted as fanout violations that exist only with the diodes (above);
+the repair stage has no fanout limit since 0d4346f.
+
+The antenna round's detailed route (116 diodes) then reached 91 violations
+after three iterations, and its fourth, a "guides tiles" iteration, stopped
+progressing at 80% with 33 violations: one thread busy, 18.4 GB, from about
+00:22 on. Run 26 gives no round 2 within the session.
