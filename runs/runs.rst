@@ -288,6 +288,29 @@ mode func at the fast corner, as the route stage reads it).
      - 0; 5 antenna nets, 3 clock nets open
      - 3,381 x 2,601
      - 95,542 logic
+   * - `25 <25_repair_sizing.rst>`_
+     - branch run19 with main's repair stage of e95fe49
+     - repair stage with the driver sizing after repair_design, nominal
+       resistance in the extraction; round 2's extraction (flow SDC, both
+       corners); stopped in round 2
+     - -0.46
+     - -1.68
+     - -0.093
+     - 0
+     - 0; 7 antenna nets, 2 clock nets open
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `26 <25_repair_sizing.rst>`_
+     - branch run19 with main's repair stage of af649ef
+     - driver sizing first, on the extraction; round 1's routed database,
+       extracted before its antenna round (flow SDC, both corners)
+     - -0.61
+     - -2.48
+     - -0.052
+     - 0
+     - 0; 52 antenna nets, 2 clock nets open
+     - 3,381 x 2,601
+     - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
