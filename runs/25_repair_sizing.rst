@@ -244,3 +244,34 @@ The antenna round's detailed route (116 diodes) then reached 91 violations
 after three iterations, and its fourth, a "guides tiles" iteration, stopped
 progressing at 80% with 33 violations: one thread busy, 18.4 GB, from about
 00:22 on. Run 26 gives no round 2 within the session.
+
+Run 26's end, by hand
+---------------------
+
+Run 26 was stopped at 00:46. Its final database was made by hand from round
+1's routed database (5_3_repair_1_routed.odb), without the antenna round and
+without round 2, so that a whole sign-off run could follow within the
+session. A script outside the repository (the repair stage's procedures of
+this commit, 13 threads):
+
+* settled the diode names (1,070 earlier diodes back to their names, the
+  round's 584 named repair_ANTENNA_*);
+* removed the wires of the two nets that round 1's extraction found open
+  (clknet_1_1_0_banks_clk_trunk and u_output's gated store clock
+  clknet_0_..._u_x2_upper_gate.gated), globally routed them and ran one
+  detailed route (42 violations after the first iteration, 0 after the
+  second). Its first try began with a detailed route of the database as it
+  was, as the repair stage does; that route stopped in its post-processing
+  with ``[ERROR DRT-0206] checkConnectivity error`` on the open trunk net;
+* placed the fill cells and wrote 5_route.odb (10 minutes in all).
+
+The slow extraction of the result (flow/extract.tcl) and flow/open_nets.py
+then found no open net. The final stage (``do-finish do-gds``), the hand-off
+views, the sign-off run and the project's scripts followed.
+
+The first detailed route of the repair stage's session on the route stage's
+database also reads two violations and ends clean in every run from 24 on,
+and the first extraction then finds two clock nets open. That route is the
+likely place where the clock nets break: it repairs the two violations with
+the trunk rule off and leaves the nets it touched open. It was not traced
+further.
