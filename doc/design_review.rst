@@ -222,10 +222,19 @@ it. Bench runs are named by their case (for example
        capacitance. The setup miss of 1.82 ns after the detailed route sat on
        five such nets behind buf_2, buf_1, nand2_1 and xnor2_1 drivers, on a
        path the global route's repair had judged well inside -0.73 ns.
-     - Estimate RC per corner (flow/set_rc.tcl): at the slow corner 1.12 times
-       the resistance and 1.25 times the wire capacitance.
-     - Open: run 20's clock tree and global route stages on run 19's placed
-       database (runs/20_estimates.rst); not routed yet
+     - Estimate RC per corner (flow/set_rc.tcl): at the slow corner 1.25
+       times the wire capacitance (and, up to run 24, 1.12 times the
+       resistance), in the repair stage and the ECO revisions. The clock tree
+       and global route stages keep the platform's figures, with which run
+       19's routed database was built; the repair stage judges every net it
+       keeps on the extraction.
+     - Run 20 took the scaled figures into the clock tree and global route
+       stages (runs/20_estimates.rst) and was not routed; they were taken out
+       of those stages again. Runs 24 to 26 repair on the extraction with the
+       scaled estimates for changed nets (runs/21_repair_stage.rst,
+       runs/25_repair_sizing.rst): round 1 of run 26 took setup from -1.80 to
+       -0.61 ns. Open: the estimates of changed nets still miss their
+       extraction (setup -0.61 ns after a round that had met +0.057 ns on them)
    * - R20
      - low
      - flow/scan.tcl keeps the first stage of every synchronizer out of the
