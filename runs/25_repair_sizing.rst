@@ -275,3 +275,22 @@ and the first extraction then finds two clock nets open. That route is the
 likely place where the clock nets break: it repairs the two violations with
 the trunk rule off and leaves the nets it touched open. It was not traced
 further.
+
+Clock tree of run 26's final database
+-------------------------------------
+
+scripts/clock_tree.tcl on the final database with the hand-off slow SPEF
+(steps log of run 26's end):
+
+* clk: 13,605 sinks, insertion delay 1.898 to 2.753 ns, skew 0.855 ns: FAIL
+  on both (limits 2.7 ns and 0.6 ns). The latest sinks are banks 1 and 2
+  (2.753 ns, address_q and rdata registers); bank slices spread 0.267 to
+  0.505 ns, banks 1 and 7 the widest.
+* hclk: 0.559 to 0.585 ns, skew 0.025 ns: PASS.
+
+Run 19's database after its repair stage read 1.980 to 2.661 ns (skew
+0.681 ns), and the route stage's database 0.535 ns. Banks 1 and 2 hang off
+clknet_1_1_0_banks_clk_trunk, one of the two nets that the end of run 26
+routed again without the trunk's double-width rule, after the repair stage's
+first detailed route had left it open. The late banks therefore point to that
+net's new wire; its route was not read.
