@@ -59,10 +59,15 @@ proc frf_antennas {label margin} {
   return $added
 }
 
-# The trunk's double-width rule is off while the router runs. Read back from
-# a saved database with the rule on, the detailed router left trunk nets
-# open (runs/12_clock_balance.rst); with it off, the ECO revisions' routes
-# kept them whole (runs/eco_trial.rst).
+# The trunk's double-width rule is off while the router runs on the nets
+# that keep their wires. Read back from a saved database with the rule on,
+# the detailed router left trunk nets open (runs/12_clock_balance.rst); with
+# it off, the ECO revisions' routes kept them whole (runs/eco_trial.rst). A
+# trunk net without wires, one that is routed again, keeps its rule, so that
+# it is drawn as the tree was built. On run 26's database the bank trunk net
+# routed again with its rule routed clean and left no net open, and the
+# clock's latest sink came 16 ps earlier than with it routed without the rule
+# (skew 0.839 against 0.855 ns; runs/25_repair_sizing.rst).
 #
 # The detailed route of run 19's first repair round stopped in its first pass
 # with DRT-1231 on two pins of nets that the round had not touched
@@ -74,7 +79,7 @@ proc frf_detailed_route {args} {
   set trunk {}
   foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
       lappend trunk $net $rule
       $net setNonDefaultRule NULL
     }

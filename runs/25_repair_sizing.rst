@@ -294,3 +294,15 @@ clknet_1_1_0_banks_clk_trunk, one of the two nets that the end of run 26
 routed again without the trunk's double-width rule, after the repair stage's
 first detailed route had left it open. The late banks therefore point to that
 net's new wire; its route was not read.
+
+A probe routed the same two open nets of round 1's database again with the
+trunk net's double-width rule kept on it (flow/route_procs.tcl as changed in
+this commit: the rule is taken off only nets that keep their wires), 4
+threads: the detailed route was clean after four iterations (94, 4, 3, 0),
+the slow extraction found no open net, and scripts/clock_tree.tcl read 1.898
+to 2.737 ns, skew 0.839 ns, against 2.753 ns and 0.855 ns with the net routed
+without its rule. The trunk net's rule is therefore worth 16 ps here, and most
+of the growth from the route stage's 0.535 ns lies elsewhere: the bank slices
+spread 0.267 to 0.489 ns, the same as on the final database. Which of the
+round's changes moved those arrivals (moved or resized flops whose leaf nets
+were routed again, diodes on clock nets) was not read.
