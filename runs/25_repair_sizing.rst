@@ -306,3 +306,13 @@ of the growth from the route stage's 0.535 ns lies elsewhere: the bank slices
 spread 0.267 to 0.489 ns, the same as on the final database. Which of the
 round's changes moved those arrivals (moved or resized flops whose leaf nets
 were routed again, diodes on clock nets) was not read.
+
+For comparison, scripts/clock_tree.tcl on the route stage's database
+(5_2_route.odb) with run 26's first slow extraction, which is of that database
+after the session's first detailed route and has clknet_1_1_0_banks_clk_trunk
+open, read 1.870 to 2.372 ns, skew 0.502 ns, the bank slices from 1.939 to
+2.372 ns (SRAM A_CLK 2.000 to 2.187 ns). On the final database every bank
+slice comes 0.25 to 0.38 ns later (1.898 to 2.753 ns, A_CLK 2.324 to
+2.581 ns) while the earliest sinks of the design moved by 28 ps. The common
+part of the banks' clock therefore slowed down in the round; which cell or
+wire did was not read.
