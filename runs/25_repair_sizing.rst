@@ -316,3 +316,76 @@ slice comes 0.25 to 0.38 ns later (1.898 to 2.753 ns, A_CLK 2.324 to
 2.581 ns) while the earliest sinks of the design moved by 28 ps. The common
 part of the banks' clock therefore slowed down in the round; which cell or
 wire did was not read.
+
+Sign-off run and the project's scripts on run 26's final database
+-----------------------------------------------------------------
+
+``signoff run signoff/frf.toml --record -j 8`` in the run19 worktree, from
+01:16 to 02:00 (2,642 s), beside the hand-off views and the project's scripts
+(13 threads in all). Its last line::
+
+    SIGNOFF OPEN frf (not signed off): 26 passed; open: antenna, slack,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 26's final database
+     - Run 19 after its repair round (runs/20_estimates.rst)
+   * - setup, func, slow
+     - -0.605 ns, 10 endpoints, -2.42 ns in all (u_det's left_q[11] to
+       partial_low[0][17])
+     - -0.919 ns, 48 endpoints, -10.56 ns
+   * - hold
+     - -0.101 ns at fast (45 endpoints, -1.47 ns in all), -0.052 ns at
+       typical (2 endpoints), met at slow; worst u_input.cur_avg[7] to bank
+       8's SRAM A_DIN[7]
+     - -0.019 ns at fast (2 endpoints)
+   * - slew and capacitance pins over (slow / typical / fast)
+     - 21 and 15 / 0 and 7 / 0 and 6 (worst _349203_/B 3.248 ns;
+       place60453/X 508 fF against 300 fF)
+     - 86 and 58 / 8 and 28 / 0 and 15
+   * - antenna nets
+     - 52 (worst net55441, 396.75 against 200 on Metal3)
+     - 165
+   * - every other check
+     - pass (lock, design, bench, size, structure, placement, crossings,
+       equiv, coverage, parasitics, grid, corners, power, exceptions,
+       constrained, clocks, sdc, macros, LVS, gatesim, DRC, mutants, routing,
+       IR, rtl, goals)
+     - the same
+
+The worst setup path runs through nets of 135 to 287 fF behind buf_1 and
+buf_2 drivers (place59693, place59692, fanout69206, place52959) and a
+nand2_2 on 182 fF (1.15 ns): nets the round left or made, judged before
+routing on estimates. The worst hold path at the fast corner ends at bank 8's
+A_DIN[7], whose A_CLK arrives at 1.256 ns through banks_clk_root, a buf_16
+named wire64679 on 245 fF, and clkbuf_0_banks_clk_trunk, whose delay with the
+wire before it is 0.269 ns. The hold misses sit where the bank clock came later
+(section above).
+
+The project's scripts (steps log of run 26's end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scripts/handoff_sdc.sh, every mode at slow and fast
+     - PASS: 896 to 1,502 port endpoints within 1 ps of sign-off in each pair;
+       the first check of views that the flow itself built
+       (runs/sdc_standalone.rst)
+   * - scripts/clock_tree.tcl, final database, hand-off slow SPEF
+     - FAIL: clk 1.898 to 2.753 ns, skew 0.855 ns; hclk pass
+   * - scripts/clock_tree.tcl, CTS database
+     - PASS
+   * - scripts/scan_shift.sh
+     - PASS, all eight chains (6 x 1,942, 1,941 and 96 flops)
+   * - scripts/idle_power.sh
+     - PASS: idle 5.776 mW, 6.3% of the replay's 91.778 mW (typical,
+       extracted)
+   * - scripts/utilization.tcl
+     - PASS: 50.87% (46.83% at the floorplan)
+   * - tests/latency/run.sh, scripts/four_state.sh
+     - PASS (15 cycles; 12,993 checks)

@@ -1,19 +1,20 @@
 name,figure,value
 frf,bench_bin_interval_cycles,11
-frf,bench_idle_end_ns,425380
-frf,bench_idle_start_ns,405354
+frf,bench_idle_end_ns,427258
+frf,bench_idle_start_ns,407232
 frf,bench_replay_end_ns,383774
 frf,bench_replay_start_ns,6253.2
-frf,cell_area_um2,1.96127e+06
+frf,cell_area_um2,2.08971e+06
 frf,core_area_um2,8.7778e+06
 frf,die_area_um2,8.91185e+06
-frf,excepted_endpoints,2756
+frf,die_aspect,1.29764
+frf,excepted_endpoints,2784
 frf,exceptions,12
-frf,hold_slack_ns,-0.214162
+frf,hold_slack_ns,-0.101232
 frf,max_delays_ns,49.5367
 frf,period_ns,9.5367
-frf,power_mw,92.9277
-frf,setup_slack_ns,-1.56915
-frf,synth_cells,193598
-frf,timed_endpoints,83208
-frf,wire_length_um,7.4139e+06
+frf,power_mw,99.4104
+frf,setup_slack_ns,-0.604762
+frf,synth_cells,190908
+frf,timed_endpoints,86877
+frf,wire_length_um,7.82181e+06
