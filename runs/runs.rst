@@ -311,6 +311,18 @@ mode func at the fast corner, as the route stage reads it).
      - 0; 52 antenna nets, 2 clock nets open
      - 3,381 x 2,601
      - 95,542 logic
+   * - `26, sign-off <25_repair_sizing.rst>`_
+     - branch run19 with main's repair stage of af649ef; the stage's end by
+       hand from round 1
+     - whole sign-off run on the final database (func, slow corner; hold at
+       fast)
+     - -0.605
+     - -2.42
+     - -0.101 (fast)
+     - 0
+     - 0; 52 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
