@@ -564,8 +564,14 @@ repair round writes the database, extracts it at the slow and fast corners in
 separate processes, and reads both back over placement estimates, so that the
 nets that a repair changes are judged on estimates of their wires while the rest
 keep their extracted figures. Diodes go on the nets over the antenna rule, and
-then the classes that miss are repaired (repair_design with 10% margins on slew
-and capacitance, repair_timing with 0.05 ns on setup and 0.1 ns on hold). The
+then the classes that miss are repaired. The driver of every net still over its
+slew or capacitance limit on the extraction first takes the next drive strength
+of its cell; the estimates and the extraction are read again, repair_design
+(10% margins on slew and capacitance) runs while pins are still over, and a
+driver without a larger size gets a buffer after it (runs/25_repair_sizing.rst).
+No fanout limit is set there, since the nets over eight loads are over only with
+their antenna diodes, which sign-off sets aside. repair_timing follows with
+0.05 ns on setup and 0.1 ns on hold. The
 setup repair may add buffers but not remove them: removing one from a long net
 leaves its driver on a load that the estimate puts at a third of the extracted
 one (runs/21_repair_stage.rst). New and resized cells are legalized around the
@@ -583,13 +589,16 @@ round follows if a detailed route leaves antenna nets. Diodes keep the names
 that repair_antennas gives them until the session's last detailed route. In run
 19 the new diodes were renamed between two detailed routes, and the second one
 stopped with DRT-1231 on exactly those diodes, under their names from before the
-renaming. The trunk's double-width rule is off while the detailed router runs:
-read back from a saved database with the rule on, it left trunk nets open
-(runs/12_clock_balance.rst). With the rule off it still broke trunk wires that
-it was meant to keep (runs 21, 23 and 24), which the open-net check catches and
-the next detailed route restores without the rule. FRF_ROUTE_REPAIR_ROUNDS (2) bounds the
-rounds; the extraction after the last one is only reported. Fill cells follow, and an
+renaming. The trunk's double-width rule is off while the detailed router runs
+on nets that keep their wires: read back from a saved database with the rule
+on, it left trunk nets open (runs/12_clock_balance.rst). With the rule off it
+still broke trunk wires that it was meant to keep (runs 21 and 23 to 26), which
+the open-net check catches; the next detailed route routes those nets again
+with their rule. FRF_ROUTE_REPAIR_ROUNDS (2) bounds the rounds; the extraction
+after the last one is only reported, and the open nets are routed again until an
+extraction finds none (three times at most). Fill cells follow, and an
 extraction of the result must find no open net before it becomes 5_route.odb.
+The ECO revisions run the same stage on their own routed database.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
