@@ -362,8 +362,11 @@ are every scan flop of the database. Seven flops stay out of the chains, the fir
 stages of six synchronizers and u_cfg_cdc.awake, whose D input is a constant.
 The first stage of the seventh synchronizer, u_cfg_cdc.u_want_sync.stage1, is in
 chain 7, because its D comes from u_input.cfg_want through an inverter and
-flow/scan.tcl does not take that for a crossing. Its capture comes from the clk
-domain, so test patterns must not depend on it. scripts/scan_shift.sh passed all
+flow/scan.tcl did not take that for a crossing. Its capture comes from the clk
+domain, so test patterns must not depend on it. Since b80fc78 flow/scan.tcl
+follows D back through buffers and inverters and keeps it out, with
+u_status_cdc.u_ready_sync.stage1; no placement has been built with that yet, so
+the chain lengths below a new placement are not measured. scripts/scan_shift.sh passed all
 eight chains on run 14 (7 x 1,855 and 96 flops) and has not been run on run 19.
 
 SRAM tie-offs
