@@ -366,7 +366,7 @@ flow/scan.tcl did not take that for a crossing. Its capture comes from the clk
 domain, so test patterns must not depend on it. Since b80fc78 flow/scan.tcl
 follows D back through buffers and inverters and keeps it out, with
 u_status_cdc.u_ready_sync.stage1; no placement has been built with that yet, so
-the chain lengths below a new placement are not measured. scripts/scan_shift.sh passed all
+the chain lengths of such a placement are not measured. scripts/scan_shift.sh passed all
 eight chains on run 14 (7 x 1,855 and 96 flops) and has not been run on run 19.
 
 SRAM tie-offs
@@ -510,7 +510,9 @@ Open points
   settled.
 * The SRAMs have no test path from the chip, and the repository gives no memory
   test for them.
-* u_cfg_cdc.u_want_sync.stage1 sits in chain 7 against the rule of flow/scan.tcl.
+* u_cfg_cdc.u_want_sync.stage1 sits in chain 7 of run 19's and run 26's
+  databases against the rule of flow/scan.tcl; the script keeps it out since
+  b80fc78, and no placement has been built with that yet.
 * The interface specification gives the reset minima in clock cycles, and the
   testbench applies them with both clocks running. Whether a clock may be stopped
   during a reset is not specified or simulated.
