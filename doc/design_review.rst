@@ -251,6 +251,6 @@ it. Bench runs are named by their case (for example
      - scripts/check_floorplan.tcl with the changed script on run 19's placed
        database: FAIL, scan chain 7 on hclk: 96 flops, 1 flop of another clock
        or first stage (the check seen to fail on a database stitched before
-       the fix). The CI run of 28c66b8 placed the design with the fix: chain 7
+       the fix). A run of .ci/run on 28c66b8 in a fresh checkout placed the design with the fix: chain 7
        holds 95 flops and the check passes on every chain (13,688 scan flops).
        The scan shift script has not yet run on a routed database with it
