@@ -365,8 +365,8 @@ chain 7, because its D comes from u_input.cfg_want through an inverter and
 flow/scan.tcl did not take that for a crossing. Its capture comes from the clk
 domain, so test patterns must not depend on it. Since b80fc78 flow/scan.tcl
 follows D back through buffers and inverters and keeps it out, with
-u_status_cdc.u_ready_sync.stage1. A placement with the fix (the CI run of
-28c66b8) has 95 flops in chain 7 and passes the floorplan check's chain walk;
+u_status_cdc.u_ready_sync.stage1. A placement with the fix (a run of .ci/run on
+28c66b8 in a fresh checkout) has 95 flops in chain 7 and passes the floorplan check's chain walk;
 no routed database has been built with it yet. scripts/scan_shift.sh passed all
 eight chains on run 14 (7 x 1,855 and 96 flops) and has not been run on run 19.
 
