@@ -513,7 +513,8 @@ Open points
   test for them.
 * u_cfg_cdc.u_want_sync.stage1 sits in chain 7 of run 19's and run 26's
   databases against the rule of flow/scan.tcl; the script keeps it out since
-  b80fc78, and no placement has been built with that yet.
+  b80fc78 (a placement with the fix, from a run of .ci/run on 28c66b8, holds
+  95 flops in chain 7 and passes the chain walk).
 * The interface specification gives the reset minima in clock cycles, and the
   testbench applies them with both clocks running. Whether a clock may be stopped
   during a reset is not specified or simulated.
