@@ -74,6 +74,52 @@ proc frf_antennas {label margin} {
 # (u_solver.u_response.b_term_q[0]'s SCD and place53147/X): a pin without an
 # access point beside the new cells. The wires of the nets on such pins are
 # removed and the detailed route is run again, three tries at most.
+# Nets that a repair round routes again take a rule of double spacing on
+# Metal2 to Metal5 for their global and detailed route, and lose it again
+# after the detailed route. Run 26's repair round kept every clock wire of
+# the route stage (same length and resistance in the extraction), but its
+# detailed route, with the trunk's rule off, put 807 rerouted signal nets
+# beside clock wires at minimum spacing, for 7.4 pF of coupling in all:
+# clknet_6_22_0_banks_clk_trunk went from 0.170 to 0.266 pF with three of
+# them at 0.04 pF each, and the bank slices' clock came 0.25 to 0.38 ns later
+# (runs/27_clock_coupling.rst). The trunk's own rule cannot stay on while the
+# router runs: read back from the database, its wires gave 472 spacing
+# violations against themselves and the supply rails (probe on run 19's
+# route), and clock wires copied to special wires stopped the router with
+# signal 11 when it wrote its access points back. With the rule on the
+# rerouted nets, each keeps twice the minimum spacing to every wire beside
+# it, clock wires among them.
+proc frf_space_unrouted {} {
+  set block [ord::get_db_block]
+  if {[$block findNonDefaultRule reroute_spacing] eq "NULL"} {
+    create_ndr -name reroute_spacing -width {Metal1:TopMetal2 *1} \
+      -spacing {Metal1:Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1}
+  }
+  set rule [$block findNonDefaultRule reroute_spacing]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+        [$net getNonDefaultRule] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    $net setNonDefaultRule $rule
+    incr spaced
+  }
+  utl::info FLW 831 "$spaced nets to route at double spacing"
+}
+proc frf_unspace {} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule reroute_spacing]
+  if {$rule eq "NULL"} {
+    return
+  }
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 proc frf_detailed_route {args} {
   set block [ord::get_db_block]
   set trunk {}
@@ -118,6 +164,7 @@ proc frf_detailed_route {args} {
   foreach {net rule} $trunk {
     $net setNonDefaultRule $rule
   }
+  frf_unspace
 }
 
 # Removes the wires of every signal net on the given cells, so that the

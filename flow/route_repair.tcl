@@ -160,7 +160,10 @@ proc frf_misses {round} {
 # 21 to 23 the unbuffer move took out place52940, a buf_1 that drove a 500 um
 # net to bank 7's address_q[5], judged on an estimate of a third of that
 # net's extracted load, and left a nand3_1 on 342 fF (-2.2 ns)
-# (runs/21_repair_stage.rst).
+# (runs/21_repair_stage.rst). The setup margin is 0.2 ns: run 26's round met
+# setup on the estimates at +0.057 ns and its extraction read -0.605 ns, part
+# of which was the clock that the round's detailed route slowed
+# (runs/27_clock_coupling.rst).
 proc frf_repair {} {
   if {[dict get $::frf_found electrical]} {
     # Drivers are sized first, on the extracted wires. Run 25 called
@@ -192,7 +195,7 @@ proc frf_repair {} {
     }
   }
   if {[dict get $::frf_found setup]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
   }
   if {[dict get $::frf_found hold]} {
     repair_timing -hold -hold_margin 0.1
@@ -430,6 +433,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       }
       global_route -allow_congestion
       frf_clear_open
+      frf_space_unrouted
       global_route -allow_congestion -congestion_iterations 10
       frf_detailed_route {*}$route_args
       frf_extract ${round}_open$pass slow
@@ -510,7 +514,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_clear_open
 
   # The global router routes the nets without wires, that is the changed
-  # and the open ones; congestion is left to the detailed router
+  # and the open ones, at double spacing (flow/route_procs.tcl); congestion
+  # is left to the detailed router
+  frf_space_unrouted
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
@@ -519,11 +525,16 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_detailed_route {*}$route_args
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
-  # One more antenna round at most, on the routed wires. The diodes' nets are
-  # routed again from scratch.
-  if {[check_antennas]} {
+  # One more antenna round at most, on the routed wires, after the last
+  # round only: an earlier round's antenna nets get their diodes at the
+  # start of the next round, with the other repairs. The diodes' nets are
+  # routed again from scratch. Run 26's antenna round after round 1 stopped
+  # progressing in the detailed route's fourth iteration (one thread,
+  # 18.4 GB; runs/25_repair_sizing.rst).
+  if {$round == $rounds && [check_antennas]} {
     set diodes [frf_antennas repair_${round}b 0]
     frf_clear_nets_of $diodes
+    frf_space_unrouted
     global_route -allow_congestion -congestion_iterations 10
     frf_detailed_route {*}$route_args
     write_db $::env(OBJECTS_DIR)/5_3_repair_${round}b_routed.odb
