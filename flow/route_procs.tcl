@@ -75,8 +75,11 @@ proc frf_antennas {label margin} {
 # access point beside the new cells. The wires of the nets on such pins are
 # removed and the detailed route is run again, three tries at most.
 # Nets that a repair round routes again take a rule of double spacing on
-# Metal2 to Metal5 for their global and detailed route, and lose it again
-# after the detailed route. Run 26's repair round kept every clock wire of
+# Metal2 to Metal5 for their detailed route, and lose it again after it. The
+# rule is set after the global route: with it on 2,804 nets during run 27's
+# first global route of round 1, the global router dropped it one net at a
+# time for congestion (GRT-0273), two nets a minute, and was stopped after
+# 22 minutes. Run 26's repair round kept every clock wire of
 # the route stage (same length and resistance in the extraction), but its
 # detailed route, with the trunk's rule off, put 807 rerouted signal nets
 # beside clock wires at minimum spacing, for 7.4 pF of coupling in all:

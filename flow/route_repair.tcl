@@ -433,8 +433,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       }
       global_route -allow_congestion
       frf_clear_open
-      frf_space_unrouted
       global_route -allow_congestion -congestion_iterations 10
+      frf_space_unrouted
       frf_detailed_route {*}$route_args
       frf_extract ${round}_open$pass slow
     }
@@ -514,14 +514,14 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   frf_clear_open
 
   # The global router routes the nets without wires, that is the changed
-  # and the open ones, at double spacing (flow/route_procs.tcl); congestion
-  # is left to the detailed router
-  frf_space_unrouted
+  # and the open ones; congestion is left to the detailed router, which
+  # routes them at double spacing (flow/route_procs.tcl)
   global_route -allow_congestion -congestion_iterations 10 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 
   # Saved before the detailed route, so that a route that stops can be read
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_placed.odb
+  frf_space_unrouted
   frf_detailed_route {*}$route_args
   write_db $::env(OBJECTS_DIR)/5_3_repair_${round}_routed.odb
 
@@ -534,8 +534,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   if {$round == $rounds && [check_antennas]} {
     set diodes [frf_antennas repair_${round}b 0]
     frf_clear_nets_of $diodes
-    frf_space_unrouted
     global_route -allow_congestion -congestion_iterations 10
+    frf_space_unrouted
     frf_detailed_route {*}$route_args
     write_db $::env(OBJECTS_DIR)/5_3_repair_${round}b_routed.odb
   }
