@@ -202,11 +202,16 @@ power-sources: floorplan
 # Everything from the checkout: the flow to the hand-off views, the sign-off
 # command and the project's own scripts on the final database. Every step
 # runs, and the target fails at the end if any of them failed.
+# The sign-off run and the hand-off SDC checks that read its reports run in
+# one job, the project's scripts in another beside it (run 26: 44 minutes for
+# the sign-off run at 8 cores, 27 for the idle power script).
 FINAL = $(RESULTS)/6_final.odb
+SIGNOFF_CORES ?= 8
 SIGNOFF_STEPS = \
-  "signoff run signoff/frf.toml --record --out build/signoff/frf" \
+  "signoff run signoff/frf.toml --record -j $(SIGNOFF_CORES) --out build/signoff/frf" \
   $(foreach mode,func shift capture,$(foreach corner,slow fast, \
-    "scripts/handoff_sdc.sh $(HANDOFF) build/signoff/frf $(mode) $(corner) build/handoff_sdc/$(mode)_$(corner)")) \
+    "scripts/handoff_sdc.sh $(HANDOFF) build/signoff/frf $(mode) $(corner) build/handoff_sdc/$(mode)_$(corner)"))
+SCRIPT_STEPS = \
   "sh tests/latency/run.sh" \
   "sh scripts/four_state.sh" \
   "scripts/scan_shift.sh $(FINAL) build/gate/scan" \
@@ -220,7 +225,7 @@ SIGNOFF_STEPS = \
 # cells moved against the revision before. Idle power is measured on the base
 # alone, since its bench run reads the base revision's workload.
 define eco_signoff_steps
-  "signoff run signoff/frf_$(1).toml --record --out build/signoff/frf_$(1)" \
+  "signoff run signoff/frf_$(1).toml --record -j $(SIGNOFF_CORES) --out build/signoff/frf_$(1)" \
   $(foreach mode,func shift capture,$(foreach corner,slow fast, \
     "scripts/handoff_sdc.sh $(HANDOFF)/$(1) build/signoff/frf_$(1) $(mode) $(corner) build/handoff_sdc/$(1)_$(mode)_$(corner)")) \
   "sh $(ECO)/$(1)/src/tests/latency/run.sh" \
@@ -249,6 +254,7 @@ signoff: handoff eco2-netlist
 	}; \
 	failed=0; jobs=""; \
 	run frf $(SIGNOFF_STEPS) & jobs="$$jobs $$!"; \
+	run frf_scripts $(SCRIPT_STEPS) & jobs="$$jobs $$!"; \
 	if $(MAKE) --no-print-directory eco1; then \
 	  run frf_eco1 $(call eco_signoff_steps,eco1,$(FINAL)) & jobs="$$jobs $$!"; \
 	  if $(MAKE) --no-print-directory eco2; then \
