@@ -68,4 +68,8 @@ export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(FRF_SRAM).gds
 # Its detailed routes run with the trunk's non-default rule taken off, as the
 # ECO revisions' do (flow/eco_revision.tcl): with the rule on, a detailed
 # route in a fresh session left trunk nets open (runs/12_clock_balance.rst).
-export FRF_ROUTE_REPAIR_ROUNDS = 2
+# Three rounds at most; the stage ends earlier once an extraction finds no
+# miss. Run 27's two rounds took 305 antenna nets to 48 and 2, and 37 slew
+# and 34 capacitance pins to 9 and 13, then 0 and 2; the stage stopped at its
+# bound with those last four (runs/27_clock_coupling.rst).
+export FRF_ROUTE_REPAIR_ROUNDS = 3
