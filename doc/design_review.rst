@@ -233,8 +233,11 @@ it. Bench runs are named by their case (for example
        of those stages again. Runs 24 to 26 repair on the extraction with the
        scaled estimates for changed nets (runs/21_repair_stage.rst,
        runs/25_repair_sizing.rst): round 1 of run 26 took setup from -1.80 to
-       -0.61 ns. Open: the estimates of changed nets still miss their
-       extraction (setup -0.61 ns after a round that had met +0.057 ns on them)
+       -0.61 ns, and lost 0.66 ns against its estimates, much of it where the
+       round's detailed route routed clock nets again without their rule and
+       put rerouted nets beside clock wires. Run 27, with rerouted nets at
+       double spacing (runs/27_clock_coupling.rst), met +0.21 ns on the
+       estimates in round 1 and read +0.174 ns on round 2's extraction
    * - R20
      - low
      - flow/scan.tcl keeps the first stage of every synchronizer out of the
@@ -253,4 +256,6 @@ it. Bench runs are named by their case (for example
        or first stage (the check seen to fail on a database stitched before
        the fix). A run of .ci/run on 28c66b8 in a fresh checkout placed the design with the fix: chain 7
        holds 95 flops and the check passes on every chain (13,688 scan flops).
-       The scan shift script has not yet run on a routed database with it
+       On run 27's routed database (a clean build with the fix,
+       runs/27_clock_coupling.rst) scripts/scan_shift.sh passed on all eight
+       chains, chain 7 with 95 flops, and sign-off's crossings check passed

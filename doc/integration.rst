@@ -503,18 +503,19 @@ Open points
   repair round were checked with scripts/handoff_sdc.sh before the changes to the
   netlist and the SPEF scaling, and the changed hand-off stage has not run on a
   database.
-* The block is not signed off. Its setup, hold and electrical misses stand in
-  signoff/pending, and the Liberty views will carry them.
+* The block is not signed off. Its remaining misses (two antenna nets, two
+  capacitance pins, one clock pin's slew at typical; run 27) stand in
+  signoff/pending, and the views carry them.
 * The repository does not fix the chip's share of the IR drop, nor the width of
   the chip's TopMetal2 straps.
 * Metal fill and density are left to the chip, and the block's own fill is not
   settled.
 * The SRAMs have no test path from the chip, and the repository gives no memory
   test for them.
-* u_cfg_cdc.u_want_sync.stage1 sits in chain 7 of run 19's and run 26's
+* u_cfg_cdc.u_want_sync.stage1 sat in chain 7 of run 19's and run 26's
   databases against the rule of flow/scan.tcl; the script keeps it out since
-  b80fc78 (a placement with the fix, from a run of .ci/run on 28c66b8, holds
-  95 flops in chain 7 and passes the chain walk).
+  b80fc78, and run 27's routed database, built with the fix, holds 95 flops in
+  chain 7 and passes the scan shift.
 * The interface specification gives the reset minima in clock cycles, and the
   testbench applies them with both clocks running. Whether a clock may be stopped
   during a reset is not specified or simulated.

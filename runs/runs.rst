@@ -323,6 +323,27 @@ mode func at the fast corner, as the route stage reads it).
      - 0; 52 antenna nets
      - 3,381 x 2,601
      - 95,542 logic
+   * - `27 <27_clock_coupling.rst>`_
+     - clean build: 4ede2a7's flow to the route stage, repair stage of b95cec9
+     - repair stage's last extraction after two rounds (flow SDC, both corners)
+     - +0.162
+     - 0
+     - +0.012
+     - 0
+     - 0; 2 antenna nets, 2 capacitance pins
+     - 3,381 x 2,601
+     - 95,542 logic
+   * - `27, sign-off <27_clock_coupling.rst>`_
+     - the same database (make signoff, Makefile of 76d6a96)
+     - whole sign-off run on the final database (func, slow corner; hold at
+       fast)
+     - +0.1615
+     - 0
+     - +0.0122 (fast)
+     - 0
+     - 0; 2 antenna nets
+     - 3,381 x 2,601
+     - 95,542 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
