@@ -83,6 +83,7 @@ module frf
   logic [63:0] rd_data0;
   logic [63:0] rd_data1;
   logic rd_done;
+  logic rd_done_next;
   logic sol_busy;
 
   // core status
@@ -213,7 +214,8 @@ module frf
     .rd_entry1(rd_entry1),
     .rd_data0(rd_data0),
     .rd_data1(rd_data1),
-    .rd_done(rd_done)
+    .rd_done(rd_done),
+    .rd_done_next(rd_done_next)
   );
 
   frf_solver u_solver (
@@ -236,6 +238,7 @@ module frf
     .rd_data0(rd_data0),
     .rd_data1(rd_data1),
     .rd_done(rd_done),
+    .rd_done_next(rd_done_next),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),

@@ -30,7 +30,8 @@ module frf_banks
   output logic [4:0]           rd_entry1,
   output logic [63:0]          rd_data0,
   output logic [63:0]          rd_data1,
-  output logic                 rd_done
+  output logic                 rd_done,
+  output logic                 rd_done_next
 );
 
   localparam int STAGES = INTERVAL + 2;
@@ -107,7 +108,8 @@ module frf_banks
   logic [8:0] read_base;
   logic [9:0] request_address;
 
-  // A request restarts the engine, so the solver waits for rd_done before the next one
+  // A request restarts the engine. The solver sends the next one no earlier than
+  // the cycle of rd_done, four cycles after the last grant, which rd_done_next announces.
   assign request_address = line_address(rd_line, rd_alt, 1'b0);
   assign pending = rd_req ? '1 : pending_q;
   assign read_base = rd_req ? request_address[9:1] : read_base_q;
@@ -319,6 +321,7 @@ module frf_banks
   assign rd_entry0 = {bank_index(return_bank[0][3]), return_half[0][3]};
   assign rd_entry1 = {bank_index(return_bank[1][3]), return_half[1][3]};
   assign rd_done = return_last[3];
+  assign rd_done_next = return_last[2];
 
   // sweep_zero also covers the last sweep write, one cycle after banks_ready
   assign bank_busy = !banks_ready || sweep_zero || |pending_q || |return_valid[0] || |return_valid[1];

@@ -228,7 +228,9 @@ module frf_input
     assign same_address[slot] = vec_address == (slot_avg[slot][0] ? address_high : address_low);
   end
 
-  assign unread[0] = slot_valid[0] & !(check_own & (check_slot == 2'd0)) & same_address[0]
+  // read_line is back at 0 in the cycle of pass_done, while slot 0 still holds the
+  // pass that has read every line
+  assign unread[0] = slot_valid[0] & !pass_done & !(check_own & (check_slot == 2'd0)) & same_address[0]
                      & ({1'b0, cur_line} >= read_line);
   assign unread[1] = slot_valid[1] & !(check_own & (check_slot == 2'd1)) & same_address[1];
   assign hold_now = |unread;

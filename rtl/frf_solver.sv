@@ -28,6 +28,7 @@ module frf_solver
   input  logic [63:0]        rd_data0,
   input  logic [63:0]        rd_data1,
   input  logic               rd_done,
+  input  logic               rd_done_next,
   output logic               res_valid,
   input  logic               res_ready,
   output logic [63:0]        res_data,
@@ -48,8 +49,10 @@ module frf_solver
   logic advance;
   logic decide;
   logic can_advance;
+  logic will_advance;
   logic line_ready;
   logic start_read;
+  logic requested;
   logic [9:0] next_line;
 
   logic fill_valid;
@@ -65,16 +68,22 @@ module frf_solver
   logic alloc_free;
   logic output_busy;
 
+  // A read takes up to 16 cycles from rd_req to rd_done, so the next line is
+  // requested a cycle ahead of the advance: as soon as the fill read is known to end
+  // by the next cycle and the next store is free, from step 13 on. A free store
+  // stays free until it is allocated, so the advance then follows the request.
   assign advance = step == 4'd15 && go;
   assign decide = step == 4'd14 || (step == 4'd15 && !go);
   assign can_advance = !fill_valid || ((fill_done || rd_done) && alloc_free);
+  assign will_advance = !fill_valid || ((fill_done || rd_done || rd_done_next) && alloc_free);
   assign line_ready = pass_active && next_line < pass_ready_line && next_line < 10'(LINES);
-  assign start_read = decide && can_advance && line_ready;
+  assign start_read = line_ready && !requested && will_advance && (step == 4'd13 || decide);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 4'd15;
       go <= 1'b0;
+      requested <= 1'b0;
       rd_req <= 1'b0;
       rd_line <= '0;
       rd_alt <= 1'b0;
@@ -84,7 +93,12 @@ module frf_solver
       end else if (go) begin
         step <= 4'd0;
       end
-      go <= decide && can_advance && (fill_valid || line_ready);
+      go <= decide && can_advance && (fill_valid || line_ready || requested);
+      if (start_read) begin
+        requested <= 1'b1;
+      end else if (advance) begin
+        requested <= 1'b0;
+      end
       rd_req <= start_read;
       if (start_read) begin
         rd_line <= next_line[8:0];
@@ -131,7 +145,7 @@ module frf_solver
         next_line <= '0;
       end
       if (advance) begin
-        fill_valid <= rd_req;
+        fill_valid <= requested;
         fill_done <= 1'b0;
         fill <= !fill;
       end else if (rd_done) begin

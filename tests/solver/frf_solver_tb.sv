@@ -27,6 +27,7 @@ module frf_solver_tb
   logic [63:0] rd_data0;
   logic [63:0] rd_data1;
   logic rd_done;
+  logic rd_done_next;
   logic res_valid;
   logic res_ready;
   logic [63:0] res_data;
@@ -60,22 +61,24 @@ module frf_solver_tb
   int read_last;
   int read_pass;
   int read_line_index;
+  logic [9:0] previous_read_line = '0;
+  logic check_read_line = 1'b0;
 
   function automatic int term_of_entry(input int entry);
     return bank_term(entry / 2, entry % 2);
   endfunction
 
   task automatic schedule_read(input int line);
-    int slots [16];
+    int slots [17];
     int count;
     int order [ENTRIES];
     int position;
-    read_last = cycle + $urandom_range(11, 15);
+    read_last = cycle + $urandom_range(12, 16);
     foreach (slots[i]) slots[i] = 0;
     slots[read_last - cycle] = 1;
     count = 1;
     while (count < ENTRIES) begin
-      int c = $urandom_range(1, read_last - cycle);
+      int c = $urandom_range(4, read_last - cycle);
       if (slots[c] < 2) begin
         slots[c]++;
         count++;
@@ -84,7 +87,7 @@ module frf_solver_tb
     foreach (order[i]) order[i] = i;
     order.shuffle();
     position = 0;
-    for (int c = 0; c < 16; c++) begin
+    for (int c = 0; c < 17; c++) begin
       for (int n = 0; n < slots[c]; n++) begin
         return_at[order[position]] = cycle + c;
         position++;
@@ -119,6 +122,7 @@ module frf_solver_tb
     rd_data0 = '0;
     rd_data1 = '0;
     rd_done = read_pending != 0 && cycle == read_last;
+    rd_done_next = read_pending != 0 && cycle + 1 == read_last;
     if (read_pending != 0) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (return_at[e] == cycle) begin
@@ -155,9 +159,16 @@ module frf_solver_tb
     if (rst_n) begin
       cycle <= cycle + 1;
 
-      // read protocol
+      // read protocol; a request may come in the cycle of the previous read's rd_done
+      check_read_line <= rd_done && read_line_index != 399;
+      if (rd_done) begin
+        read_pending <= 0;
+        if (read_line_index != 399) begin
+          previous_read_line <= 10'(read_line_index + 1);
+        end
+      end
       if (rd_req) begin
-        if (read_pending != 0) begin
+        if (read_pending != 0 && !rd_done) begin
           $display("ERROR %0d: rd_req while a read is pending", cycle);
           errors++;
         end
@@ -165,16 +176,15 @@ module frf_solver_tb
           $display("ERROR %0d: rd_req line %0d, expected %0d, ready %0d", cycle, rd_line, expected_line, pass_ready_line);
           errors++;
         end
-        if (settings[pass_index][5:2] == 4'd0 && last_request >= 0 && expected_line > 0 && cycle - last_request != 16) begin
+        // the first request of a pass can come at the advance and the second a cycle ahead of it
+        if (settings[pass_index][5:2] == 4'd0 && last_request >= 0 && expected_line > 0
+            && (expected_line == 1 ? cycle - last_request > 16 : cycle - last_request != 16)) begin
           rate_bad++;
         end
         last_request <= cycle;
         expected_line <= expected_line + 1;
         read_pending <= 1;
         schedule_read(int'(rd_line));
-      end
-      if (rd_done) begin
-        read_pending <= 0;
       end
 
       // pass_done and read_line follow the last return by one edge
@@ -213,16 +223,7 @@ module frf_solver_tb
   end
 
   // read_line after every line read
-  logic [9:0] previous_read_line = '0;
   always_ff @(posedge clk) begin
-    if (rst_n && rd_done && read_line_index != 399) begin
-      previous_read_line <= 10'(read_line_index + 1);
-    end
-  end
-
-  logic check_read_line = 1'b0;
-  always_ff @(posedge clk) begin
-    check_read_line <= rst_n && rd_done && read_line_index != 399;
     if (check_read_line && read_line != previous_read_line) begin
       $display("ERROR %0d: read_line %0d, expected %0d", cycle, read_line, previous_read_line);
       errors++;
