@@ -1,8 +1,8 @@
 diff --git a/rtl/frf.sv b/rtl/frf.sv
-index 071b0ed..8cf56b0 100644
+index 373e1f2..dd9c5a6 100644
 --- a/rtl/frf.sv
 +++ b/rtl/frf.sv
-@@ -92,6 +92,7 @@ module frf
+@@ -93,6 +93,7 @@ module frf
    logic [15:0] st_avg_done;
    logic [15:0] st_seq_errors;
    logic [15:0] st_singular;
@@ -10,7 +10,7 @@ index 071b0ed..8cf56b0 100644
  
    // register file and its copies
    logic reg_run;
-@@ -108,6 +109,7 @@ module frf
+@@ -109,6 +110,7 @@ module frf
    logic [15:0] copy_avg_done;
    logic [15:0] copy_seq_errors;
    logic [15:0] copy_singular;
@@ -18,7 +18,7 @@ index 071b0ed..8cf56b0 100644
  
    // Scan chains are stitched after synthesis.
    assign scan_out = 8'd0;
-@@ -151,6 +153,7 @@ module frf
+@@ -152,6 +154,7 @@ module frf
      .bin_line(bin_line),
      .bin_sof(bin_sof),
      .bin_eof(bin_eof),
@@ -26,7 +26,7 @@ index 071b0ed..8cf56b0 100644
      .cfg_load(cfg_load),
      .cfg_run(cfg_run),
      .cfg_one_ref(cfg_one_ref),
-@@ -180,6 +183,7 @@ module frf
+@@ -181,6 +184,7 @@ module frf
      .st_frames(st_frames),
      .st_avg_done(st_avg_done),
      .st_seq_errors(st_seq_errors),
@@ -34,7 +34,7 @@ index 071b0ed..8cf56b0 100644
      .clear_counts(clear_counts)
    );
  
-@@ -272,7 +276,8 @@ module frf
+@@ -275,7 +279,8 @@ module frf
      .st_frames(copy_frames),
      .st_avg_done(copy_avg_done),
      .st_seq_errors(copy_seq_errors),
@@ -44,7 +44,7 @@ index 071b0ed..8cf56b0 100644
    );
  
    // clock crossings
-@@ -305,6 +310,7 @@ module frf
+@@ -308,6 +313,7 @@ module frf
      .avg_done(st_avg_done),
      .seq_errors(st_seq_errors),
      .singular(st_singular),
@@ -52,7 +52,7 @@ index 071b0ed..8cf56b0 100644
      .banks_ready(banks_ready),
      .hclk(hclk),
      .ahb_hresetn(ahb_hresetn),
-@@ -315,6 +321,7 @@ module frf
+@@ -318,6 +324,7 @@ module frf
      .st_avg_done(copy_avg_done),
      .st_seq_errors(copy_seq_errors),
      .st_singular(copy_singular),
@@ -84,7 +84,7 @@ index eedaf7c..948eeb5 100644
      endcase
    end
 diff --git a/rtl/frf_input.sv b/rtl/frf_input.sv
-index f5d6814..bcb5bd2 100644
+index 8223251..da4fe37 100644
 --- a/rtl/frf_input.sv
 +++ b/rtl/frf_input.sv
 @@ -2,7 +2,8 @@
@@ -163,7 +163,7 @@ index f5d6814..bcb5bd2 100644
  
    assign sof_complete = take & cur_sof & last_open_q;
    assign frames_before = sof_complete ? 9'd0 : frames_q;
-@@ -280,6 +292,7 @@ module frf_input
+@@ -282,6 +294,7 @@ module frf_input
        cur_line <= '0;
        cur_sof <= 1'b0;
        cur_eof <= 1'b0;
@@ -171,7 +171,7 @@ index f5d6814..bcb5bd2 100644
        cur_alt <= 1'b0;
        cur_counted <= 1'b0;
        cur_held <= 1'b0;
-@@ -300,6 +313,7 @@ module frf_input
+@@ -302,6 +315,7 @@ module frf_input
          cur_line <= bin_line;
          cur_sof <= bin_sof;
          cur_eof <= bin_eof;
@@ -179,7 +179,7 @@ index f5d6814..bcb5bd2 100644
          cur_alt <= avg_q[0] ^ (bin_sof & last_open_q);
        end
  
-@@ -429,6 +443,7 @@ module frf_input
+@@ -431,6 +445,7 @@ module frf_input
        armed_q <= 1'b0;
        frame_open_q <= 1'b0;
        frame_counted_q <= 1'b0;
@@ -187,7 +187,7 @@ index f5d6814..bcb5bd2 100644
        last_open_q <= 1'b0;
        frames_q <= '0;
        next_line_q <= '0;
-@@ -439,6 +454,7 @@ module frf_input
+@@ -441,6 +456,7 @@ module frf_input
        armed_q <= 1'b1;
        frame_open_q <= in_frame & !cur_eof;
        frame_counted_q <= !cur_eof & (vec_counted | (frame_counted_q & !cur_sof));
@@ -195,7 +195,7 @@ index f5d6814..bcb5bd2 100644
        last_open_q <= !cur_eof & in_last_frame;
        frames_q <= frames_after;
        avg_q <= avg_after;
-@@ -452,6 +468,7 @@ module frf_input
+@@ -454,6 +470,7 @@ module frf_input
          one_ref_q <= cfg_one_ref_q;
        end
      end else if (stop_now) begin
@@ -203,7 +203,7 @@ index f5d6814..bcb5bd2 100644
        armed_q <= 1'b0;
        frame_open_q <= 1'b0;
        frame_counted_q <= 1'b0;
-@@ -468,9 +485,11 @@ module frf_input
+@@ -470,9 +487,11 @@ module frf_input
      if (!rst_n) begin
        avg_done_q <= '0;
        seq_errors_q <= '0;
@@ -215,7 +215,7 @@ index f5d6814..bcb5bd2 100644
      end else begin
        if (sof_complete & eof_complete) begin
          avg_done_q <= avg_done_q + 16'd2;
-@@ -482,6 +501,9 @@ module frf_input
+@@ -484,6 +503,9 @@ module frf_input
        if (seq_error & (seq_errors_q != 16'hFFFF)) begin
          seq_errors_q <= seq_errors_q + 1'b1;
        end
@@ -225,7 +225,7 @@ index f5d6814..bcb5bd2 100644
      end
    end
  
-@@ -490,6 +512,7 @@ module frf_input
+@@ -492,6 +514,7 @@ module frf_input
    assign st_frames = frames_q;
    assign st_avg_done = avg_done_q;
    assign st_seq_errors = seq_errors_q;
