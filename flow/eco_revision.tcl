@@ -84,13 +84,15 @@ foreach net [$block getNets] {
   dict set pins [$net getName] [lsort $names]
 }
 
-# Edits from here on are tracked for the incremental route. The layer
-# figures are those of the route stage.
+# The global router's data, as in the repair stage: it routes no net that
+# keeps its detailed wires. The layer figures are those of the route stage.
+# Run 27's ECO 1 stopped with signal 11 in global_route -end_incremental, so
+# the changed nets are routed as the repair stage's rounds route them.
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-global_route -start_incremental
-frf_eco_step "incremental global route started"
+global_route -allow_congestion
+frf_eco_step "global route of the routed database done"
 
 # Apply the patch
 proc frf_eco_inst {name} {
@@ -280,12 +282,14 @@ foreach net [$block getNets] {
 }
 frf_eco_step "$touched nets to route again"
 
-global_route -end_incremental -allow_congestion -congestion_iterations 10 \
+global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 frf_eco_step "global route of the changed nets done"
+write_db $::env(OBJECTS_DIR)/5_1_eco_placed.odb
 
-# The detailed route runs with the trunk's rule off and tries again on pins
-# without an access point (flow/route_procs.tcl)
+# The changed nets are routed at double spacing, the trunk's rule is off, and
+# pins without an access point are tried again (flow/route_procs.tcl)
+frf_space_unrouted
 frf_detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 frf_eco_step "detailed route done"
 
