@@ -95,10 +95,9 @@ it. Bench runs are named by their case (for example
        leaves little of the 2.7 ns insertion budget with default clock wiring.
      - Metal4/Metal5 trunk with double width and spacing, coarse gates beside the
        root, each SRAM on its slice's branch.
-     - insertion and skew script on the CTS and final databases. Run 14 reads
-       2.110 to 2.610 ns and 0.500 ns on the final database with the slow
-       extracted SPEF, 2.158 to 2.501 ns and 0.343 ns on the CTS database: both
-       met (runs/14_clean_signoff.rst)
+     - scripts/clock_tree.tcl on the CTS and final databases. Open: missed on
+       the extracted final database of the layout that the README's table names
+       (figures in that table)
    * - R12
      - medium
      - The platform's 40 um macro halo does not fit the gaps beside a 500 um west
@@ -141,10 +140,8 @@ it. Bench runs are named by their case (for example
        input, so the late capture can leave it negative.
      - Hold repair at the fast corner after the clock tree, in modes func and
        shift.
-     - sign-off hold slack in every mode. Open: routed run 14 misses hold by up
-       to 0.21 ns at the slow corner and 0.14 ns at the fast corner on 10 to 19
-       endpoints, from bank read-data registers into A_DIN of their own SRAM, not
-       at the gated storage (runs/14_clean_signoff.rst)
+     - sign-off hold slack in every mode and corner, met on the layout that the
+       README's table names (figures in that table)
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -155,9 +152,8 @@ it. Bench runs are named by their case (for example
      - scripts/clock_tree.tcl on the CTS and final databases. The CTS stage trims
        the tree builder's delay chains and lifts early branches
        (flow/clock_balance.tcl), and the clk pin drives the coarse gates
-       directly. Run 14 reads 2.158 to 2.501 ns and 0.343 ns on the CTS database
-       and 2.110 to 2.610 ns and 0.500 ns extracted: both met
-       (runs/14_clean_signoff.rst)
+       directly. Open: missed on the extracted final database of the layout
+       that the README's table names (figures in that table)
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
@@ -171,10 +167,12 @@ it. Bench runs are named by their case (for example
      - The argument for refilling the intake said that the returns of the line
        after next go to the other buffer. With two buffers they go to the buffer
        still being read.
-     - doc/solver.rst gives the ages: last read of the buffer at the end of age 16,
-       first write of the line after next at the end of age 17 at the earliest.
-     - tests/solver/run.sh, whose read engine returns from the cycle after rd_req
-       (a copy without the g1 forwarding failed 91 of 2,400 lines)
+     - doc/solver.rst gives the ages of the last read of a buffer and of the
+       first write of the line after next, which comes later.
+     - tests/solver/run.sh, whose read engine returns from four cycles after
+       rd_req, as the slices' engine does. With the intake's g1 forwarding
+       removed in a copy of the RTL, the unit bench fails 10 of its 13 case
+       groups.
    * - R17
      - medium
      - The solver's coarse gate takes its enable from the solver's own flops, which

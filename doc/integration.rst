@@ -237,10 +237,10 @@ VDD and 2,278 for VSS in signoff/frf_power.toml, written from the floorplan by
 ``make power-sources`` (scripts/power_sources.tcl). The file's 67 strap positions
 per net match the straps of run 19's database.
 
-The check takes each feed point as ideal. With these feed points the IR-drop check
-passed at 3% per rail (36 mV at 1.2 V) in the sign-off run on run 14, at the
-workload's 92.9 mW (runs/signoff.csv). The drop of the chip's own grid adds to the
-block's, so the chip's budget has to leave the block its share. A grid with another
+The check takes each feed point as ideal and judges the drop at the workload's power
+against 3% per rail (36 mV at 1.2 V). Its result is in the README's table, for the
+layout that the table names. The drop of the chip's own grid adds to the block's,
+so the chip's budget has to leave the block its share. A grid with another
 pitch or offset needs new feed points (the pitch and offsets in
 scripts/power_sources.tcl, then ``make power-sources``) and the IR-drop check run
 again. Neighbouring VDD and VSS straps of the assumed grid are 37.8 um apart centre
@@ -258,24 +258,23 @@ take a 50% duty cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 18 44
+   :widths: 20 40 40
 
    * - Clock
      - Period in func
      - Shift, capture
-     - Insertion delay, slow corner, extracted
    * - clk
      - 9.5367 ns (104.8576 MHz)
      - 40 ns
-     - 2.110 to 2.610 ns
    * - hclk
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.555 to 0.590 ns
 
-The insertion delays are run 14's, measured by scripts/clock_tree.tcl on the final
-database (runs/14_clean_signoff.rst). The Liberty views carry them, and the port
-budgets above count from the registers at the end of these trees.
+scripts/clock_tree.tcl measures the insertion delay and skew of each clock at the
+slow corner on the extracted final database. The README's table gives those of clk
+for the layout that it names, and it records no hclk figure. The Liberty views are
+written from the same database and carry its trees, and the port budgets above
+count from the registers at the end of these trees.
 
 .. list-table::
    :header-rows: 1
@@ -356,19 +355,13 @@ tester holds rst_n and ahb_hresetn high while shifting, and changes rst_n in cap
 only with the clocks stopped. Both clocks must run during a shift, since chain 7 is
 on hclk.
 
-Walked back from each scan_out to its scan_in on run 19's routed database, chains 0
-to 5 hold 1,942 flops each, chain 6 holds 1,941 and chain 7 holds 96. These 13,689
-are every scan flop of the database. Seven flops stay out of the chains, the first
-stages of six synchronizers and u_cfg_cdc.awake, whose D input is a constant.
-The first stage of the seventh synchronizer, u_cfg_cdc.u_want_sync.stage1, is in
-chain 7, because its D comes from u_input.cfg_want through an inverter and
-flow/scan.tcl did not take that for a crossing. Its capture comes from the clk
-domain, so test patterns must not depend on it. Since b80fc78 flow/scan.tcl
-follows D back through buffers and inverters and keeps it out, with
-u_status_cdc.u_ready_sync.stage1. A placement with the fix (a run of .ci/run on
-28c66b8 in a fresh checkout) has 95 flops in chain 7 and passes the floorplan check's chain walk;
-no routed database has been built with it yet. scripts/scan_shift.sh passed all
-eight chains on run 14 (7 x 1,855 and 96 flops) and has not been run on run 19.
+Every flop is in a scan chain except eight: the first stages of the seven
+synchronizers and u_cfg_cdc.awake, whose D input is a constant. flow/scan.tcl finds
+a first stage by following the flop's D input back through buffers and inverters,
+so u_cfg_cdc.u_want_sync.stage1, whose D comes from u_input.cfg_want through an
+inverter, stays out as well. scripts/scan_shift.sh shifts through every chain of
+the final database. The README's table gives its result and the length of each
+chain for the layout that the table names.
 
 SRAM tie-offs
 -------------
@@ -486,10 +479,10 @@ farads that no net meets.
 
 ``scripts/handoff_sdc.sh HANDOFF SIGNOFF_OUT MODE CORNER`` runs that session and
 compares it with a sign-off run's facts. Every endpoint whose worst path starts at
-an input port or ends at an output port must agree within 1 ps. On run 19's views
-it found the netlist without the diodes and the resistance scaled at slow and
-fast, both changed since. With both changes emulated on those views, every mode
-and corner agreed within 0.01 ps (run record Stand-alone hand-off SDC).
+an input port or ends at an output port must agree within 1 ps. ``make signoff``
+runs it in every mode at the slow and fast corners on the views of the final
+database, and the README (Status) gives the result for the layout that its table
+names.
 
 ``make eco1`` and ``make eco2`` write the same views of the ECO revisions to
 build/handoff/eco1 and build/handoff/eco2 (ECO revisions: build and checks).
@@ -497,25 +490,15 @@ build/handoff/eco1 and build/handoff/eco2 (ECO revisions: build and checks).
 Open points
 -----------
 
-* The current netlist has no final database made by the flow, so its hand-off
-  views have not been built by ``make handoff``. Run 19 stopped in the repair
-  stage (runs/19_route_stage.rst). The views of run 19's database after its
-  repair round were checked with scripts/handoff_sdc.sh before the changes to the
-  netlist and the SPEF scaling, and the changed hand-off stage has not run on a
-  database.
-* The block is not signed off. Its remaining misses (two antenna nets, two
-  capacitance pins, one clock pin's slew at typical; run 27) stand in
-  signoff/pending, and the views carry them.
+* The block is not signed off. The README (Status) lists the misses of the layout
+  that its table names, which stand in signoff/pending or fail the project's own
+  scripts, and the hand-off views carry them.
 * The repository does not fix the chip's share of the IR drop, nor the width of
   the chip's TopMetal2 straps.
 * Metal fill and density are left to the chip, and the block's own fill is not
   settled.
 * The SRAMs have no test path from the chip, and the repository gives no memory
   test for them.
-* u_cfg_cdc.u_want_sync.stage1 sat in chain 7 of run 19's and run 26's
-  databases against the rule of flow/scan.tcl; the script keeps it out since
-  b80fc78, and run 27's routed database, built with the fix, holds 95 flops in
-  chain 7 and passes the scan shift.
 * The interface specification gives the reset minima in clock cycles, and the
   testbench applies them with both clocks running. Whether a clock may be stopped
   during a reset is not specified or simulated.

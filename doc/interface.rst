@@ -151,8 +151,11 @@ bin_line, bin_sof and bin_eof stable while bin_valid is high and bin_ready is lo
 and must not withdraw bin_valid before the vector is taken.
 
 bin_ready is low while rst_n is asserted, during the tag sweep that follows every
-release of rst_n (512 cycles, after which bin_ready rises at the next phase 0), while the previous vector is held (see Stalls), and
-in the phases 1 to I-1 of the interval counter.
+release of rst_n (512 cycles, after which bin_ready rises at the next phase 0), while
+the previous vector is held (see Stalls), and in the phases 1 to I-1 of the interval
+counter. The interval counter starts at phase 0 when the core leaves reset. With
+I = 11, bin_ready is therefore first high at the 520th rising edge of clk after the
+release of rst_n (one later if the release comes too close to an edge).
 
 Frames and averages
 ~~~~~~~~~~~~~~~~~~~
@@ -204,9 +207,12 @@ once, so a frame without bin_eof never waits for itself.
 
 The solver queue holds one active and one pending pass. A stream that would start a
 third average's last frame while two passes are queued (possible only with very
-short frames and N = 1) waits with bin_ready low until the active pass ends. A vector
-that is held while RUN is cleared is still written when it is released. Its tag names
-the abandoned average, so later averages replace those words.
+short frames) waits with bin_ready low until the active pass ends.
+
+A held vector has been taken, so its frame has started, and it is written when it is
+released, also if RUN is cleared in the meantime. If its frame is the last frame of
+its average, that average is still solved. Otherwise the average is abandoned, and
+later averages replace the vector's words.
 
 Rejected frames
 ~~~~~~~~~~~~~~~
@@ -298,8 +304,9 @@ res_last and res_valid hold while res_valid is high and res_ready is low.
        COH_ZERO and H2_ZERO still report their own tests.
    * - 36
      - STALE
-     - No counted vector of the solved average wrote this line: FRAMES, every
-       other flag and words 1 to 15 are zero
+     - No counted vector of the solved average wrote this line. FRAMES, the other
+       flags except ONE_REF, and words 1 to 15 are zero. ONE_REF and AVERAGE
+       describe the solved average.
    * - 42:37
      - COH_ZERO[5:0]
      - Gyy <= 0 for response k (bit 37+k-1): its coherence is zero
@@ -366,9 +373,10 @@ transfer ever waits for the core, also while the core is in reset.
      - STATUS
      - RO
      - [0] RUNNING (the core's copy of RUN), [1] IN_FRAME, [2] SOLVER_BUSY,
-       [3] CORE_NOT_READY (core in reset or in its tag sweep), [4] CFG_BUSY (a
-       configuration transfer to the core is in progress). SOLVER_BUSY falls once
-       the last line of a pass is sent, even if the last frame is still open.
+       [3] CORE_NOT_READY (core in reset or in its tag sweep), [4] CFG_BUSY (read
+       live: a configuration transfer to the core is in progress). SOLVER_BUSY
+       falls once the last word of the last queued pass has been taken at the
+       port, even if the last frame is still open.
    * - 0x00C
      - PROGRESS
      - RO
@@ -383,7 +391,9 @@ transfer ever waits for the core, also while the core is in reset.
      - SINGULAR
      - RO
      - [15:0] lines sent with REF_SINGULAR (saturates at 0xFFFF). STALE lines
-       are not counted.
+       are not counted. A line is counted when its header is formed in the
+       output pipeline, while at most two words of the line before it still
+       wait to be taken at the port.
    * - 0x018
      - REJECTED
      - RO
@@ -393,6 +403,8 @@ transfer ever waits for the core, also while the core is in reset.
      - ID
      - RO
      - 0x4652_46L0 with L the number of product lanes in bits 7:4
+
+Bits outside the listed fields read as zero and ignore writes.
 
 The counters PROGRESS, SEQ_ERRORS and SINGULAR, and REJECTED in the ECO 2
 revision, are cleared when the core sees RUN set after it was clear, and by rst_n.
@@ -415,11 +427,29 @@ cycles each way, so the core follows a register write within about 200 ns.
 Status snapshot
 ~~~~~~~~~~~~~~~
 
-STATUS, PROGRESS, SEQ_ERRORS and SINGULAR (and REJECTED in the ECO 2 revision) are
-copies taken in the core every 16 clk cycles and carried to hclk by a second
-handshake with held data. A read returns the last copy that arrived. During a core reset the copy holds its last value, with
-CORE_NOT_READY set until the first copy after the core's tag sweep. After ahb_hresetn
-the copy reads zero, with CORE_NOT_READY set, until the next copy arrives.
+STATUS (except CFG_BUSY and CORE_NOT_READY), PROGRESS, SEQ_ERRORS and SINGULAR (and
+REJECTED in the ECO 2 revision) are copies taken in the core and carried to hclk by a
+second handshake with held data. A read returns the last copy that arrived.
+CFG_BUSY is read live on the hclk side. CORE_NOT_READY is set while the core's ready
+flag, which crosses on a synchronizer of its own, is low, and after ahb_hresetn until
+the first copy arrives.
+
+The core takes a copy 16 clk cycles after the previous one, or later if the
+handshake of the previous copy has not yet ended. The handshake allows the next copy
+at most 6 clk and 4 hclk cycles after the previous one, which at the rated clocks is
+within the 16 clk cycles. A copy reaches the register file at most 3 hclk cycles
+after it was taken (two synchronizer stages and the copy register). A read therefore
+returns the core's state of at most 16 clk and 3 hclk cycles before its data phase
+starts (213 ns at the rated clocks). For example, a taken vector that steps PROGRESS
+does so at the next clk edge, and back-to-back reads of PROGRESS show the step at
+most 17 clk and 4 hclk cycles (242 ns) after the vector was taken, the data phase
+of the read included.
+
+During a core reset the copy holds its last value. CORE_NOT_READY is set within 2
+hclk cycles of the assertion of rst_n and clears within 1 clk and 2 hclk cycles of
+the end of the tag sweep. Copies are taken again from 16 clk cycles after the core
+leaves reset, so during the sweep they show the cleared core. After ahb_hresetn the
+copy reads zero, with CORE_NOT_READY set, until the next copy arrives.
 
 Resets
 ------
@@ -436,13 +466,17 @@ Resets
      - Clears the whole core: the input pipeline, frame and average state, solver
        passes and the result output (res_valid low). Sums in the banks are lost.
        After release the tags are swept for 512 cycles with bin_ready low, and the
-       core asks for a fresh copy of the configuration. The register file and
-       the last status copy are kept.
+       core asks for a fresh copy of the configuration. A configuration transfer
+       that was under way when rst_n was asserted may still arrive during the
+       sweep, before the fresh copy. The register file and the last status copy
+       are kept.
    * - ahb_hresetn
      - 2 hclk cycles
      - Clears the register file to its reset values and sends them to the core,
-       whose average is stopped if RUN was set. The first transfer after the release
-       is taken normally. Core traffic continues until that transfer arrives.
+       whose average is stopped if RUN was set. A register write whose transfer
+       has not started is dropped, and the core receives the reset values. The
+       first transfer after the release is taken normally. Core traffic continues
+       until that transfer arrives.
 
 Each reset clears only its own domain. While rst_n is asserted bin_ready and
 res_valid are low. While ahb_hresetn is asserted ahb_readyout is high and

@@ -365,11 +365,16 @@ free. With three lanes the banks are busy in these phases and free in the others
 
 The accumulation phases are reserved whether or not a vector is in flight, so the
 solver always sees the same free phases. The solver reads one line (all 18 entries)
-per request. The read engine grants up to two entries per cycle, at most one per
-bank, the lowest pending entry index (2 x bank + entry) first, each only in a free
-phase of its bank. An exhaustive check of every starting phase gives at most 13
-cycles per line at each lane count, inside the solver's 16. The read data returns
-through the slices' read registers on a 128-bit bus.
+per request (rd_req). The read engine grants up to two entries per cycle, at most
+one per bank, the lowest pending entry index (2 x bank + entry) first, each only in
+a free phase of its bank, and it can grant in the cycle of the request. An
+exhaustive check of every starting phase gives at most 13 grant cycles per line
+(12 at four lanes). A granted word passes the access registers, the macro, the
+slice's read register and its return register, and reaches the solver on a 128-bit
+bus four cycles after its grant. A read therefore takes at most 16 cycles from
+rd_req to rd_done, which comes with its last word. The banks raise rd_done_next in
+the cycle before rd_done, so that the solver can send the next request before the
+read has ended and keep one line per 16-cycle window (solver.rst, Schedule).
 
 Tags and addresses
 ~~~~~~~~~~~~~~~~~~
@@ -395,8 +400,10 @@ The tags of all 512 odd addresses of bank 8 are written to zero by a sweep of 51
 cycles after each release of rst_n, with bin_ready low.
 
 With four lanes a frame takes 2400 cycles and the collision starts at line 241.
-Lines 241 to 304 then wait for the solver (see Stalls in interface.rst), about 640
-cycles an average.
+Lines 241 to 304 then wait for the solver (see Stalls in interface.rst). With N of 3
+or more that costs about 640 cycles an average. With N = 2 an average of 4,800
+cycles is shorter than a pass of 6,400, so the solver sets the pace and the input
+waits about 1,600 cycles an average.
 
 Frame and average control
 -------------------------
@@ -571,7 +578,7 @@ of its cell; the estimates and the extraction are read again, repair_design
 driver without a larger size gets a buffer after it (runs/25_repair_sizing.rst).
 No fanout limit is set there, since the nets over eight loads are over only with
 their antenna diodes, which sign-off sets aside. repair_timing follows with
-0.05 ns on setup and 0.1 ns on hold. The
+0.2 ns on setup and 0.1 ns on hold. The
 setup repair may add buffers but not remove them: removing one from a long net
 leaves its driver on a load that the estimate puts at a third of the extracted
 one (runs/21_repair_stage.rst). New and resized cells are legalized around the
@@ -594,7 +601,7 @@ on nets that keep their wires: read back from a saved database with the rule
 on, it left trunk nets open (runs/12_clock_balance.rst). With the rule off it
 still broke trunk wires that it was meant to keep (runs 21 and 23 to 26), which
 the open-net check catches; the next detailed route routes those nets again
-with their rule. FRF_ROUTE_REPAIR_ROUNDS (2) bounds the rounds; the extraction
+with their rule. FRF_ROUTE_REPAIR_ROUNDS (3) bounds the rounds; the extraction
 after the last one is only reported, and the open nets are routed again until an
 extraction finds none (three times at most). Fill cells follow, and an
 extraction of the result must find no open net before it becomes 5_route.odb.
@@ -663,5 +670,8 @@ each net over the 160 um rails between macro columns. A Metal5 macro grid at a
 TopMetal2 is left to the chip. The chip's TopMetal2 grid is taken to be horizontal
 straps at a 75.6 um pitch, and static IR drop (3% per rail, 36 mV) is judged with
 feed points where they cross the block's TopMetal1 straps (signoff/frf_power.toml,
-written by ``make power-sources``). IR drop has not been run yet.
+written by ``make power-sources``). The sign-off run's ir check measures the drop
+at the workload's power. It passed in the sign-off run on run 27
+(runs/27_clock_coupling.rst), and the README's table gives the result of the latest
+layout.
 

@@ -38,9 +38,9 @@ and Q = Re(conj(g1) n1 + conj(g2) n2). Then h1 = n1 r, h2 = n2 r and the coheren
 is (Q/Gyy) r with r = 1/D. The datapath writes n1, n2 and Q/Gyy to the result
 store, and the output stage multiplies each of them by r as the word is sent.
 
-Scaling by r cannot come earlier. The read engine may return C0 and P0 last, 14 cycles
-into the intake window, and D, its conversion and the division then take another
-28 cycles. The responses could then start only in the second window after the
+Scaling by r cannot come earlier. The read engine may return C0 and P0 last, in
+cycle 14 of the intake window (see Schedule), and D, its conversion and the
+division then take another 28 cycles. The responses could then start only in the second window after the
 intake, so the intake would need a third buffer, and the line would still occupy a
 result store for more than 32 cycles. Starting the numerators at once and applying r at the output costs two
 18 x 18 mantissa multipliers instead.
@@ -117,10 +117,15 @@ first response by a line with one reference, which is made in the cycle of the
 advance. The intake forwards the converted g1 to port A in that case.
 
 The windows of 16 cycles advance together when the read of the next line is
-complete and the next result store is free. In each window the intake fills one
-buffer with the returns of the next line, and the line in the other buffer starts in
-the datapath. A line in the datapath has a slot, and its age counts the cycles
-since its window started. Every step of a line is fixed by its age, so a line
+complete and the next result store is free. The solver requests a line in cycle 14
+(counted from 0) of the window before the one in which it is received, a cycle
+ahead of the advance, as soon as the read in progress is known to end by the next
+cycle (rd_done, or rd_done_next from the banks) and the next result store is free.
+A read takes at most 16 cycles (plan.rst, Banks), so its last return comes by cycle
+14 of the intake window, the cycle in which the advance is decided. In each window
+the intake fills one buffer with the returns of the next line, and the line in the
+other buffer starts in the datapath. A line in the datapath has a slot, and its age
+counts the cycles since its window started. Every step of a line is fixed by its age, so a line
 finishes on time when a later window is delayed by backpressure. Two slots are
 enough because the last step of a line is at age 30 and windows start at least 16
 cycles apart.
@@ -131,13 +136,13 @@ a port register behind the multiplexer. Decode and multiplexer therefore get a
 cycle each. A line allocated in the next cycle cannot be decoded yet, so port A
 points at the first response of the buffer being filled whenever no line claims
 it, which is what a line with one reference reads at age 0. With two buffers, the
-line after next fills the buffer that a line is still reading, and its returns can
-arrive from age 16 of that line. A line with two references reads its buffer for the
-last time when port B takes g2 of response 4, loaded at the end of age 16, and g1
-and g2 of response 5 come from the copy that port A kept at age 12. The first write
-of the line after next comes at the end of age 17 at the earliest (a return at age
-16, registered and then converted), and at age 20 with the slices' read engine,
-whose first return leaves four cycles after the request.
+line after next fills the buffer that a line is still reading. Its request goes out
+at age 14 of that line at the earliest, and the slices' read engine returns the
+first word four cycles after the request, at age 18. A line with two references
+reads its buffer for the last time when port B takes g2 of response 4, loaded at
+the end of age 16, and g1 and g2 of response 5 come from the copy that port A kept
+at age 12. The first write of the line after next comes at the end of age 19 at the
+earliest (a return at age 18, registered and then converted).
 
 A product is said to start at the age at which its operands are selected. The
 multiplier registers the selected operands, forms two half arrays in its second
@@ -522,11 +527,10 @@ tests/solver/run.sh builds and runs two benches under Verilator 5.046. It takes 
 RTL directory as its argument (rtl by default) and SOLVER_BUILD for its build
 directory. The unit bench frf_solver_tb drives the read interface from a
 behavioural read engine that returns the 18 entries in random order, up to two a
-cycle, the first as early as the cycle after rd_req and the last 11 to 15 cycles
-after it, and plays the pass protocol. The early returns overwrite the intake
-buffer from age 16 of the line that is still being read, so a late intake read
-fails the bench (a version that read g1 and g2 of the last response at ages 17 and
-18 failed on 30 of 2,400 lines). Six
+cycle, the first no earlier than four cycles after rd_req and the last 12 to 16
+cycles after it, raises rd_done_next a cycle before rd_done, and plays the pass
+protocol. Its earliest returns come at age 18 of the line that is still reading the
+buffer they fill, as those of the slices' engine do. Six
 passes of 400 lines alternate two references and one, with res_ready always high,
 random at 50 % and low 90 % of the time, and with lines that become ready slowly.
 Every result word is compared with model/frf_model.py. The lines cover physical
@@ -535,7 +539,8 @@ and Gyy < 0, coherence at and above 1.0, stale tags (invalid and of another
 average), full-scale sums near 2^31 with nearly coherent references, tiny sums and
 all-zero responses. The bench also checks rd_req against pass_ready_line, read_line
 after every line, pass_done, res_last, that a stalled word holds, st_singular, and
-that every rd_req of a full-rate pass follows the previous one by exactly 16 cycles.
+that in a full-rate pass the second rd_req follows the first by at most 16 cycles
+and every later one follows the previous one by exactly 16.
 All 2,400 lines pass.
 
 For power sums below zero, which the lanes cannot produce, the model's coefficient
