@@ -113,6 +113,29 @@ class ResReady:
 
 
 @dataclass
+class ResStall:
+    cycles: int
+    phase: int
+
+
+@dataclass
+class WaitLine:
+    line: int
+    average: int = None
+    timeout: int = 20000
+
+
+@dataclass
+class LineRate:
+    average: int = None
+
+
+@dataclass
+class HoldCheck:
+    average: int = None
+
+
+@dataclass
 class End:
     pass
 
@@ -410,6 +433,7 @@ class Model:
         self.quiet = 0
         self.drained = True
         self.ready = True
+        self.receiver = 0
 
     # Core state after rst_n
     def _reset_core(self):
@@ -430,6 +454,9 @@ class Model:
         self.singular_known = True
         self.undrained = 0
         self.frame_rejected = False
+        self.newest_pass = None
+        self.rate_check = None
+        self.hold_check = None
         self._set_rejected(0)
 
     # Command dispatch
@@ -442,8 +469,8 @@ class Model:
         handler = {
             Vector: self._vector, AhbWrite: self._ahb_write, AhbRead: self._ahb_read,
             Idle: self._idle, Drain: self._drain, CoreReset: self._core_reset,
-            AhbReset: self._ahb_reset, WaitReady: self._wait_ready, ResReady: lambda c: None,
-            End: self._end,
+            AhbReset: self._ahb_reset, WaitReady: self._wait_ready, ResReady: self._res_ready,
+            ResStall: self._res_stall, WaitLine: self._wait_line, LineRate: self._line_rate, HoldCheck: self._hold_check, End: self._end,
         }[type(command)]
         handler(command)
         if not isinstance(command, (CoreReset, AhbReset)):
@@ -571,6 +598,42 @@ class Model:
         self.ready = True
         self._settle_copy()
 
+    def _res_ready(self, command):
+        if self.rate_check is not None and command.mode != 0:
+            raise CaseError("res_ready pattern changed during a line rate check")
+        self.receiver = command.mode
+
+    def _res_stall(self, command):
+        if self.rate_check is not None:
+            raise CaseError("res_ready stalled during a line rate check")
+
+    # Timed checks of the bench
+    def _wait_line(self, command):
+        solving = self.solving
+        if self.newest_pass is None:
+            raise CaseError(f"wait for line {command.line} with no solver pass")
+        if solving is not None and solving.number == self.newest_pass and solving.next_line <= command.line:
+            raise CaseError(f"wait for line {command.line}, which the solver waits for itself")
+        command.average = self.newest_pass
+
+    def _line_rate(self, command):
+        if self.receiver != 0:
+            raise CaseError("line rate check without res_ready held high")
+        average = self.average
+        if average is not None and average.number is not None:
+            if self.solving is not None and self.solving.number == average.number:
+                raise CaseError("line rate check armed after its pass has started")
+            command.average = average.number
+        else:
+            command.average = self.next_number
+        self.rate_check = command.average
+
+    def _hold_check(self, command):
+        if self.newest_pass is None:
+            raise CaseError("hold check with no solver pass")
+        command.average = self.newest_pass
+        self.hold_check = command.average
+
     def _drain(self, command):
         if self.solving is not None and self.solving.next_line < LINES:
             raise CaseError(f"DRAIN while the solver waits for line {self.solving.next_line} of an open last frame")
@@ -635,6 +698,8 @@ class Model:
         self.held_rejected = 0
 
     def _end(self, command):
+        if self.rate_check is not None:
+            raise CaseError(f"case ends before every line of average {self.rate_check} has been solved")
         if self.solving is not None and self.solving.next_line < LINES:
             raise CaseError("case ends while the solver waits on an open last frame")
         # The bench reads REJECTED twice after the end
@@ -693,6 +758,11 @@ class Model:
             average.frames += 1
             if average.frames == average.n:
                 self.solving = Pass(average.number, average.one_ref)
+                self.newest_pass = average.number
+
+        # The bench's hold check knows of one older pass only
+        if self.hold_check is not None and average.number != (self.hold_check + 1) % AVERAGE_MODULUS:
+            raise CaseError(f"vector of average {average.number} after the hold check on {self.hold_check}")
 
         # Replace rule: the first write of a line in an average starts from the product
         lines = self.sums[average.number]
@@ -740,6 +810,8 @@ class Model:
             self.drained = False
             if record.singular:
                 self.singular = min(self.singular + 1, COUNTER_MAX)
+            if solving.number == self.rate_check and line == LINES - 1:
+                self.rate_check = None
             solving.next_line += 1
 
 

@@ -13,8 +13,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from frf_model import (  # noqa: E402
     AVERAGES, CTRL, ID, PROGRESS, REJECTED, REVISIONS, SEQ_ERRORS, SINGULAR, STATUS, LINES,
-    AhbRead, AhbReset, AhbWrite, CaseError, CoreReset, Drain, End, Idle, Model, ResReady,
-    ResultLine, Vector, WaitReady, conj_product, power, products, record_words,
+    AhbRead, AhbReset, AhbWrite, CaseError, CoreReset, Drain, End, HoldCheck, Idle, LineRate, Model,
+    ResReady, ResStall, ResultLine, Vector, WaitLine, WaitReady, conj_product, power, products,
+    record_words,
 )
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -162,6 +163,10 @@ def estimate(commands, produced, interval):
             time += 2 * command.length + 2
         elif isinstance(command, ResReady):
             mode = command.mode
+        elif isinstance(command, WaitLine):
+            time = max(time, done.get((command.average, command.line), time))
+        elif isinstance(command, ResStall):
+            time += command.cycles
         for record in produced[index]:
             if isinstance(record, ResultLine):
                 solver_free = max(solver_free, time + 12) + LINE_CYCLES[mode]
@@ -208,6 +213,15 @@ def encode(command):
         return 0x08 << 312 | bits(command.timeout, 32)
     if isinstance(command, ResReady):
         return 0x09 << 312 | bits(command.mode, 2) | bits(command.seed, 32) << 32
+    if isinstance(command, WaitLine):
+        return (0x0A << 312 | bits(command.line, 9) | bits(command.average, 24) << 24
+                | bits(command.timeout, 32) << 64)
+    if isinstance(command, LineRate):
+        return 0x0B << 312 | bits(command.average, 24) << 24
+    if isinstance(command, HoldCheck):
+        return 0x0C << 312 | bits(command.average, 24) << 24
+    if isinstance(command, ResStall):
+        return 0x0D << 312 | bits(command.cycles, 16) | bits(command.phase, 16) << 16
     if isinstance(command, End):
         return 0
     raise TypeError(command)
@@ -791,6 +805,29 @@ def case_rates():
     case.configure(2, False)
     for frame in range(4):
         case.frame(range(LINES), system.vector)
+    case.drain()
+    case.counters()
+
+    # A last frame of one vector leaves every line ready, so the solver alone sets the pace
+    case.configure(2, False)
+    case.add(LineRate())
+    case.frame(range(LINES), system.vector)
+    case.frame([0], system.vector)
+    case.drain()
+
+    # Every later average starts near the end of the pass before it, whose early lines were
+    # read long before. Each pass after the first is stalled until another phase of the
+    # interval, so that the passes resume at every phase up to the longest interval and
+    # end at several.
+    case.configure(1, False)
+    case.frame(range(LINES), system.vector)
+    for phase in range(-1, 11):
+        if phase >= 0:
+            case.add(WaitLine(200))
+            case.add(ResStall(100, phase))
+        case.add(WaitLine(385))
+        case.add(HoldCheck())
+        case.frame(sorted(rng.sample(range(LINES), rng.randint(100, 300))), system.vector)
     case.drain()
     case.counters()
     case.end()

@@ -8,8 +8,9 @@ import pytest
 
 from frf_model import (
     CROSS_PAIRS, CTRL, AVERAGES, SEQ_ERRORS, SINGULAR, PROGRESS, REJECTED, STATUS, AhbRead, AhbReset,
-    AhbWrite, CaseError, CoreReset, Drain, End, Idle, Model, ResultLine, Vector, WaitReady, conj_product,
-    cut, half_even, power, products, solve_line, LineSums,
+    AhbWrite, CaseError, CoreReset, Drain, End, HoldCheck, Idle, LineRate, Model, ResReady, ResStall,
+    ResultLine, Vector, WaitLine, WaitReady, conj_product, cut, half_even, power, products, solve_line,
+    LineSums,
 )
 
 QUIET = (0, 0)
@@ -545,3 +546,50 @@ def test_unsettled_reads_are_refused():
         run(start(1, False) + [CoreReset(20, sync=1, status_after=4, address=STATUS + 8)])
     # Nothing changes in the base revision, which reads zero at any time
     run(start(1, False) + frame(range(3), ovl=True) + [AhbRead(REJECTED)])
+
+
+# Line rate and hold checks of the bench
+
+def test_timed_checks_take_their_average():
+    rate = LineRate()
+    wait = WaitLine(385)
+    hold = HoldCheck()
+    commands = start(2, False) + [rate] + frame(range(400)) + frame([0]) + [Drain()]
+    commands += start(1, False) + frame(range(400)) + [wait, hold] + frame(range(100, 300, 7)) + [Drain(), End()]
+    run(commands)
+    assert (rate.average, wait.average, hold.average) == (0, 1, 1)
+
+
+def test_timed_checks_refuse_untimed_cases():
+    rated = start(2, False) + [LineRate()] + frame(range(400))
+    with pytest.raises(CaseError):
+        run(start(2, False) + [ResReady(1), LineRate()])
+    with pytest.raises(CaseError):
+        run(rated + [ResStall(100, 3)])
+    with pytest.raises(CaseError):
+        run(rated + [End()])
+    with pytest.raises(CaseError):
+        run(start(1, False) + frame(range(300), eof=False) + [WaitLine(385)])
+    with pytest.raises(CaseError):
+        run(start(1, False) + frame(range(400)) + [HoldCheck()] + frame(range(10)) + frame(range(10)))
+
+
+def test_wait_line_encoding():
+    from gen_cases import encode
+    word = encode(WaitLine(385, 0x123456, 20000))
+    assert word >> 312 == 0x0A
+    assert word & 0x1FF == 385
+    assert word >> 24 & 0xFFFFFF == 0x123456
+    assert word >> 64 & 0xFFFFFFFF == 20000
+    assert encode(LineRate(5)) == 0x0B << 312 | 5 << 24
+    assert encode(HoldCheck(6)) == 0x0C << 312 | 6 << 24
+    assert encode(ResStall(100, 10)) == 0x0D << 312 | 10 << 16 | 100
+
+
+def test_rates_case_stalls_a_pass_to_every_phase():
+    from gen_cases import case_rates
+    commands = case_rates().commands
+    stalls = [command.phase for command in commands if isinstance(command, ResStall)]
+    assert stalls == list(range(11))
+    assert sum(isinstance(command, LineRate) for command in commands) == 1
+    assert sum(isinstance(command, HoldCheck) for command in commands) == 12

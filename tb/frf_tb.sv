@@ -6,9 +6,11 @@ module frf_tb;
 
   localparam int LongestInterval = 11;
   localparam int CommandDepth = 1 << 16;
-  localparam int ExpectDepth = 1 << 18;
+  localparam int ExpectDepth = 1 << 19;
   localparam int RecordWords = 52;
   localparam int WordsPerLine = 16;
+  localparam int Lines = 400;
+  localparam int LineCycles = 16;
   localparam int CoreResetMinimum = 4;
   localparam int AhbResetMinimum = 2;
   localparam int SweepCycles = 512;
@@ -34,6 +36,10 @@ module frf_tb;
   localparam logic [7:0] OpAhbReset = 8'h07;
   localparam logic [7:0] OpWaitReady = 8'h08;
   localparam logic [7:0] OpResReady = 8'h09;
+  localparam logic [7:0] OpWaitLine = 8'h0a;
+  localparam logic [7:0] OpLineRate = 8'h0b;
+  localparam logic [7:0] OpHoldCheck = 8'h0c;
+  localparam logic [7:0] OpResStall = 8'h0d;
 
   localparam logic [7:0] RecordEnd = 8'h00;
   localparam logic [7:0] RecordLine = 8'h01;
@@ -161,6 +167,9 @@ module frf_tb;
   logic [1:0] ready_mode;
   logic [31:0] ready_random;
   logic [31:0] junk_random;
+  logic stalling;
+  int stall_cycles;
+  int stall_phase;
 
   // Throughput measurement
   int stretch_vectors;
@@ -179,6 +188,22 @@ module frf_tb;
   real replay_start_ns;
   real replay_end_ns;
   int vectors_taken;
+
+  // Line rate and hold checks
+  longint header_cycle [0:Lines-1];
+  int header_average [0:Lines-1];
+  logic rate_armed;
+  int rate_average;
+  int rate_next_line;
+  longint rate_first_cycle;
+  longint rate_last_cycle;
+  int rate_misses;
+  string rate_first_miss;
+  logic hold_armed;
+  int hold_average;
+  int vector_line;
+  longint vector_cycle;
+  logic vector_reported;
 
   // Failure report
   function automatic void fail(input string message);
@@ -268,6 +293,19 @@ module frf_tb;
       @(posedge clk);
       #(clk_drive);
       ready_random = next_random(ready_random);
+
+      // A stall ends in the cycle of the given phase of the interval counter
+      if (stalling) begin
+        if (stall_cycles > 0) begin
+          stall_cycles--;
+        end else if ((clk_cycle - last_ready_cycle) % longint'(interval) == longint'(stall_phase)) begin
+          stalling = 1'b0;
+        end
+      end
+      if (stalling) begin
+        res_ready = 1'b0;
+        continue;
+      end
       case (ready_mode)
         2'd0: res_ready = 1'b1;
         2'd1: res_ready = ready_random[15];
@@ -301,6 +339,9 @@ module frf_tb;
       since_release = 0;
       quiet_cycles = 0;
       seen_ready = 1'b0;
+      rate_armed = 1'b0;
+      hold_armed = 1'b0;
+      vector_cycle = -1;
       return;
     end
 
@@ -334,6 +375,7 @@ module frf_tb;
     end else begin
       quiet_cycles = 0;
     end
+    check_hold();
 
     // Result hold under backpressure
     if (held_valid) begin
@@ -348,8 +390,72 @@ module frf_tb;
     held_data = res_data;
     held_last = res_last;
 
+    if (rate_armed && rate_next_line > 0 && !res_ready) begin
+      fail($sformatf("line rate of average %0d: res_ready low after line %0d", rate_average, rate_next_line - 1));
+      rate_armed = 1'b0;
+    end
     if (res_valid && res_ready) begin
       take_word(res_data, res_last);
+    end
+  endtask
+
+  // A vector may be held only while the older pass has not read its line, and that read
+  // is long done once the line's header has been taken. bin_ready low at a phase 0 shows
+  // a hold decided interval - 1 cycles before, in the cycle after the vector came in.
+  task automatic check_hold();
+    if (bin_valid && bin_ready) begin
+      vector_line = int'(bin_line);
+      vector_cycle = clk_cycle;
+      vector_reported = 1'b0;
+      return;
+    end
+    if (!hold_armed || vector_cycle < 0 || vector_reported || bin_ready) begin
+      return;
+    end
+    if ((clk_cycle - vector_cycle) % longint'(interval) != 0 || vector_line >= Lines) begin
+      return;
+    end
+    if (header_average[vector_line] == hold_average && header_cycle[vector_line] <= clk_cycle - interval) begin
+      fail($sformatf("vector of line %0d held at a phase 0, %0d cycles after the header of line %0d of average %0d",
+                     vector_line, clk_cycle - header_cycle[vector_line], vector_line, hold_average));
+      vector_reported = 1'b1;
+    end
+  endtask
+
+  // Headers of the armed average, lines 0 to 399 in order and LineCycles apart
+  task automatic note_header(input int line, input int average);
+    header_cycle[line] = clk_cycle;
+    header_average[line] = average;
+    if (!rate_armed || average != rate_average) begin
+      return;
+    end
+    if (line != rate_next_line) begin
+      fail($sformatf("line rate of average %0d: header of line %0d where line %0d was due", average, line,
+                     rate_next_line));
+      rate_armed = 1'b0;
+      return;
+    end
+    if (line == 0) begin
+      rate_first_cycle = clk_cycle;
+    end else if (clk_cycle - rate_last_cycle != longint'(LineCycles)) begin
+      rate_misses++;
+      if (rate_misses == 1) begin
+        rate_first_miss = $sformatf("line %0d %0d cycles after line %0d", line, clk_cycle - rate_last_cycle,
+                                    line - 1);
+      end
+    end
+    rate_last_cycle = clk_cycle;
+    rate_next_line++;
+    if (rate_next_line < Lines) begin
+      return;
+    end
+
+    rate_armed = 1'b0;
+    $display("line rate of average %0d: headers of lines 0 to %0d in %0d cycles (%0d at %0d a line)", average,
+             Lines - 1, clk_cycle - rate_first_cycle, (Lines - 1) * LineCycles, LineCycles);
+    if (rate_misses != 0) begin
+      fail($sformatf("line rate of average %0d: %0d of %0d header gaps are not %0d cycles, the first is %s",
+                     average, rate_misses, Lines - 1, LineCycles, rate_first_miss));
     end
   endtask
 
@@ -384,6 +490,7 @@ module frf_tb;
         return;
       end
       check_header(data);
+      note_header(int'(expected[expect_index][8:0]), int'(expected[expect_index][47:24]));
     end
 
     line_words[word_count] = data;
@@ -823,6 +930,31 @@ module frf_tb;
     end
   endtask
 
+  task automatic res_stall(input int cycles, input int phase);
+    align_clk();
+    if (last_ready_cycle < 0) begin
+      abort("RES_STALL before bin_ready has shown the interval counter");
+    end
+    stall_cycles = cycles;
+    stall_phase = phase % interval;
+    stalling = 1'b1;
+    while (stalling) begin
+      next_clk();
+    end
+  endtask
+
+  task automatic wait_line(input int line, input int average, input longint timeout);
+    longint start;
+    align_clk();
+    start = clk_cycle;
+    while (header_average[line] != average) begin
+      if (clk_cycle - start > timeout) begin
+        abort($sformatf("WAIT_LINE: no header of line %0d of average %0d after %0d cycles", line, average, timeout));
+      end
+      next_clk();
+    end
+  endtask
+
   task automatic drain(input longint timeout);
     longint start;
     align_clk();
@@ -897,6 +1029,26 @@ module frf_tb;
           ready_mode = command[1:0];
           ready_random = command[63:32] == 32'd0 ? 32'h2545_f491 : command[63:32];
         end
+        OpWaitLine: begin
+          wait_line(int'(command[8:0]), int'(command[47:24]), longint'(command[95:64]));
+        end
+        OpLineRate: begin
+          if (ready_mode != 2'd0) begin
+            abort("line rate check with res_ready not held high");
+          end
+          rate_armed = 1'b1;
+          rate_average = int'(command[47:24]);
+          rate_next_line = 0;
+          rate_misses = 0;
+        end
+        OpHoldCheck: begin
+          hold_armed = 1'b1;
+          hold_average = int'(command[47:24]);
+          vector_cycle = -1;
+        end
+        OpResStall: begin
+          res_stall(int'(command[15:0]), int'(command[31:16]));
+        end
         default: begin
           abort($sformatf("cmds.hex command %0d has the unknown opcode %02h", index, command[319:312]));
         end
@@ -962,6 +1114,8 @@ module frf_tb;
         OpVector: max_cycles = max_cycles + longint'(command[287:272]) + longint'(24 * LongestInterval);
         OpAhbWrite, OpAhbRead: max_cycles = max_cycles + 16;
         OpIdle, OpDrain, OpWaitReady: max_cycles = max_cycles + longint'(command[31:0]) + longint'(DrainTail);
+        OpWaitLine: max_cycles = max_cycles + longint'(command[95:64]);
+        OpResStall: max_cycles = max_cycles + longint'(command[15:0]) + longint'(LongestInterval);
         OpCoreReset, OpAhbReset: begin
           max_cycles = max_cycles + 4 * longint'(command[15:0]) + longint'(SweepCycles) + longint'(SweepSlack);
         end
@@ -1021,6 +1175,9 @@ module frf_tb;
     release_cycle = 0;
     ready_mode = 2'd0;
     ready_random = 32'h2545_f491;
+    stalling = 1'b0;
+    stall_cycles = 0;
+    stall_phase = 0;
     junk_random = 32'h9e37_79b9;
     stretch_vectors = 0;
     stretch_mark_cycle = 0;
@@ -1038,6 +1195,22 @@ module frf_tb;
     replay_start_ns = 0.0;
     replay_end_ns = 0.0;
     vectors_taken = 0;
+    for (int line = 0; line < Lines; line++) begin
+      header_cycle[line] = -1;
+      header_average[line] = -1;
+    end
+    rate_armed = 1'b0;
+    rate_average = 0;
+    rate_next_line = 0;
+    rate_first_cycle = 0;
+    rate_last_cycle = 0;
+    rate_misses = 0;
+    rate_first_miss = "";
+    hold_armed = 1'b0;
+    hold_average = 0;
+    vector_line = 0;
+    vector_cycle = -1;
+    vector_reported = 1'b0;
 
     max_cycles = 100000;
     if (!$value$plusargs("case=%s", case_name)) begin
@@ -1077,6 +1250,9 @@ module frf_tb;
     close_stretch();
 
     // Everything expected must have arrived
+    if (rate_armed) begin
+      fail($sformatf("line rate of average %0d: no header of line %0d", rate_average, rate_next_line));
+    end
     if (!results_complete()) begin
       fail($sformatf("end of commands: %s not received (%0d words of it)", line_text(), word_count));
     end else if (expected[expect_index][63:56] != RecordEnd) begin
