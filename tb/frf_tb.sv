@@ -287,6 +287,32 @@ module frf_tb;
     end
   end
 
+  // Power-on reset: both asserted from the start, released after their minimum
+  // lengths. It has an initial block of its own, because Verilator's function
+  // splitting for coverage builds cut the main block inside this fork
+  // (undeclared __Vfork_1__sync in the generated C++).
+  logic power_on_done = 1'b0;
+
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    ahb_hresetn = 1'b0;
+    fork
+      begin
+        repeat (CoreResetMinimum) @(posedge clk);
+        #(clk_drive);
+        rst_n = 1'b1;
+        release_cycle = clk_cycle;
+      end
+      begin
+        repeat (AhbResetMinimum) @(posedge hclk);
+        #(AhbDrive);
+        ahb_hresetn = 1'b1;
+      end
+    join
+    power_on_done = 1'b1;
+  end
+
   // Receiver
   initial begin
     forever begin
@@ -1227,24 +1253,7 @@ module frf_tb;
     end
     load_case();
 
-    // Power-on reset: both asserted from the start, released after their minimum lengths
-    #1.0;
-    rst_n = 1'b0;
-    ahb_hresetn = 1'b0;
-    fork
-      begin
-        repeat (CoreResetMinimum) @(posedge clk);
-        #(clk_drive);
-        rst_n = 1'b1;
-        release_cycle = clk_cycle;
-      end
-      begin
-        repeat (AhbResetMinimum) @(posedge hclk);
-        #(AhbDrive);
-        ahb_hresetn = 1'b1;
-      end
-    join
-
+    wait (power_on_done);
     read_interval();
     run_commands();
     close_stretch();
