@@ -34,10 +34,10 @@ index 74fc3b3..81a1974 100644
    },
    "spec": "doc/plan.rst",
 diff --git a/tb/frf_tb.sv b/tb/frf_tb.sv
-index 84cfa95..f209bf3 100644
+index 6b95c6f..31bfc6d 100644
 --- a/tb/frf_tb.sv
 +++ b/tb/frf_tb.sv
-@@ -1290,9 +1290,14 @@ module frf_tb;
+@@ -1299,9 +1299,14 @@ module frf_tb;
    task automatic probe_registers();
      logic [31:0] control;
      logic [31:0] averages;
@@ -52,7 +52,7 @@ index 84cfa95..f209bf3 100644
  
      ahb_transfer(1'b1, AddressControl, ~control, value, 3'd0);
      ahb_transfer(1'b1, AddressAverages, ~averages, value, 3'd1);
-@@ -1313,8 +1318,8 @@ module frf_tb;
+@@ -1322,8 +1327,8 @@ module frf_tb;
        fail($sformatf("unlisted offset %03h reads %08h", AddressUnused, value));
      end
      ahb_transfer(1'b0, AddressRejected, 32'd0, value);
