@@ -671,7 +671,6 @@ TopMetal2 is left to the chip. The chip's TopMetal2 grid is taken to be horizont
 straps at a 75.6 um pitch, and static IR drop (3% per rail, 36 mV) is judged with
 feed points where they cross the block's TopMetal1 straps (signoff/frf_power.toml,
 written by ``make power-sources``). The sign-off run's ir check measures the drop
-at the workload's power. It passed in the sign-off run on run 27
-(runs/27_clock_coupling.rst), and the README's table gives the result of the latest
+at the workload's power, and the README's table gives its result for the latest
 layout.
 

@@ -344,6 +344,29 @@ mode func at the fast corner, as the route stage reads it).
      - 0; 2 antenna nets
      - 3,381 x 2,601
      - 95,542 logic
+   * - `28 <28_line_rate.rst>`_
+     - clean build: RTL of 60a48f8, flow of da1ecd8 to global route and of
+       deba1d7 after it (the same stage inputs)
+     - repair stage's last extraction after three rounds (flow SDC, both
+       corners)
+     - +0.198
+     - 0
+     - +0.088
+     - 0
+     - 0; no antenna net, no slew or capacitance pin
+     - 3,381 x 2,601
+     - 95,659 logic
+   * - `28, sign-off <28_line_rate.rst>`_
+     - the same database, sign-off run at 408007f
+     - whole sign-off run on the final database (func, slow corner; hold at
+       fast)
+     - +0.198
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0; one clock pin's slew at typical
+     - 3,381 x 2,601
+     - 95,659 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1

@@ -1,20 +1,20 @@
 name,figure,value
 frf,bench_bin_interval_cycles,11
-frf,bench_idle_end_ns,427258
-frf,bench_idle_start_ns,407232
+frf,bench_idle_end_ns,425380
+frf,bench_idle_start_ns,405354
 frf,bench_replay_end_ns,383774
 frf,bench_replay_start_ns,6253.2
-frf,cell_area_um2,2.09823e+06
+frf,cell_area_um2,2.09604e+06
 frf,core_area_um2,8.7778e+06
 frf,die_area_um2,8.91185e+06
 frf,die_aspect,1.29764
-frf,excepted_endpoints,2796
+frf,excepted_endpoints,2808
 frf,exceptions,12
-frf,hold_slack_ns,0.012219
+frf,hold_slack_ns,0.087492
 frf,max_delays_ns,49.5367
 frf,period_ns,9.5367
-frf,power_mw,99.8779
-frf,setup_slack_ns,0.16147
-frf,synth_cells,190908
-frf,timed_endpoints,86880
-frf,wire_length_um,7.7932e+06
+frf,power_mw,99.3894
+frf,setup_slack_ns,0.198177
+frf,synth_cells,191148
+frf,timed_endpoints,86893
+frf,wire_length_um,7.89883e+06
