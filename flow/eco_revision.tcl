@@ -115,6 +115,7 @@ set core [$block getCoreArea]
 set counts [dict create net 0 cell 0 connect 0 connect_port 0 remove 0 hold 0]
 set emptied {}
 set hold_pins {}
+set stitched 0
 set patch [open $patch_path]
 while {[gets $patch line] >= 0} {
   set fields [split $line " "]
@@ -156,6 +157,27 @@ while {[gets $patch line] >= 0} {
     }
     remove {
       set inst [frf_eco_inst [lindex $fields 1]]
+      # A removed scan flop's chain is closed around it: the next flop's
+      # scan input, or the scan_out port, takes the flop's own scan input
+      set scan_in [$inst findITerm SCD]
+      set out [$inst findITerm Q]
+      if {$scan_in ne "NULL" && $out ne "NULL" && [$scan_in getNet] ne "NULL" && [$out getNet] ne "NULL"} {
+        set from [$scan_in getNet]
+        foreach load [[$out getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "SCD"} {
+            $load disconnect
+            $load connect $from
+            incr stitched
+          }
+        }
+        foreach port [[$out getNet] getBTerms] {
+          if {[string match scan_out* [$port getName]]} {
+            $port disconnect
+            $port connect $from
+            incr stitched
+          }
+        }
+      }
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
           lappend emptied [$iterm getNet]
@@ -176,14 +198,70 @@ close $patch
 
 # Nets that lost their last pin
 set destroyed 0
+set kept {}
 foreach net [lsort -unique $emptied] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr destroyed
+  } else {
+    lappend kept [$net getName]
   }
 }
+
+# Cells left driving nothing once the patch moved their loads away, and the
+# cones behind them. Run 28's ECO 1 kept a tie cell and an o21ai on nets of
+# their own output pin alone, and the detailed route stopped on them
+# (DRT-0222), and a flop of u_output whose only load the patch removed.
+set dead 0
+set queue $kept
+while {[llength $queue] > 0} {
+  set next {}
+  foreach name [lsort -unique $queue] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![[lindex [$net getITerms] 0] isOutputSignal]} {
+      continue
+    }
+    set used 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]] > 0} {
+          set used 1
+        }
+      } else {
+        lappend inputs [$other getName]
+      }
+    }
+    if {$used} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    incr dead
+    foreach input [lsort -unique [concat $inputs [list $name]]] {
+      set other [$block findNet $input]
+      if {$other eq "NULL"} {
+        continue
+      }
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        odb::dbNet_destroy $other
+        incr destroyed
+      } else {
+        lappend next $input
+      }
+    }
+  }
+  set queue $next
+}
 global_connect
-frf_eco_step "patch applied: $counts, $destroyed empty nets removed"
+frf_eco_step "patch applied: $counts, $stitched scan loads moved round removed flops, $dead cells without a load and $destroyed empty nets removed"
 
 # Electrical repair on placement estimates. The old nets were repaired by
 # the base flow on estimates too, so this pass finds little beside the patch.
@@ -244,6 +322,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 frf_eco_step "new cells placed"
+
+# A cell pin alone on its net stops the detailed router (DRT-0222). Unused
+# input ports, alone on their nets in the base too, route as they are.
+set lone 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    utl::warn FLW 866 "net [$net getName] has one cell pin and no port"
+    incr lone
+  }
+}
+if {$lone > 0} {
+  utl::error FLW 867 "$lone nets with one cell pin and no port"
+}
 
 # FRF_ECO_NO_ROUTE stops here, so that the patched netlist can be proved
 # against the ECO netlist before an hour of routing

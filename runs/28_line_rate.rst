@@ -187,6 +187,17 @@ connections) was placed, and its setup repair took the new logic from -3.56 to
 -0.80 ns on placement estimates. The global route of its 1,946 changed nets
 took 18 s, and the detailed route then stopped at once with DRT-0222 (a pin
 that no guide visits) on ``u_solver.u_output.store_max2[0][10]$_DFFE_PP__9968/L_HI``
-and ``_272657_/Y``. The cause has not been traced; the database before that
-route is build/eco/eco1/flow/objects/.../5_1_eco_placed.odb. ECO 2 was not
-built, and no ECO revision was signed off.
+and ``_272657_/Y``. Both nets had only their driver left: the patch removes
+the flop ``u_solver.u_output.store_max2[0][10]``, and the tie cell on its
+RESET_B and the o21ai on its D then drove nothing. The flop was also in a scan
+chain, and its Q net kept the next flop's SCD without a driver.
+
+flow/eco_revision.tcl now closes a scan chain round each flop the patch
+removes (the next SCD or the scan_out port takes the removed flop's scan
+input), removes the cells left driving nothing and the cones behind them, and
+stops with FLW-867 on any net of a single cell pin before the global route.
+A run of the script up to placement (FRF_ECO_NO_ROUTE) on run 28's final
+database moved 1 scan load, removed 26 cells without a load, and found no net of a single cell pin
+after placement (setup -3.56 to -0.80 ns on estimates, as before).
+The revision has not been routed with it, ECO 2 was not built, and no ECO
+revision was signed off.
