@@ -20,7 +20,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/core_size.tcl flow/pins.tcl flow/tracks.t
 PLACE_INPUTS = flow/config.mk flow/scan.tcl flow/scan_stitch.tcl flow/place_check.tcl \
   flow/supply_check.tcl
 
-.PHONY: all synth constraints floorplan place cts grt route repair final handoff check place-report \
+.PHONY: all synth constraints floorplan place cts grt route repair clock_sinks final handoff check place-report \
   power-sources signoff clean eco1-netlist eco2-netlist eco1 eco2
 
 all: place
@@ -94,9 +94,31 @@ repair: route
 	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > build/flow/5_route_extract.log 2>&1 && \
 	    python3 flow/open_nets.py $(OBJECTS)/5_route_check.spef || { rm -f $(RESULTS)/5_route.odb; exit 1; }'
 
-final: repair $(FILL_RULES)
-	$(STAGE) final $(RESULTS)/6_final.gds repair -- $(FINAL_INPUTS) -- \
-	  $(ORFS) do-finish do-gds
+# Clock sinks on the repaired database (flow/clock_sinks.tcl): registers that
+# the tree hung on a branch net and that miss the clock slew target or arrive
+# before the skew window move to a leaf net below it. Written as the flow's
+# 6_1_fill.odb (no metal fill is drawn), once an extraction at the slow corner
+# finds no open net. $(1) is the flow folder, $(2) its results folder.
+CLOCK_SINKS_INPUTS = flow/back_end.mk flow/set_rc.tcl flow/clock_sinks.tcl flow/clock_sinks_report.tcl \
+  flow/route_procs.tcl flow/hold_clock_cells.tcl flow/extract.tcl flow/global_route.tcl flow/open_nets.py \
+  $(SRAM_LIBS) $(wildcard constraints/*.sdc)
+define clock_sinks
+	bash -c 'rm -f $(2)/6_1_fill.odb $(2)/6_1_fill.sdc && mkdir -p $(1)/objects/ihp-sg13g2/frf/base && \
+	  $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(1) run RUN_SCRIPT=$(CURDIR)/flow/clock_sinks.tcl RUN_LOG_NAME_STEM=5_4_clock_sinks && \
+	  cp $(2)/5_route.sdc $(2)/6_1_fill.sdc && \
+	  FRF_ODB=$(2)/6_1_fill.odb FRF_CORNER=slow FRF_SPEF=$(1)/objects/ihp-sg13g2/frf/base/6_1_fill_check.spef \
+	    $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(1)/6_1_fill_extract.log 2>&1 && \
+	  python3 flow/open_nets.py $(1)/objects/ihp-sg13g2/frf/base/6_1_fill_check.spef || { rm -f $(2)/6_1_fill.odb; exit 1; }'
+endef
+
+clock_sinks: repair
+	$(STAGE) clock_sinks $(RESULTS)/6_1_fill.odb repair -- $(CLOCK_SINKS_INPUTS) -- \
+	  $(call clock_sinks,build/flow,$(RESULTS))
+
+# Final report, netlist and GDS from 6_1_fill.odb
+final: clock_sinks $(FILL_RULES)
+	$(STAGE) final $(RESULTS)/6_final.gds clock_sinks -- $(FINAL_INPUTS) -- \
+	  $(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # Hand-off views: GDS, LEF, netlist, the mode constraints, and SPEF and
 # Liberty for each corner, every corner in an openroad session of its own
@@ -162,8 +184,10 @@ define eco_layout
 	    FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/5_route.odb FRF_CORNER=slow FRF_SPEF=$(ECO)/$(1)/5_route.spef \
 	      $(OPENROAD) -threads $(NUM_CORES) flow/extract.tcl > $(ECO)/$(1)/5_route_extract.log 2>&1 && \
 	    python3 flow/open_nets.py $(ECO)/$(1)/5_route.spef'
-	$(STAGE) $(1)-final $(ECO)/$(1)/$(ECO_RESULTS)/6_final.gds $(1)-route -- $(FINAL_INPUTS) -- \
-	  $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow do-finish do-gds
+	$(STAGE) $(1)-clock-sinks $(ECO)/$(1)/$(ECO_RESULTS)/6_1_fill.odb $(1)-route -- $(CLOCK_SINKS_INPUTS) -- \
+	  $(call clock_sinks,$(ECO)/$(1)/flow,$(ECO)/$(1)/$(ECO_RESULTS))
+	$(STAGE) $(1)-final $(ECO)/$(1)/$(ECO_RESULTS)/6_final.gds $(1)-clock-sinks -- $(FINAL_INPUTS) -- \
+	  $(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO)/$(1)/flow do-6_final.sdc do-6_report elapsed do-gds
 	$(STAGE) $(1)-handoff $(HANDOFF)/$(1)/frf.lef $(1)-final -- $(HANDOFF_INPUTS) -- \
 	  bash -c 'rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)/lib $(HANDOFF)/$(1)/spef $(HANDOFF)/$(1)/sdc && \
 	    for corner in slow typ fast; do FRF_ODB=$(ECO)/$(1)/$(ECO_RESULTS)/6_final.odb FRF_HANDOFF=$(HANDOFF)/$(1) \

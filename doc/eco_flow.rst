@@ -42,8 +42,13 @@ a change of the base rebuilds both ECOs and an unchanged revision is not built a
        repair stage (flow/route_repair.tcl) on its result, and a last slow
        extraction, which fails the stage if flow/open_nets.py finds an open net
      - 5_route.odb and 5_route.sdc of the revision's flow folder
+   * - eco1-clock-sinks
+     - The base's clock sink stage (flow/clock_sinks.tcl) on the revision's
+       5_route.odb, and a last slow extraction, which fails the stage if
+       flow/open_nets.py finds an open net
+     - 6_1_fill.odb and 6_1_fill.sdc of the revision's flow folder
    * - eco1-final
-     - The flow's final stage: fill, reports, GDS
+     - The flow's final stage: reports, netlist, GDS
      - 6_final.odb, 6_final.gds
    * - eco1-handoff
      - flow/handoff.tcl and flow/abstract.tcl, as for the base
@@ -132,6 +137,10 @@ of the revision's flow folder.
    script of its own (eco_route_round.tcl) routed the open nets and repaired
    antennas alone.
 #. Fill cells, and the database and SDC are written.
+#. The base's clock sink stage (flow/clock_sinks.tcl) gives a buffer of its
+   own to any clock pin over 142.5 ps of slew at the typical corner or more than
+   0.585 ns before its clock's latest sink at the slow corner, on an
+   extraction of the revision, and writes 6_1_fill.odb.
 
 The rule on the trunk was measured on run 14's final database, with a detailed
 route and no change (4 threads): with the rule on, the router read back 482

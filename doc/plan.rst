@@ -607,6 +607,28 @@ extraction finds none (three times at most). Fill cells follow, and an
 extraction of the result must find no open net before it becomes 5_route.odb.
 The ECO revisions run the same stage on their own routed database.
 
+A last stage before the final report, ``make clock_sinks`` (flow/clock_sinks.tcl),
+judges single clock pins on an extraction of the repaired database. The tree builder
+hangs some registers on a branch net beside the buffers of the level below, so that
+they miss one buffer delay, and a branch net can run some hundreds of microns. On run
+28's sign-off parasitics one such register's clock pin had a slew of 260.73 ps at the
+typical corner, against 150 ps, and the earliest sink of clk, one of four on branch
+nets, set the skew at 0.607 ns. The stage extracts the database at the typical and
+slow corners as sign-off does, and gives a sg13g2_buf_16 of its own, beside it, to
+each clock pin whose slew at the typical corner is over 142.5 ps (5% under the limit)
+or which arrives more than 0.585 ns before its clock's latest sink at the slow corner,
+as the clock tree stage does for a sink with a slow edge. The buffers are legalized
+around the other cells, which stay in place, and the changed nets are routed again in
+a session whose detailed router first read the unchanged database. A pin on a clock
+net that spans 400 um or more is left alone: routed again among the other nets, such a
+net came out far worse than in the route stage. With the slow-edge register taken off
+run 28's clklift_37_out (605 um), the sum of that net's resistances at the slow
+corner went from 1,109 to 1,605 ohm, and to 2,122 ohm with the tree's trunk rule, and the sinks of its leaves came 0.164 and
+0.338 ns later, past the insertion limit. That register therefore keeps its slow edge
+(README, open items). A second
+extraction reports the result. The ECO revisions run the stage too, after their
+repair stage.
+
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first
 address phase after the release, which a release synchronizer would miss. Every

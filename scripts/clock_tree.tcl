@@ -210,6 +210,11 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   set skew [expr {$latest - $earliest}]
   puts [format "  insertion delay %.3f to %.3f ns, limit %.3f ns" $earliest $latest $insertion_limit]
   puts [format "  skew %.3f ns (latest minus earliest sink arrival), limit %.3f ns" $skew $skew_limit]
+  puts "  earliest sinks:"
+  foreach item [lrange $arrivals 0 4] {
+    lassign $item arrival name
+    puts [format "    %.3f ns  %s (%d cells deep)" $arrival $name [dict get $depth $name]]
+  }
   puts "  latest sinks:"
   foreach item [lrange [lreverse $arrivals] 0 4] {
     lassign $item arrival name
