@@ -367,6 +367,18 @@ mode func at the fast corner, as the route stage reads it).
      - 0; one clock pin's slew at typical
      - 3,381 x 2,601
      - 95,659 logic
+   * - `29 <29_clock_sinks.rst>`_
+     - 0f1eceb
+     - clock sink stage on run 28's repaired database (five sinks given a
+       buffer of their own), final stage and whole sign-off run (func, slow
+       corner; hold at fast)
+     - +0.198
+     - 0
+     - +0.087 (fast)
+     - 0
+     - 0; one clock pin's slew at typical
+     - 3,381 x 2,601
+     - 95,659 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
