@@ -95,9 +95,8 @@ it. Bench runs are named by their case (for example
        leaves little of the 2.7 ns insertion budget with default clock wiring.
      - Metal4/Metal5 trunk with double width and spacing, coarse gates beside the
        root, each SRAM on its slice's branch.
-     - scripts/clock_tree.tcl on the CTS and final databases. Open: missed on
-       the extracted final database of the layout that the README's table names
-       (figures in that table)
+     - scripts/clock_tree.tcl on the CTS and final databases, met on the
+       layout that the README's table names (figures in that table)
    * - R12
      - medium
      - The platform's 40 um macro halo does not fit the gaps beside a 500 um west
@@ -152,8 +151,8 @@ it. Bench runs are named by their case (for example
      - scripts/clock_tree.tcl on the CTS and final databases. The CTS stage trims
        the tree builder's delay chains and lifts early branches
        (flow/clock_balance.tcl), and the clk pin drives the coarse gates
-       directly. Open: missed on the extracted final database of the layout
-       that the README's table names (figures in that table)
+       directly. Met on the layout that the README's table names (figures in
+       that table)
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
