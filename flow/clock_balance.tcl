@@ -234,6 +234,121 @@ if {$root_gates != 3 || [frf_gates_below $root_net] != 3} {
 }
 estimate_parasitics -placement
 
+# Sinks on branch nets. The tree builder hangs some registers (and at times
+# an SRAM clock pin) on a branch net, beside the buffers of the level below:
+# a net that drives a buffer, inverter or gate with more than one sink
+# beneath it. Such a sink sees the branch's long wire and its edge: run 29
+# had its earliest sinks there and, once a lift buffer took the branch over,
+# a clock pin 110 ps over the slew limit at the typical corner
+# (runs/29_clock_sinks.rst). Each group of up to 8 such sinks within 100 um
+# of each other gets a leaf buffer of the tree's leaf master at the group's
+# centre, so that every sink hangs on a leaf net. The balance below reads
+# the arrivals with these buffers in place.
+proc frf_branch_load {iterm} {
+  set inst [$iterm getInst]
+  if {![frf_clock_cell $inst]} {
+    return 0
+  }
+  set output [frf_output $inst]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set count 0
+  set pending [list [$output getNet]]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [frf_loads $current] {
+      set below [$load getInst]
+      if {![frf_clock_cell $below]} {
+        if {[incr count] > 1} {
+          return 1
+        }
+      } elseif {[frf_output $below] ne "NULL" && [[frf_output $below] getNet] ne "NULL"} {
+        lappend pending [[frf_output $below] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+# Sinks on branch nets of clk and hclk: {net sinks} for each such net
+proc frf_branch_sinks {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach {net_name place} [frf_clock_nets] {
+    set net [$block findNet $net_name]
+    set sinks {}
+    set branch 0
+    foreach iterm [frf_loads $net] {
+      if {![frf_clock_cell [$iterm getInst]]} {
+        lappend sinks $iterm
+      } elseif {[frf_branch_load $iterm]} {
+        set branch 1
+      }
+    }
+    if {$branch && [llength $sinks]} {
+      lappend found [list $net $sinks]
+    }
+  }
+  return $found
+}
+
+proc frf_leaf_buffer {net loads name master} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set leaf [odb::dbNet_create $block "${name}_out"]
+  $leaf setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+}
+
+set ::frf_leaf_buffers 0
+proc frf_mend_branch_sinks {when} {
+  set branch_nets 0
+  set branch_sinks 0
+  set first $::frf_leaf_buffers
+  foreach entry [frf_branch_sinks] {
+    lassign $entry net sinks
+    incr branch_nets
+    incr branch_sinks [llength $sinks]
+    set rest $sinks
+    while {[llength $rest]} {
+      lassign [[lindex $rest 0] getAvgXY] found seed_x seed_y
+      set near [lsort -integer -index 0 [lmap iterm $rest {
+        lassign [$iterm getAvgXY] found x y
+        list [expr {abs($x - $seed_x) + abs($y - $seed_y)}] $iterm
+      }]]
+      set group {}
+      set left {}
+      foreach item $near {
+        lassign $item distance iterm
+        if {[llength $group] < 8 && $distance <= [ord::microns_to_dbu 100]} {
+          lappend group $iterm
+        } else {
+          lappend left $iterm
+        }
+      }
+      frf_leaf_buffer $net $group "clkleaf_[incr ::frf_leaf_buffers]" sg13g2_buf_16
+      set rest $left
+    }
+  }
+  utl::info FLW 799 "$when: $branch_sinks sinks on $branch_nets branch nets moved to [expr {$::frf_leaf_buffers - $first}] leaf buffers"
+}
+frf_mend_branch_sinks "After the tree"
+estimate_parasitics -placement
+
 # Balance. The tree builder matched its branches with delay chains from
 # its own wire estimate, and on extracted arrivals the branches came out up
 # to 0.6 ns later than needed (runs/11_eco.rst). Each chain keeps only the
@@ -294,6 +409,8 @@ foreach entry $chains {
 foreach inst $removals {
   frf_remove_buffer $inst
 }
+# A chain removed whole hands its sinks to the net above it
+frf_mend_branch_sinks "After the trim"
 
 # Sink arrivals of clk after the trim
 proc frf_sink_arrivals {} {
@@ -446,6 +563,13 @@ foreach {net_name place} [frf_clock_nets] {
   $copy setPlacementStatus PLACED
   utl::info FLW 786 "$net_name: [llength $far] of [llength $loads] loads to [$copy getName]"
 }
+
+set left [frf_branch_sinks]
+set count 0
+foreach entry $left {
+  incr count [llength [lindex $entry 1]]
+}
+utl::info FLW 800 "$count sinks left on [llength $left] branch nets after the balance"
 
 set arrivals [frf_sink_arrivals]
 utl::info FLW 789 [format "Clock sinks after the balance: %.3f to %.3f ns" \

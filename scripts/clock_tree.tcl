@@ -1,4 +1,5 @@
-# Insertion delay and skew of every clock, mode func at the slow corner, once the tree is built
+# Insertion delay and skew of every clock, mode func at the slow corner, once the tree is built,
+# and the sinks that hang on a branch net of the tree instead of a leaf net
 #   FRF_ODB=build/.../4_cts.odb [FRF_SPEF=...] openroad -exit -no_splash -no_init scripts/clock_tree.tcl
 set failed 0
 
@@ -138,6 +139,50 @@ proc net_origin {net} {
   return $origin
 }
 
+# Sinks below a net: clock pins reached through buffers, inverters and clock
+# gates. A net is a branch net when it drives such a cell with more than one
+# sink below it; a sink belongs on a leaf net, below the branch's buffers.
+set sinks_below_net {}
+proc sinks_below {net} {
+  global sinks_below_net
+  set name [$net getName]
+  if {[dict exists $sinks_below_net $name]} {
+    return [dict get $sinks_below_net $name]
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [clock_input [$iterm getInst]] kind input
+    if {$kind eq ""} {
+      incr count
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        incr count [sinks_below [$output getNet]]
+      }
+    }
+  }
+  dict set sinks_below_net $name $count
+  return $count
+}
+
+proc branch_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lindex [clock_input [$iterm getInst]] 0] eq ""} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [sinks_below [$output getNet]] > 1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Sinks: register clock pins and SRAM clock pins (A_CLK). Clock gates are not
 # registers, and the gates' outputs lead on to their own sinks.
 set macro_count 0
@@ -252,12 +297,28 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
     }
   }
 
+  # Sinks on branch nets
+  set on_branch {}
+  foreach pin $rising {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [branch_net $net]} {
+      lappend on_branch "[get_full_name $pin] on [$net getName]"
+    }
+  }
+  puts "  [llength $on_branch] sinks on branch nets (nets that also drive a buffer, inverter or gate with more than one sink below)"
+  foreach item [lrange $on_branch 0 4] {
+    puts "    $item"
+  }
+
   # Verdicts on the specification's targets
   set ok [expr {$latest <= $insertion_limit}]
   puts [format "%s %s insertion delay %.3f ns, limit %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $clock $latest $insertion_limit]
   set failed [expr {$failed || !$ok}]
   set ok [expr {$skew <= $skew_limit}]
   puts [format "%s %s skew %.3f ns, limit %.3f ns" [expr {$ok ? "PASS" : "FAIL"}] $clock $skew $skew_limit]
+  set failed [expr {$failed || !$ok}]
+  set ok [expr {[llength $on_branch] == 0}]
+  puts [format "%s %s sinks on branch nets: %d" [expr {$ok ? "PASS" : "FAIL"}] $clock [llength $on_branch]]
   set failed [expr {$failed || !$ok}]
 }
 
