@@ -196,10 +196,72 @@ proc frf_repair {} {
   }
   if {[dict get $::frf_found setup]} {
     repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup,swap,buffer,clone,split"
+    frf_remove_chains
   }
   if {[dict get $::frf_found hold]} {
     repair_timing -hold -hold_margin 0.1
   }
+}
+
+# Chains of rebuffer cells. The setup repair's buffer move can string a run
+# of rebuffer* buffers on one path, each driving only the next: in ECO 1 on
+# run 29's base, round 1 left 46 sg13g2_buf_1 within 30 um between
+# u_lanes.g_lane[1].u_lane.prod_ii[2] and prod[24], and round 2's extraction
+# read -0.392 ns of setup on that path. On that round's database with the
+# round's extraction, removing the chain took the worst setup slack to
+# -0.012 ns, on another path. Every run of 4 or more rebuffer buffers, each
+# driving only the next, is removed after the setup repair; the next round's
+# extraction judges the path again. remove_buffers is given the names: with
+# no argument it would take out every buffer, the clock tree's too.
+proc frf_remove_chains {} {
+  set block [ord::get_db_block]
+  set next {}
+  set has_previous {}
+  foreach inst [$block getInsts] {
+    if {![frf_rebuffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [frf_rebuffer [lindex $loads 0]]} {
+      dict set next [$inst getName] [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  set chains 0
+  dict for {name following} $next {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set chain [list $name]
+    set current $name
+    while {[dict exists $next $current]} {
+      set current [dict get $next $current]
+      lappend chain $current
+    }
+    if {[llength $chain] >= 4} {
+      incr chains
+      utl::info FLW 890 "round $::frf_round: chain of [llength $chain] buffers from [lindex $chain 0] to [lindex $chain end]"
+      lappend names {*}$chain
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  utl::info FLW 891 "round $::frf_round: $chains chains of 4 or more rebuffer cells removed, [llength $names] buffers"
+}
+
+proc frf_rebuffer {inst} {
+  return [expr {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
 
 # Pins over their slew or capacitance limit on the extracted parasitics
