@@ -2,28 +2,26 @@
 # openroad session of its own. Reads 5_route.odb and writes 6_1_fill.odb,
 # which the final stage reports and streams out.
 #
-# Run 28's sign-off parasitics had two clock misses at single registers:
-# - u_solver.u_reference.u_det.pair[0][84] hung on clklift_37_out, a branch
-#   net of 0.245 pF that spans 606 um from its buffer to three leaf buffers;
-#   its clock pin's slew was 260.73 ps at the typical corner, against the
-#   specification's 150 ps;
-# - the earliest sink of clk, at 2.019 ns at the slow corner, was 0.607 ns
-#   before the latest, against the skew limit of 0.6 ns; it and the next three
-#   (2.028 to 2.035 ns) hung on branch nets beside the buffers of the level
-#   below, which they therefore missed.
-# Each such pin gets a buffer of its own beside it, as the clock tree stage
-# gives one to a sink with a slow edge (flow/clock_balance.tcl): the buffer
-# takes the net's wire, and the register gets a short one and one buffer
-# delay more. The pins are read on an extraction of this database, at the
-# typical and slow corners as sign-off reads them: those whose slew at the
-# typical corner is over 142.5 ps (the limit less 5%; the stage's extraction
-# and report read 260.73 ps at the pin above, as sign-off did, and the final
-# stage routes nothing), and those that arrive more than 0.585 ns before
-# their clock's latest sink at the slow corner (the skew limit less 15 ps).
-# A pin on a net of 400 um or more is left alone (see below), which leaves
-# pair[0][84] as it was. The new buffers are legalized around the other
-# cells, which stay where they are, the changed nets are routed again, and
-# the result is extracted once more and its slew and skew reported.
+# Single clock pins that miss on an extraction of the routed database get a
+# buffer of its own beside them: those whose slew at the typical corner is
+# over 142.5 ps (the specification's 150 ps less 5%) and those that arrive
+# more than 0.585 ns before their clock's latest sink at the slow corner (the
+# skew limit less 15 ps). The buffer takes the net's wire, and the register
+# gets a short one and one buffer delay more. The pins are read on
+# extractions at the typical and slow corners, as sign-off reads them. A pin
+# on a net of 400 um or more is left alone (see below).
+#
+# The stage also takes the last misses that the repair stage's bounded rounds
+# left on their final extraction: a net over the antenna rule gets diodes,
+# and a driver over its capacitance or slew limit at the slow corner gets a
+# sg13g2_buf_4 beside it that takes over its loads. Run 30's repair stage
+# left one of each: net61320 (Metal3 ratio 599 against 200) and
+# u_banks.g_bank[8].u_bank.rdata[25]'s Q (0.3055 pF against 0.3 pF, on a path
+# with 4.4 ns of setup slack).
+#
+# The new cells are legalized around the other cells, which stay where they
+# are, the changed nets are routed again, and the result is extracted once
+# more and its clock slew and skew reported.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
@@ -68,8 +66,20 @@ proc frf_sink_figures {label} {
     set report $::env(OBJECTS_DIR)/5_4_clock_sinks_${label}_$corner.txt
     frf_run $::env(FRF_FLOW)/extract.tcl $::env(LOG_DIR)/5_4_clock_sinks_${label}_${corner}_extract.log \
       [list FRF_ODB $odb FRF_CORNER $corner FRF_SPEF $spef]
+    set electrical $::env(OBJECTS_DIR)/5_4_clock_sinks_${label}_${corner}_electrical.txt
     frf_run $::env(FRF_FLOW)/clock_sinks_report.tcl $::env(LOG_DIR)/5_4_clock_sinks_${label}_$corner.log \
-      [list FRF_ODB $odb FRF_CORNER $corner FRF_SPEF $spef FRF_REPORT $report]
+      [list FRF_ODB $odb FRF_CORNER $corner FRF_SPEF $spef FRF_REPORT $report FRF_ELECTRICAL $electrical]
+    if {$corner eq "slow"} {
+      set channel [open $electrical]
+      set ::frf_electrical [lmap line [split [string trim [read $channel]] "\n"] {
+        if {$line eq ""} continue
+        set line
+      }]
+      close $channel
+      foreach line $::frf_electrical {
+        utl::info FLW 884 "$label: [lindex $line 1] over its [lindex $line 0] limit at slow, [lindex $line 3] against [lindex $line 2]"
+      }
+    }
     set channel [open $report]
     set lines [split [string trim [read $channel]] "\n"]
     close $channel
@@ -171,9 +181,62 @@ set misses [frf_sink_misses before $figures]
 
 # The session's detailed router reads the routed database before any change
 # (flow/route_repair.tcl explains why)
+set electrical_before $::frf_electrical
+set antenna_before [check_antennas]
+utl::info FLW 885 "before: [llength $electrical_before] pins over a capacitance or slew limit at slow, antenna check $antenna_before"
 frf_hold_diode_names
-if {[dict size $misses]} {
+if {[dict size $misses] || [llength $electrical_before] || $antenna_before} {
   frf_detailed_route {*}$route_args
+}
+
+# Last misses of the repair stage. The cells that take them join the
+# clock buffers in the legalization and routing below.
+set fixes {}
+set touched {}
+if {$antenna_before} {
+  # The global router's data for repair_antennas; it routes no net that keeps
+  # its detailed wires
+  global_route -allow_congestion
+  set diodes [frf_antennas clock_sinks 0]
+  foreach diode $diodes {
+    lappend fixes $diode
+    foreach iterm [$diode getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+set index 0
+foreach line $electrical_before {
+  lassign $line kind pin limit value
+  set iterm [frf_find_iterm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    utl::error FLW 886 "$pin, over its $kind limit, is not a driver pin in the database"
+  }
+  set net [$iterm getNet]
+  set driver [$iterm getInst]
+  set name frf_drive_[incr index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend fixes $buffer
+  dict set touched [$net getName] $net
+  utl::info FLW 887 "$pin ($kind $value against $limit): $name takes its loads"
 }
 
 # Each pin gets a buffer of its own beside it, fed from its present net,
@@ -186,7 +249,6 @@ if {[dict size $misses]} {
 # limit. Such a pin is reported and left alone.
 set added {}
 set sinks {}
-set touched {}
 set index 0
 dict for {pin reason} $misses {
   set iterm [frf_find_iterm $pin]
@@ -217,11 +279,16 @@ dict for {pin reason} $misses {
 }
 if {[llength $added] == 0} {
   utl::info FLW 879 "no clock pin moved"
-} else {
-  # The new buffers are legalized around the other cells, which stay put
+}
+if {[llength $added] + [llength $fixes] > 0} {
+  # The new cells are legalized around the other cells, which stay put
+  set new_cells [dict keys $sinks]
+  foreach inst $fixes {
+    lappend new_cells [$inst getName]
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $sinks [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getName] ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -243,7 +310,7 @@ if {[llength $added] == 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 881 "[llength $added] clock buffers added, [dict size $touched] nets routed again"
+  utl::info FLW 881 "[llength $added] clock buffers and [llength $fixes] cells for the last misses added, [dict size $touched] nets routed again"
   global_route -allow_congestion -congestion_iterations 10
   frf_space_unrouted
   frf_detailed_route {*}$route_args
@@ -251,6 +318,9 @@ if {[llength $added] == 0} {
   set left [frf_sink_misses after $figures]
   dict for {pin reason} $left {
     utl::warn FLW 882 "after the buffers: $pin, $reason"
+  }
+  foreach line $::frf_electrical {
+    utl::warn FLW 888 "after the changes: [lindex $line 1] over its [lindex $line 0] limit at slow, [lindex $line 3] against [lindex $line 2]"
   }
 }
 frf_settle_diode_names clock_sinks

@@ -4,7 +4,9 @@
 #   FRF_ODB=... FRF_SPEF=... FRF_CORNER=slow|typ|fast FRF_REPORT=... \
 #     openroad -exit -no_splash -no_init flow/clock_sinks_report.tcl
 # Writes one line a pin: clock, pin, late rising arrival (ns), and the larger
-# of the rising and falling slews (ns).
+# of the rising and falling slews (ns). With FRF_ELECTRICAL set, it also
+# writes there one line for each pin over its Liberty capacitance or slew
+# limit: kind (capacitance or slew), pin, limit and value.
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p20V_25C}
@@ -42,3 +44,28 @@ if {$count == 0} {
   exit 1
 }
 puts "$count register clock pins at the $::env(FRF_CORNER) corner written to $::env(FRF_REPORT)"
+
+# Pins over their capacitance or slew limit, read from the violator reports.
+# Each pin line is parsed, and the count must equal the timer's own count.
+if {[info exists ::env(FRF_ELECTRICAL)]} {
+  set channel [open $::env(FRF_ELECTRICAL) w]
+  foreach {kind option expected} [list capacitance -max_capacitance [sta::max_capacitance_violation_count] \
+                                       slew -max_slew [sta::max_slew_violation_count]] {
+    set found 0
+    if {$expected > 0} {
+      with_output_to_variable text [list report_check_types $option -violators -digits 4]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+          puts $channel [list $kind $pin $limit $value]
+          incr found
+        }
+      }
+    }
+    if {$found != $expected} {
+      puts "ERROR $found $kind violators parsed, the timer counts $expected"
+      exit 1
+    }
+    puts "$found pins over their $kind limit at the $::env(FRF_CORNER) corner"
+  }
+  close $channel
+}
