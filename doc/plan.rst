@@ -542,6 +542,15 @@ Metal5. Insertion delay (at most 2.7 ns at the slow corner at every sink, A_CLK
 included) and skew (at most 0.6 ns) are measured on every sink by
 scripts/clock_tree.tcl.
 
+The tree builder hangs some sinks on a branch net, beside the buffers of the level
+below, where they see the branch's long wire and its slow edge. Before it balances
+anything, the clock tree stage moves every sink off a branch net (a net that also
+drives a buffer, inverter or clock gate with more than one sink below it): each group
+of up to 8 such sinks within 100 um of each other gets a sg13g2_buf_16 at the group's
+centre, on a leaf net of its own. It does so again after the chain trim below, since a
+chain removed whole hands its sinks to the net above it. scripts/clock_tree.tcl fails
+on any sink left on a branch net.
+
 The tree builder matches its branches with chains of delay buffers, sized from its
 own wire estimate, and on the routed block every branch came out five or more
 buffers later than it needed to be (2.33 to 3.18 ns, run 10). The clock tree stage
@@ -552,9 +561,9 @@ chain the latest sink arrived at 2.63 ns by that estimate with the root buffers 
 place, and at 2.47 ns without them. Taken from the root down,
 each chain keeps only as many buffers as leave every sink below it under that arrival
 plus 0.03 ns. A branch whose sinks all come more than 0.35 ns ahead of that target
-then gets one or more buffers where it leaves the tree, and a flop that the builder
-hung straight on a branch buffer gets a buffer of its own, as does a sink with an
-edge slower than 0.2 ns. Clock buffers that drive more than 8 loads get a second
+then gets one or more buffers where it leaves the tree, and an early sink on a leaf
+net whose other sinks cannot wait a whole buffer gets a buffer of its own, as does a
+sink with an edge slower than 0.2 ns. Clock buffers that drive more than 8 loads get a second
 driver. The 0.25 ns left below the skew limit covers the estimate, which stood
 within -0.15 and +0.13 ns of run 10's extraction for 98% of the sinks, and the
 narrower window keeps the bank slices nearer their planned 0.25 ns. Balancing the
@@ -581,7 +590,10 @@ their antenna diodes, which sign-off sets aside. repair_timing follows with
 0.2 ns on setup and 0.1 ns on hold. The
 setup repair may add buffers but not remove them: removing one from a long net
 leaves its driver on a load that the estimate puts at a third of the extracted
-one (runs/21_repair_stage.rst). New and resized cells are legalized around the
+one (runs/21_repair_stage.rst). A run of four or more rebuffer cells that the
+setup repair strings on one path, each driving only the next, is removed by name
+after it, and the next round's extraction judges that path again: such a chain of
+46 buf_1 cost an ECO round 0.38 ns (runs/30_branch_sinks.rst). New and resized cells are legalized around the
 others, which stay where they are, and repair and legalization run twice, since
 the legalization can put a new buffer well away from where the repair meant it.
 The session begins with a detailed route of the unchanged database, so that the
@@ -608,26 +620,21 @@ extraction of the result must find no open net before it becomes 5_route.odb.
 The ECO revisions run the same stage on their own routed database.
 
 A last stage before the final report, ``make clock_sinks`` (flow/clock_sinks.tcl),
-judges single clock pins on an extraction of the repaired database. The tree builder
-hangs some registers on a branch net beside the buffers of the level below, so that
-they miss one buffer delay, and a branch net can run some hundreds of microns. On run
-28's sign-off parasitics one such register's clock pin had a slew of 260.73 ps at the
-typical corner, against 150 ps, and the earliest sink of clk, one of four on branch
-nets, set the skew at 0.607 ns. The stage extracts the database at the typical and
-slow corners as sign-off does, and gives a sg13g2_buf_16 of its own, beside it, to
-each clock pin whose slew at the typical corner is over 142.5 ps (5% under the limit)
-or which arrives more than 0.585 ns before its clock's latest sink at the slow corner,
-as the clock tree stage does for a sink with a slow edge. The buffers are legalized
-around the other cells, which stay in place, and the changed nets are routed again in
-a session whose detailed router first read the unchanged database. A pin on a clock
-net that spans 400 um or more is left alone: routed again among the other nets, such a
-net came out far worse than in the route stage. With the slow-edge register taken off
-run 28's clklift_37_out (605 um), the sum of that net's resistances at the slow
-corner went from 1,109 to 1,605 ohm, and to 2,122 ohm with the tree's trunk rule, and the sinks of its leaves came 0.164 and
-0.338 ns later, past the insertion limit. That register therefore keeps its slow edge
-(README, open items). A second
-extraction reports the result. The ECO revisions run the stage too, after their
-repair stage.
+judges single clock pins on an extraction of the repaired database at the typical
+and slow corners, as sign-off extracts it. It gives a sg13g2_buf_16 of its own,
+beside it, to each clock pin whose slew at the typical corner is over 142.5 ps (5%
+under the limit) or which arrives more than 0.585 ns before its clock's latest sink
+at the slow corner. The buffers are legalized around the other cells, which stay in
+place, and the changed nets are routed again in a session whose detailed router first
+read the unchanged database. A pin on a clock net that spans 400 um or more is left
+alone: such a net, routed again among the other nets after the detailed route, came
+out with up to 1.9 times its resistance, and the sinks of its leaves 0.16 to 0.34 ns
+later (runs/29_clock_sinks.rst). The stage also takes what the repair stage's
+bounded rounds leave on their last extraction: a net over the antenna rule gets
+diodes, and a driver over its capacitance or slew limit at the slow corner gets a
+sg13g2_buf_4 beside it that takes its loads; these cells are legalized and routed
+with the clock buffers. A second extraction reports the result. The ECO revisions
+run the stage too, after their repair stage.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

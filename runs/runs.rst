@@ -379,6 +379,18 @@ mode func at the fast corner, as the route stage reads it).
      - 0; one clock pin's slew at typical
      - 3,381 x 2,601
      - 95,659 logic
+   * - `30 <30_branch_sinks.rst>`_
+     - 4223c85
+     - clock tree stage with every sink off its branch nets, laid out again
+       from the tree on (run 28's placement), whole sign-off run (func, slow
+       corner; hold at fast)
+     - +0.200
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0; clock-pin slew 60.2 ps at typical
+     - 3,381 x 2,601
+     - 95,659 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1

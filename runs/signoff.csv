@@ -4,17 +4,17 @@ frf,bench_idle_end_ns,425380
 frf,bench_idle_start_ns,405354
 frf,bench_replay_end_ns,383774
 frf,bench_replay_start_ns,6253.2
-frf,cell_area_um2,2.09627e+06
+frf,cell_area_um2,2.09211e+06
 frf,core_area_um2,8.7778e+06
 frf,die_area_um2,8.91185e+06
 frf,die_aspect,1.29764
-frf,excepted_endpoints,2808
+frf,excepted_endpoints,2816
 frf,exceptions,12
-frf,hold_slack_ns,0.087492
+frf,hold_slack_ns,0.031719
 frf,max_delays_ns,49.5367
 frf,period_ns,9.5367
-frf,power_mw,99.4199
-frf,setup_slack_ns,0.198192
+frf,power_mw,99.72
+frf,setup_slack_ns,0.200088
 frf,synth_cells,191148
-frf,timed_endpoints,86893
-frf,wire_length_um,7.89894e+06
+frf,timed_endpoints,86897
+frf,wire_length_um,7.8774e+06
