@@ -110,7 +110,14 @@ The clocks check failed only on its three pending rows, under which nothing
 failed any more: the worst clock pin slew is 60.207 ps at the typical corner
 in every mode (u_solver.u_intake.g_buffer[0].g_term[9].upper[23], 0 of
 13,697 pins over 150 ps), against run 29's 260.73 ps. The rows were removed.
-Setup +0.200 ns (func, slow), hold +0.032 ns (fast), +0.108 ns (typical),
+A second sign-off run with the empty pending list, on the same database,
+ended::
+
+    SIGNOFF PASS frf: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+with the same figures (runs/signoff.csv unchanged). The hand-off SDC script
+read the first run's reports. Setup +0.200 ns (func, slow), hold +0.032 ns (fast), +0.108 ns (typical),
 +0.239 ns (slow); no slew, capacitance or fanout pin over; no antenna net;
 router and DRC clean; IR drop 0.114% (1.37 mV); power 99.72 mW on the
 workload; 134,830 placed cells; port skew 0.154 ns.
@@ -143,3 +150,32 @@ Project scripts
 
 Layout picture: runs/images/final_30.png (scripts/layout_picture.sh on the
 final database).
+
+ECO 1
+-----
+
+``make signoff`` went on to ECO 1 on this base. flow/eco_revision.tcl
+applied the patch (1,149 cells added, 656 removed, 159 pins checked for hold
+with no delay cell; one scan load moved round a removed flop; 26 cells
+without a load removed) and routed 1,909 nets again. Its repair stage read
+setup -0.546 ns, hold +0.032 ns, one capacitance pin and 22 antenna nets on
+round 1's extraction, +0.218 ns and 2 antenna nets on round 2's, and no miss
+on round 3's; no rebuffer chain was found. The clock sink stage found clk
+at 2.084 to 2.643 ns (skew 0.559 ns) and a worst clock pin slew of 61.7 ps,
+and moved nothing. The project's scripts pass on it: latency (15 cycles),
+four-state (12,993 checks), scan shift, clock tree (2.084 to 2.643 ns, no
+sink on a branch net), utilization (50.97%), moved cells (0.507%, limit 1%),
+and the hand-off SDC in every mode at slow and fast.
+
+Its sign-off run (``signoff run signoff/frf_eco1.toml --record -j 4``) was
+killed by the kernel's out-of-memory killer (a 12.6 GB process) while the
+base's sign-off run and the ECO 2 build shared the machine. Before that its
+frozen check failed: the clock tree's sinks differ by
+u_solver.u_output.store_max2[0][10] (removed) and [0][11] (added). Bits 10
+and 11 of that signed 12-bit maximum are equal, and synthesis keeps one
+register for both, [10] in the base's netlist and [11] in ECO 1's.
+signoff/frf_eco1.toml lists both names under frozen.except with that reason;
+``signoff run signoff/frf_eco1.toml --only frozen`` then passed (a first try
+with wildcards for the two names matched neither, so the names are written
+out). flow/eco_patch.py does not keep the base's register for an equal new
+one; that would avoid the exception.
