@@ -179,3 +179,16 @@ signoff/frf_eco1.toml lists both names under frozen.except with that reason;
 with wildcards for the two names matched neither, so the names are written
 out). flow/eco_patch.py does not keep the base's register for an equal new
 one; that would avoid the exception.
+
+A second sign-off run of ECO 1 with those exceptions (``signoff run
+signoff/frf_eco1.toml --record -j 4``) ended::
+
+    SIGNOFF FAIL frf_eco1 (not signed off): 29 passed; failed: electrical;
+    not applicable: rebuilt, levels, faults, record
+
+frozen passed. electrical failed on one pin over its capacitance limit at the
+slow corner in modes func, shift and capture:
+u_solver.u_reference.u_det.pair[0][32]'s Q at 300.2 fF against 300 fF. The
+clock sink stage of ECO 1 read no pin over a limit on its own slow
+extraction, so it added nothing there. The hand-off SDC script was not run
+against this sign-off run.
