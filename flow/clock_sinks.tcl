@@ -13,8 +13,10 @@
 #
 # The stage also takes the last misses that the repair stage's bounded rounds
 # left on their final extraction: a net over the antenna rule gets diodes,
-# and a driver over its capacitance or slew limit at the slow corner gets a
-# sg13g2_buf_4 beside it that takes over its loads. Run 30's repair stage
+# and a driver within 1% of its capacitance or slew limit or over it at the
+# slow corner (flow/clock_sinks_report.tcl) gets a sg13g2_buf_4 beside it
+# that takes over its loads; a load pin near its slew limit is mended at its
+# net's driver. Run 30's repair stage
 # left one of each: net61320 (Metal3 ratio 599 against 200) and
 # u_banks.g_bank[8].u_bank.rdata[25]'s Q (0.3055 pF against 0.3 pF, on a path
 # with 4.4 ns of setup slack).
@@ -77,7 +79,7 @@ proc frf_sink_figures {label} {
       }]
       close $channel
       foreach line $::frf_electrical {
-        utl::info FLW 884 "$label: [lindex $line 1] over its [lindex $line 0] limit at slow, [lindex $line 3] against [lindex $line 2]"
+        utl::info FLW 884 "$label: [lindex $line 1] within 1% of its [lindex $line 0] limit or over it at slow, [lindex $line 3] against [lindex $line 2]"
       }
     }
     set channel [open $report]
@@ -183,7 +185,7 @@ set misses [frf_sink_misses before $figures]
 # (flow/route_repair.tcl explains why)
 set electrical_before $::frf_electrical
 set antenna_before [check_antennas]
-utl::info FLW 885 "before: [llength $electrical_before] pins over a capacitance or slew limit at slow, antenna check $antenna_before"
+utl::info FLW 885 "before: [llength $electrical_before] pins within 1% of a capacitance or slew limit or over it at slow, antenna check $antenna_before"
 frf_hold_diode_names
 if {[dict size $misses] || [llength $electrical_before] || $antenna_before} {
   frf_detailed_route {*}$route_args
@@ -208,14 +210,30 @@ if {$antenna_before} {
     }
   }
 }
+# A load pin near its slew limit is mended at its net's driver, and a
+# driver listed twice gets one buffer.
 set index 0
+set driven {}
 foreach line $electrical_before {
   lassign $line kind pin limit value
   set iterm [frf_find_iterm $pin]
+  if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+    set load $iterm
+    set iterm NULL
+    foreach other [[$load getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set iterm $other
+      }
+    }
+  }
   if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-    utl::error FLW 886 "$pin, over its $kind limit, is not a driver pin in the database"
+    utl::error FLW 886 "$pin, near its $kind limit, has no driver pin in the database"
   }
   set net [$iterm getNet]
+  if {[dict exists $driven [$net getName]]} {
+    continue
+  }
+  dict set driven [$net getName] 1
   set driver [$iterm getInst]
   set name frf_drive_[incr index]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
@@ -320,7 +338,7 @@ if {[llength $added] + [llength $fixes] > 0} {
     utl::warn FLW 882 "after the buffers: $pin, $reason"
   }
   foreach line $::frf_electrical {
-    utl::warn FLW 888 "after the changes: [lindex $line 1] over its [lindex $line 0] limit at slow, [lindex $line 3] against [lindex $line 2]"
+    utl::warn FLW 888 "after the changes: [lindex $line 1] within 1% of its [lindex $line 0] limit or over it at slow, [lindex $line 3] against [lindex $line 2]"
   }
 }
 frf_settle_diode_names clock_sinks

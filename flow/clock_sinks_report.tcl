@@ -5,8 +5,8 @@
 #     openroad -exit -no_splash -no_init flow/clock_sinks_report.tcl
 # Writes one line a pin: clock, pin, late rising arrival (ns), and the larger
 # of the rising and falling slews (ns). With FRF_ELECTRICAL set, it also
-# writes there one line for each pin over its Liberty capacitance or slew
-# limit: kind (capacitance or slew), pin, limit and value.
+# writes there one line for each pin within 1% of its Liberty capacitance or
+# slew limit or over it: kind (capacitance or slew), pin, limit and value.
 set corners {
   slow {slow_1p08V_125C slow_1p08V_125C}
   typ {typ_1p20V_25C typ_1p20V_25C}
@@ -45,27 +45,62 @@ if {$count == 0} {
 }
 puts "$count register clock pins at the $::env(FRF_CORNER) corner written to $::env(FRF_REPORT)"
 
-# Pins over their capacitance or slew limit, read from the violator reports.
-# Each pin line is parsed, and the count must equal the timer's own count.
+# Pins at or near their capacitance or slew limit. The timer's violator
+# report leaves out a pin a fraction of a femtofarad over its limit (ECO 1 on
+# run 30: u_solver.u_reference.u_det.pair[0][32]/Q at 300.23 fF against
+# 300 fF at slow, with a violator count of 0, which sign-off reports as
+# over), so the timer lists its worst pins whatever their slack and the
+# comparison is made here. A pin is listed when its slack is under 1% of its
+# limit, so that a pin at its limit in this extraction is not over it in
+# another. Every line of the report must parse, the first must carry the
+# timer's worst slack, and the listing fails if the near pins may run past it.
 if {[info exists ::env(FRF_ELECTRICAL)]} {
+  set margin 0.01
+  set max_count 1000
   set channel [open $::env(FRF_ELECTRICAL) w]
-  foreach {kind option expected} [list capacitance -max_capacitance [sta::max_capacitance_violation_count] \
-                                       slew -max_slew [sta::max_slew_violation_count]] {
-    set found 0
-    if {$expected > 0} {
-      with_output_to_variable text [list report_check_types $option -violators -digits 4]
-      foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
-          puts $channel [list $kind $pin $limit $value]
-          incr found
+  foreach {kind option worst} [list capacitance -max_capacitance [sta::max_capacitance_check_slack] \
+                                    slew -max_slew [sta::max_slew_check_slack]] {
+    with_output_to_variable text [list report_check_types $option -max_count $max_count -digits 6]
+    set rows {}
+    set table 0
+    foreach line [split $text "\n"] {
+      if {[string trim $line] eq ""} continue
+      if {!$table} {
+        if {[regexp {^-+$} $line]} {
+          set table 1
         }
+        continue
       }
+      if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+        puts "ERROR unparsed line in the $kind report: $line"
+        exit 1
+      }
+      lappend rows [list $pin $limit $value $slack]
     }
-    if {$found != $expected} {
-      puts "ERROR $found $kind violators parsed, the timer counts $expected"
+    if {[llength $rows] == 0} {
+      puts "ERROR no pins in the $kind report"
       exit 1
     }
-    puts "$found pins over their $kind limit at the $::env(FRF_CORNER) corner"
+    if {abs([lindex $rows 0 3] - $worst) > 1e-5} {
+      puts "ERROR the $kind report's first slack [lindex $rows 0 3] is not the timer's worst $worst"
+      exit 1
+    }
+    set found 0
+    set largest 0.0
+    foreach row $rows {
+      lassign $row pin limit value slack
+      set largest [expr {max($largest, $limit)}]
+      if {$slack < $margin * $limit} {
+        puts $channel [list $kind $pin $limit $value]
+        incr found
+      }
+    }
+    if {[llength $rows] == $max_count && [lindex $rows end 3] < $margin * $largest} {
+      puts "ERROR more than $max_count pins may be near their $kind limit"
+      exit 1
+    }
+    puts "$found pins within 1% of their $kind limit or over it at the $::env(FRF_CORNER) corner\
+      ([llength $rows] listed, worst slack $worst)"
   }
   close $channel
 }
