@@ -150,6 +150,37 @@ proc frf_sink_misses {label figures} {
   return $misses
 }
 
+# The first name PREFIX_N, from N = 1, that no instance and no net of the
+# block has, nor the net NAME_net or NAME_out that goes with it. An ECO
+# revision starts from a database in which the stage has already named cells
+# (base run 30: frf_drive_1, clksink_1 to clksink_33).
+proc frf_free_name {prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {1} {
+    set name ${prefix}_[incr index]
+    if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL" &&
+        [$block findNet ${name}_net] eq "NULL" && [$block findNet ${name}_out] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
+# The first PREFIX, from clock_sinks on, under which no diode of an earlier
+# run of the stage is named PREFIX_ANTENNA_*
+proc frf_free_diode_prefix {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  set prefix clock_sinks
+  set index 1
+  while {[llength [dict keys $names ${prefix}_ANTENNA_*]]} {
+    set prefix clock_sinks[incr index]
+  }
+  return $prefix
+}
+
 proc frf_find_iterm {name} {
   set block [ord::get_db_block]
   set iterm [$block findITerm [string map {\[ \\\[ \] \\\]} $name]]
@@ -212,7 +243,6 @@ if {$antenna_before} {
 }
 # A load pin near its slew limit is mended at its net's driver, and a
 # driver listed twice gets one buffer.
-set index 0
 set driven {}
 foreach line $electrical_before {
   lassign $line kind pin limit value
@@ -235,9 +265,12 @@ foreach line $electrical_before {
   }
   dict set driven [$net getName] 1
   set driver [$iterm getInst]
-  set name frf_drive_[incr index]
+  set name [frf_free_name frf_drive]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
   set output [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $output eq "NULL"} {
+    utl::error FLW 889 "$name or ${name}_net could not be made"
+  }
   foreach load [$net getITerms] {
     if {[$load isInputSignal]} {
       $load disconnect
@@ -267,7 +300,6 @@ foreach line $electrical_before {
 # limit. Such a pin is reported and left alone.
 set added {}
 set sinks {}
-set index 0
 dict for {pin reason} $misses {
   set iterm [frf_find_iterm $pin]
   if {$iterm eq "NULL"} {
@@ -280,9 +312,12 @@ dict for {pin reason} $misses {
     continue
   }
   set sink [$iterm getInst]
-  set name clksink_[incr index]
+  set name [frf_free_name clksink]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] $name]
   set output [odb::dbNet_create $block ${name}_out]
+  if {$buffer eq "NULL" || $output eq "NULL"} {
+    utl::error FLW 892 "$name or ${name}_out could not be made"
+  }
   $output setSigType CLOCK
   $iterm disconnect
   $iterm connect $output
@@ -341,7 +376,7 @@ if {[llength $added] + [llength $fixes] > 0} {
     utl::warn FLW 888 "after the changes: [lindex $line 1] within 1% of its [lindex $line 0] limit or over it at slow, [lindex $line 3] against [lindex $line 2]"
   }
 }
-frf_settle_diode_names clock_sinks
+frf_settle_diode_names [frf_free_diode_prefix]
 
 # Fill cells, after the last detailed route
 filler_placement $::env(FILL_CELLS)
