@@ -140,7 +140,12 @@ of the revision's flow folder.
 #. The base's clock sink stage (flow/clock_sinks.tcl) gives a buffer of its
    own to any clock pin over 142.5 ps of slew at the typical corner or more than
    0.585 ns before its clock's latest sink at the slow corner, on an
-   extraction of the revision, and writes 6_1_fill.odb.
+   extraction of the revision, mends the repair stage's last antenna nets and
+   the drivers within 1% of a capacitance or slew limit or over it, and writes
+   6_1_fill.odb. Its new cells, nets and diodes take names that the
+   revision's start database does not hold (the base's run of the stage has
+   used frf_drive_1, clksink_1 to clksink_33 and the diode prefix
+   clock_sinks).
 
 The rule on the trunk was measured on run 14's final database, with a detailed
 route and no change (4 threads): with the rule on, the router read back 482

@@ -631,10 +631,15 @@ alone: such a net, routed again among the other nets after the detailed route, c
 out with up to 1.9 times its resistance, and the sinks of its leaves 0.16 to 0.34 ns
 later (runs/29_clock_sinks.rst). The stage also takes what the repair stage's
 bounded rounds leave on their last extraction: a net over the antenna rule gets
-diodes, and a driver over its capacitance or slew limit at the slow corner gets a
-sg13g2_buf_4 beside it that takes its loads; these cells are legalized and routed
-with the clock buffers. A second extraction reports the result. The ECO revisions
-run the stage too, after their repair stage.
+diodes, and a driver within 1% of its capacitance or slew limit or over it at the
+slow corner gets a sg13g2_buf_4 beside it that takes its loads (a load pin near its
+slew limit is mended at its net's driver); these cells are legalized and routed
+with the clock buffers. The stage reads those pins from the timer's 1,000 worst
+pins of each kind and compares each with its limit itself, since the timer's
+violator report leaves out a pin a fraction of a femtofarad over its limit. A
+second extraction reports the result. The ECO revisions run the stage too, after
+their repair stage; a new cell, net or diode takes the first name that the
+revision's start database does not hold.
 
 rst_n is asserted asynchronously and released through frf_reset_sync, which test_mode
 bypasses. ahb_hresetn drives the AHB flops directly, so the slave takes the first

@@ -391,6 +391,18 @@ mode func at the fast corner, as the route stage reads it).
      - 0; clock-pin slew 60.2 ps at typical
      - 3,381 x 2,601
      - 95,659 logic
+   * - `31 <31_eco_electrical.rst>`_
+     - aafdc17
+     - clock sink stage that lists pins within 1% of a capacitance or slew
+       limit and names new cells afresh; base built again from that stage,
+       ECO 1 on it, whole sign-off runs of both
+     - +0.200 (base), +0.218 (ECO 1)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0; clock-pin slew 60.2 ps (base), 61.7 ps (ECO 1) at typical
+     - 3,381 x 2,601
+     - 95,659 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1

@@ -1,0 +1,110 @@
+Run 31: pins near a capacitance or slew limit, and ECO names, in the clock sink stage
+=====================================================================================
+
+ECO 1 on run 30's base failed its sign-off run on one pin over its
+capacitance limit at the slow corner in every mode,
+``u_solver.u_reference.u_det.pair[0][32]$_DFF_P_/Q`` at 300.232 fF against
+300 fF (runs/30_branch_sinks.rst). The flow's own slow extraction of ECO 1's
+repaired database gives the same 300.232 fF for that pin, but the timer's
+violator report and its violator count (``report_check_types -max_capacitance
+-violators``, ``sta::max_capacitance_violation_count``) left it out, and both
+the repair stage and the clock sink stage read those.
+
+Clock sink stage
+----------------
+
+flow/clock_sinks_report.tcl (1dc6502) lists the timer's 1,000 worst pins of
+each kind (``report_check_types -max_capacitance|-max_slew -max_count 1000``,
+whatever their slack), fails on any line that it does not parse, checks the
+first pin's slack against the timer's worst slack, and lists a pin whose slack
+is under 1% of its limit. On ECO 1's repaired database of run 30 it lists
+that pin alone (the next one is at 294.957 fF). A copy of the script that
+asks for the verbose report fails with ``ERROR unparsed line in the
+capacitance report``, as it should. flow/clock_sinks.tcl mends a load pin
+near its slew limit at its net's driver, one buffer per driver.
+
+The ECO 1 build with that change stopped in its clock sink stage with
+ODB-0440: its start database, the base's final one, already held frf_drive_1
+and its net from the base's run of the stage, so the new net was not made.
+Since aafdc17 a new cell or net takes the first name PREFIX_N that the
+database does not hold, and the stage's diodes the first prefix
+(clock_sinks, clock_sinks2, ...) with no diode under it.
+
+The repair stage still reads the timer's violator counts (its rounds read
+no capacitance pin over on ECO 1's extractions of rounds 2 and 3); the clock
+sink stage after it is where such a pin is caught.
+
+Layout
+------
+
+``make signoff NUM_CORES=11 SIGNOFF_CORES=4`` at aafdc17 in the worktree of
+run 30, every stage to the repair stage up to date (run 30's), then from the
+clock sink stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - clock_sinks (base)
+     - as run 30: one capacitance pin (u_banks.g_bank[8].u_bank.rdata[25],
+       305.5 fF) given frf_drive_1, 2 diodes, 33 early u_input sinks given
+       a buffer of their own; after: clk 2.082 to 2.665 ns at slow (skew
+       0.583 ns), worst clock pin slew 60.2 ps at typical
+   * - eco1-route
+     - as run 30's ECO 1: 1,149 cells added, 656 removed, 1,909 nets routed
+       again; repair round 1 setup -0.546 ns, round 2 +0.218 ns, round 3 no
+       miss; no rebuffer chain; 54 diodes
+   * - eco1-clock-sinks
+     - pair[0][32]'s Q (300.232 fF) given frf_drive_2, 1 net routed again;
+       no clock pin moved; clk 2.084 to 2.643 ns (skew 0.559 ns), worst
+       clock pin slew 61.7 ps
+
+The base's clock sink stage named its cells as in run 30 (frf_drive_1,
+clksink_1 to clksink_33, clock_sinks_ANTENNA_*); ECO 1's named its buffer
+frf_drive_2, and its diode prefix would have been clock_sinks2 (no diode
+needed).
+
+Sign-off
+--------
+
+The base's sign-off run (``signoff run signoff/frf.toml --record -j 4``) ended::
+
+    SIGNOFF PASS frf: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+with run 30's figures (runs/signoff.csv unchanged for frf): setup +0.200 ns,
+hold +0.032 ns at fast, worst clock pin slew 60.2 ps at typical, IR drop
+0.114%, power 99.72 mW. Every project script passed with run 30's figures:
+latency 15 cycles, four-state 12,993 checks, scan shift (7 x 1,942 and 95
+flops), idle power 7.0% (6.434 against 92.127 mW), clock tree on the CTS
+(2.071 to 2.416 ns) and final (2.082 to 2.665 ns, skew 0.583 ns) databases,
+utilization 50.90%, and the hand-off SDC in every mode at slow and fast.
+
+ECO 1's sign-off run (``signoff run signoff/frf_eco1.toml --record -j 4``)
+ended::
+
+    SIGNOFF PASS frf_eco1: 30 passed; not applicable: rebuilt, levels,
+    faults, record
+
+with setup +0.218 ns, hold +0.032 ns, worst clock pin slew 61.68 ps at
+typical (0 of 13,698 pins over 150 ps), port skew 0.157 ns and power
+100.09 mW (runs/signoff.csv).
+Its project scripts passed: hand-off SDC in every mode at slow and fast
+(every port endpoint within 1 ps), latency 15 cycles, four-state 12,993
+checks, scan shift, clock tree (clk 2.084 to 2.643 ns, skew 0.559 ns, no
+sink on a branch net; hclk 0.556 to 0.574 ns), utilization 50.97%, moved
+cells 0.507% against the base (limit 1%).
+
+The base's and ECO 1's sign-off runs shared the machine with the ECO builds
+one at a time; the largest process, ECO 1's sign-off command, held 13.9 GB.
+
+ECO 2
+-----
+
+ECO 2's synthesis keeps u_solver.u_output.store_max2[0][10] and drops
+u_input.pass_ready_line[9] as the base's does, where ECO 1's kept [11] and
+pass_ready_line[9] (1_2_yosys.v of the three revisions). signoff/frf_eco2.toml
+lists those names under frozen.except (f3dd88a). ECO 2 was built by the same
+``make signoff`` after ECO 1; its build and sign-off had not ended when this
+record was written.
