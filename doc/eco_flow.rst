@@ -81,8 +81,12 @@ far, which random patterns seldom reach, and they stay unproved and are patched.
 The new logic of a changed input reuses every database net that is equal in
 structure or proved equal by the same sweep, and takes its other gates from the ECO
 netlist, at the size that synthesis gave them. Logic of the database that the patch
-leaves without a reader is removed. Cells that nothing read before the patch, such
-as the clock tree's dummy loads, stay. Registers that synthesis leaves without a name
+leaves without a reader is removed. A removed register counts as no reader, and its
+output is not followed back to its input cone, although its scan successor reads it
+until the revision script moves that load round it: otherwise ECO 2 on run 31's ECO 1
+kept the comparator cone behind the removed store_max2[0][11], and three of its
+gates read that register's output with nothing driving it. Cells that nothing read
+before the patch, such as the clock tree's dummy loads, stay. Registers that synthesis leaves without a name
 get a number that changes from one run to the next, and the ECO netlist's take the
 name of the database's register whose inputs simulate alike.
 

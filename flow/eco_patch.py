@@ -1180,7 +1180,11 @@ class Patch:
                 stack.append((source, iter(self.cells.inputs[masters[source]])))
 
     def live(self, pins, ports, removed_leaves, roots):
-        """Cells and nets that a register, macro, clock gate or output port reads."""
+        """Cells and nets that a register, macro, clock gate or output port reads. A removed
+        register is not entered from its output: its scan successor still reads it here (the
+        revision script moves that load round it later), and ECO 2 on run 31's ECO 1 kept
+        the cone behind the removed store_max2[0][11]'s D input that way, with three of its
+        gates reading the removed register's output."""
         masters = self.old.masters
         outputs = {port: net for port, (direction, net) in self.old.ports.items() if direction == "OUTPUT"}
         outputs.update(ports)
@@ -1202,7 +1206,7 @@ class Patch:
                 continue
             reached.add(net)
             inst = driver.get(net)
-            if inst is None or inst in live:
+            if inst is None or inst in live or inst in removed_leaves:
                 continue
             live.add(inst)
             for pin, source in pins[inst].items():

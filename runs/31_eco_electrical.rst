@@ -105,6 +105,34 @@ ECO 2
 ECO 2's synthesis keeps u_solver.u_output.store_max2[0][10] and drops
 u_input.pass_ready_line[9] as the base's does, where ECO 1's kept [11] and
 pass_ready_line[9] (1_2_yosys.v of the three revisions). signoff/frf_eco2.toml
-lists those names under frozen.except (f3dd88a). ECO 2 was built by the same
-``make signoff`` after ECO 1; its build and sign-off had not ended when this
-record was written.
+lists those names under frozen.except (f3dd88a).
+
+ECO 2 was built by the same ``make signoff`` on ECO 1's final database:
+997 cells added, 891 removed, 317 pins checked for hold (7 delay cells),
+1,930 nets routed again; repair round 1 setup -2.775 ns, round 2 -0.379 ns,
+round 3 +0.129 ns with one antenna net, round 4 +0.059 ns and no miss; 37
+diodes. Its clock sink stage gave fanout71668/X (297.5 fF against 300 fF,
+within 1%) frf_drive_3 and moved no clock pin: clk 2.092 to 2.644 ns at slow
+(skew 0.552 ns), worst clock pin slew 62.3 ps at typical.
+
+Its sign-off run (``signoff run signoff/frf_eco2.toml --record -j 4``)
+failed structure at once::
+
+    fail undriven: 1 undriven nets and pins not listed under [[allow]]
+    what = "undriven": eco1_273368.A
+
+ECO 2's patch removed u_solver.u_output.store_max2[0][11] (ECO 2's synthesis
+keeps the equal [10]) but kept 43 cells of the comparator cone behind that
+register's D input, ECO 1's eco1_273368 to eco1_282150 and fanout70284 among
+them, and three of them read the removed register's output. A trace of
+flow/eco_patch.py's liveness walk on ECO 2's database dump found why: the
+register's scan successor, u_solver.u_response.x2_data[30]'s SCD pin, still
+reads it in the patch's view (flow/eco_revision.tcl moves that load round it
+after the patch), so the walk entered the removed register from its output and
+took its whole input cone as live. flow/eco_patch.py no longer enters a removed
+register. Run alone on the two database dumps of run 31, it removes those 43
+cells in ECO 2's patch (934 cells removed against 891, every other line the
+same) and 26 more in ECO 1's (682 against 656: the cone behind the base's
+store_max2[0][10], which the revision script's sweep of cells without a load
+removed in run 31 after the patch; every other line the same). Neither ECO
+has been built with it.
