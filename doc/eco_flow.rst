@@ -111,6 +111,10 @@ of the revision's flow folder.
 #. The incremental global route is started, and the patch is applied: new cells at
    the mean place of their neighbours, new connections, removed cells and the nets
    that lost their last pin.
+#. An input port whose net the patch has connected to logic gets a sg13g2_buf_4
+   between (PORT_eco_buffer), as the base flow buffers every read input port;
+   buffers, delay cells and diodes on the port's net stay. ECO 2 reads bin_ovl,
+   which the base and ECO 1 leave unread.
 #. repair_design on placement estimates, with the flow's margins. The old nets were
    repaired on such estimates by the base flow, so this pass finds little else.
 #. Setup repair (repair_timing) with every old cell held by its dont-touch flag,

@@ -263,6 +263,57 @@ while {[llength $queue] > 0} {
 global_connect
 frf_eco_step "patch applied: $counts, $stitched scan loads moved round removed flops, $dead cells without a load and $destroyed empty nets removed"
 
+# Input ports that the patch has connected to logic get a buffer between, as
+# the base flow buffers every read input port. ECO 2 reads bin_ovl, which the
+# base and ECO 1 leave unread, and its patch put a mux on the port's net
+# (sign-off's port_buffers check failed on run 31's ECO 2). Buffers, delay
+# cells and diodes on a port's net are left as they are.
+proc frf_eco_port_buffers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set logic {}
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[$cell getType] eq "CORE_ANTENNACELL" || [regexp {^sg13g2_(buf|dlygate)} [$cell getName]]} {
+        continue
+      }
+      lappend logic $iterm
+    }
+    if {[llength $logic] == 0} {
+      continue
+    }
+    set name [$bterm getName]_eco_buffer
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    if {$inst eq "NULL" || $output eq "NULL"} {
+      utl::error FLW 868 "$name or ${name}_out could not be made"
+    }
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 869 "input port [$bterm getName]: $name between it and [llength $logic] logic pins"
+    incr added
+  }
+  return $added
+}
+set port_buffers [frf_eco_port_buffers]
+frf_eco_step "$port_buffers buffers after input ports"
+
 # Electrical repair on placement estimates. The old nets were repaired by
 # the base flow on estimates too, so this pass finds little beside the patch.
 estimate_parasitics -placement

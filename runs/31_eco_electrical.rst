@@ -136,3 +136,14 @@ same) and 26 more in ECO 1's (682 against 656: the cone behind the base's
 store_max2[0][10], which the revision script's sweep of cells without a load
 removed in run 31 after the patch; every other line the same). Neither ECO
 has been built with it.
+
+ECO 2's sign-off run also failed electrical on one item::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: bin_ovl
+
+ECO 2 is the first revision to read bin_ovl, and its patch put a mux
+(eco2_327782) on the port's net with no buffer between, where the base flow
+buffers every read input port. flow/eco_revision.tcl now puts a sg13g2_buf_4
+after any input port whose net the patch has connected to logic. Run alone on
+the final databases of run 31, that step adds bin_ovl_eco_buffer on ECO 2's
+and nothing on ECO 1's. It has not been run in an ECO build.
