@@ -147,3 +147,14 @@ buffers every read input port. flow/eco_revision.tcl now puts a sg13g2_buf_4
 after any input port whose net the patch has connected to logic. Run alone on
 the final databases of run 31, that step adds bin_ovl_eco_buffer on ECO 2's
 and nothing on ECO 1's. It has not been run in an ECO build.
+
+Trial of both mends on ECO 2: flow/eco_revision.tcl at 58936ec with
+FRF_ECO_NO_ROUTE=1 (patch, electrical and setup repair, hold, placement; no
+route) at 4 threads on ECO 1's final database of run 31, in a folder outside
+the build. The patch removed 934 cells, the port step added
+bin_ovl_eco_buffer, and the result was written after 981 s. A sign-off run of
+that unrouted database (a copy of signoff/frf_eco2.toml with its odb, not
+committed; ``--only structure``, then ``--only frozen,electrical``) passed
+structure (7 of 7), frozen (8 of 8) and electrical (28 of 28, port_buffers
+among them). That is a partial run on an unrouted database, not ECO 2's
+sign-off.
