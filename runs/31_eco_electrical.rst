@@ -116,7 +116,14 @@ within 1%) frf_drive_3 and moved no clock pin: clk 2.092 to 2.644 ns at slow
 (skew 0.552 ns), worst clock pin slew 62.3 ps at typical.
 
 Its sign-off run (``signoff run signoff/frf_eco2.toml --record -j 4``)
-failed structure at once::
+ended::
+
+    SIGNOFF FAIL frf_eco2 (not signed off): 28 passed; failed: structure,
+    electrical; not applicable: rebuilt, levels, faults, record
+
+Every other check passed, frozen with the exceptions of f3dd88a among them;
+setup +0.059 ns, hold +0.032 ns, power 100.34 mW (runs/signoff.csv).
+Structure failed on::
 
     fail undriven: 1 undriven nets and pins not listed under [[allow]]
     what = "undriven": eco1_273368.A
@@ -137,7 +144,7 @@ store_max2[0][10], which the revision script's sweep of cells without a load
 removed in run 31 after the patch; every other line the same). Neither ECO
 has been built with it.
 
-ECO 2's sign-off run also failed electrical on one item::
+Electrical failed on one item::
 
     fail port_buffers: 1 ports meet logic with no buffer or pad between: bin_ovl
 
