@@ -39,7 +39,9 @@ Layout
 
 ``make signoff NUM_CORES=11 SIGNOFF_CORES=4`` at aafdc17 in the worktree of
 run 30, every stage to the repair stage up to date (run 30's), then from the
-clock sink stage on.
+clock sink stage on. A first ``make signoff`` at 1dc6502 had built and signed
+off the base the same way (SIGNOFF PASS, same figures) and stopped in ECO 1's
+clock sink stage on ODB-0440 (above); the figures here are the second run's.
 
 .. list-table::
    :header-rows: 1
