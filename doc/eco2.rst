@@ -171,5 +171,6 @@ ECO RTL: a wrapping count, rejection of the first vector alone, sequence errors
 counted inside a rejected frame, a rejected frame kept open past its bin_eof, a count
 taken while RUN is clear, and a count not cleared at a start.
 
-Not run: the other sign-off checks on the ECO (coverage, mutants, gate-level
-simulation, equivalence and everything physical).
+The other sign-off checks on the ECO (coverage, mutants, gate-level simulation,
+equivalence and the physical checks) are those of its whole sign-off run on the
+layout (signoff/frf_eco2.toml), which passed in run 32 (runs/32_eco_rebuild.rst).

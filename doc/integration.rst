@@ -490,7 +490,6 @@ build/handoff/eco1 and build/handoff/eco2 (ECO revisions: build and checks).
 Open points
 -----------
 
-* ECO 2 is not signed off (README, Status).
 * The repository does not fix the chip's share of the IR drop, nor the width of
   the chip's TopMetal2 straps.
 * Metal fill and density are left to the chip, and the block's own fill is not

@@ -403,6 +403,18 @@ mode func at the fast corner, as the route stage reads it).
      - 0; clock-pin slew 60.2 ps (base), 61.7 ps (ECO 1) at typical
      - 3,381 x 2,601
      - 95,659 logic
+   * - `32 <32_eco_rebuild.rst>`_
+     - 739d51d
+     - ECO 1 and ECO 2 built again on run 31's base with the mended patch
+       and input port steps, whole sign-off runs of the base and both ECOs
+     - +0.200 (base), +0.218 (ECO 1), +0.201 (ECO 2)
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0; clock-pin slew 60.2 ps (base), 61.7 ps (ECO 1), 61.6 ps (ECO 2)
+       at typical
+     - 3,381 x 2,601
+     - 95,659 logic (base)
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
