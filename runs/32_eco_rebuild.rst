@@ -106,4 +106,6 @@ removed; limit 1%).
 frf_eco1 13, frf_eco2 13 steps, 0 failed), from 14:25 to 18:08 at 11 flow
 and 4 sign-off threads.
 
-Not run here: CI (``.ci/run``) on this commit before it landed.
+``.ci/run`` at 3f4704e (this record's commit) in a fresh worktree with an empty
+HOME, on a machine with nothing else running: 11 passed, 0 failed, 1,376 s
+(flow to placement 1,267 s, function checks 189 s beside it).
