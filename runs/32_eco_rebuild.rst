@@ -1,5 +1,5 @@
 Run 32: both ECO revisions built again with the mended patch and port steps
-==========================================================================
+===========================================================================
 
 Run 31's ECO 2 failed its sign-off run on structure (ECO 1 gates left reading
 a register that ECO 2's patch removed) and electrical (bin_ovl meeting a mux
