@@ -7,7 +7,11 @@ is a row. A second pass over the plan and requirements added cases S1 to S4, and
 rows found later from run records follow. The table keeps each failing case, the
 fix that went into the specification, and the bench run or flow run that covers
 it. Bench runs are named by their case (for example
-``case=sequence``) and are listed in design.json.
+``case=sequence``) and are listed in design.json. Run 32
+(runs/32_eco_rebuild.rst) is the latest whole sign-off run. It checked run
+31's base layout again and both ECO revisions built on it, and the sign-off
+run of each passed the bench with every case named below, coverage and
+mutants.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +29,7 @@ it. Bench runs are named by their case (for example
        the rest of the lines would be solved with the new settings.
      - The input side latches mode and N at each average's first frame. The pass
        takes the mode latched for its own average.
-     - case=config
+     - case=config, run 32
    * - R2
      - high
      - Truncated sums break Cauchy-Schwarz: x1 = (30, -20), y = (-10, 30) gives a
@@ -34,7 +38,7 @@ it. Bench runs are named by their case (for example
        when g1 = 0.
      - Coherence is unsigned 1.31, saturated at 1.0 with COH_SAT. The exponent
        comes from the held coefficients. Exact singular tests by mode.
-     - case=coherence, case=one_ref
+     - case=coherence, case=one_ref, run 32
    * - R3
      - high
      - A line lost in the last frame leaves the solver waiting for a write that
@@ -43,38 +47,39 @@ it. Bench runs are named by their case (for example
      - Per-line tag with average and frame count, replace on a new average,
        frame close at eof, next sof or RUN cleared, solver moves on once a line is
        written, passed or its frame closed. Tags swept after rst_n.
-     - case=sequence
+     - case=sequence, run 32
    * - R4
      - high
      - A release synchronizer on the AHB reset makes the slave miss the first
        transfer after the release.
      - ahb_hresetn drives the AHB flops directly and is timed as an AHB input.
-     - case=resets
+     - case=resets, run 32
    * - R5
      - high
      - RUN cleared at frame 20 of 64 is deferred to an average that never comes.
      - Clearing RUN acts at once: the frame closes, a started last frame is
        still solved, an earlier average is abandoned.
-     - case=run_stop
+     - case=run_stop, run 32
    * - R6
      - high
      - The next average's first frame would wait for the solver from line 310 on,
        which costs up to 819 cycles an average.
      - Odd averages keep lines 305 to 399 in the spare words above address 800.
-     - case=workload (FIGURE bin_interval_cycles): 7.000 at three lanes
-       (commit 2003ff1), 11 at the two lanes that sizing chose
+     - case=workload (FIGURE bin_interval_cycles), 11 cycles at the two
+       lanes that sizing chose in run 32 (runs/signoff.csv). At three lanes
+       it read 7.000 at commit 2003ff1.
    * - R7
      - medium
      - rst_n alone would clear the core's copy of RUN while the register file still
        reads RUN set, and ahb_hresetn in mid-handshake could load a mixture.
      - Held data without reset. After rst_n the core asks for a copy, after
        ahb_hresetn the reset values are sent.
-     - case=resets
+     - case=resets, run 32
    * - R8
      - medium
      - A cut at bits 32..9 leaves 23 significant bits and loses abs(x)^2 = 256.
      - Cut at bits 31..8 with a clamp of +2^31 to 2^23-1.
-     - case=full_scale
+     - case=full_scale, run 32
    * - R9
      - medium
      - The cell budget is low for four 16 x 16 multipliers a lane and a solver with
@@ -88,49 +93,53 @@ it. Bench runs are named by their case (for example
        start the solver.
      - One counted bit per vector, decided at acceptance, drives every effect of a
        vector.
-     - ECO 2 bench case and the base timing report on that cone (open)
+     - ECO 2's case=reject and tests/rejected_frames/run.sh. In run 32 the
+       ECO 2 sign-off run passed the bench with reject, and its worst setup
+       path is in that cone (u_input.cur_sof to u_input.st_avg_done[14],
+       +0.201 ns)
    * - R11
      - medium
      - The farthest clock sink is about 3.75 mm of tree from the clock pin, which
        leaves little of the 2.7 ns insertion budget with default clock wiring.
      - Metal4/Metal5 trunk with double width and spacing, coarse gates beside the
        root, each SRAM on its slice's branch.
-     - scripts/clock_tree.tcl on the CTS and final databases, met on the
-       layout that the README's table names (figures in that table)
+     - scripts/clock_tree.tcl on the base's CTS and final databases and on
+       both ECO revisions, met in run 32 (figures in the README)
    * - R12
      - medium
      - The platform's 40 um macro halo does not fit the gaps beside a 500 um west
        column.
      - West column of about 400 um, gaps of about 80 um, side halos of 20 um at
        most.
-     - floorplan check in CI
+     - floorplan check in CI (``make check``), passed in the run of
+       .ci/run at 3f4704e (runs/32_eco_rebuild.rst)
    * - S1
      - high
      - A line that no frame of an average wrote is solved from an older average's
        sums and looks valid, with a frame count of 1.
      - The solver compares the tag's average with the pass's. A mismatch sends
        STALE, zero frames and zero results.
-     - case=sequence
+     - case=sequence, run 32
    * - S2
      - high
      - A last frame without bin_eof followed by a frame starting at a higher line
        deadlocks input and solver.
      - A taken vector with bin_sof closes the open frame at acceptance, before any
        hold, independent of the counted bit.
-     - case=sequence
+     - case=sequence, run 32
    * - S3
      - medium
      - A reference mode written during an average may or may not apply to that
        average's results.
      - Each pass uses the mode latched at the first frame of its own average.
-     - case=config
+     - case=config, run 32
    * - S4
      - medium
      - AVERAGES, then RUN = 0, then RUN = 1 written back to back during one
        configuration transfer loses the stop.
      - A sticky stop flag travels with the next transfer and is applied before
        the new RUN value.
-     - case=run_stop
+     - case=run_stop, run 32
    * - R13
      - medium
      - The fine clock gates on the solver's storage make 4,206 flops capture 0.13 to
@@ -139,8 +148,8 @@ it. Bench runs are named by their case (for example
        input, so the late capture can leave it negative.
      - Hold repair at the fast corner after the clock tree, in modes func and
        shift.
-     - sign-off hold slack in every mode and corner, met on the layout that the
-       README's table names (figures in that table)
+     - sign-off hold slack in every mode and corner, met in run 32 on the
+       base and both ECO revisions (+0.032 ns at fast on each, README)
    * - R14
      - medium
      - The second gate level adds 0.29 to 0.47 ns and a buffer level on the solver's
@@ -151,8 +160,8 @@ it. Bench runs are named by their case (for example
      - scripts/clock_tree.tcl on the CTS and final databases. The CTS stage trims
        the tree builder's delay chains and lifts early branches
        (flow/clock_balance.tcl), and the clk pin drives the coarse gates
-       directly. Met on the layout that the README's table names (figures in
-       that table)
+       directly. Met in run 32 on the base and both ECO revisions (figures
+       in the README)
    * - R15
      - medium
      - With test_mode holding the fine gates open, a capture cycle never observes
@@ -161,6 +170,7 @@ it. Bench runs are named by their case (for example
      - The fine gates take scan_en as their test enable, so capture goes through
        the real enables.
      - RTL of commit 205453b, scripts/scan_shift.sh for the shift itself
+       (every chain passes in run 32)
    * - R16
      - low
      - The argument for refilling the intake said that the returns of the line
@@ -169,7 +179,8 @@ it. Bench runs are named by their case (for example
      - doc/solver.rst gives the ages of the last read of a buffer and of the
        first write of the line after next, which comes later.
      - tests/solver/run.sh, whose read engine returns from four cycles after
-       rd_req, as the slices' engine does. With the intake's g1 forwarding
+       rd_req, as the slices' engine does. It passes on the RTL of 60a48f8
+       (runs/28_line_rate.rst). With the intake's g1 forwarding
        removed in a copy of the RTL, the unit bench fails 10 of its 13 case
        groups.
    * - R17
@@ -180,7 +191,9 @@ it. Bench runs are named by their case (for example
        latency is added.
      - Judged on the built tree first. If it fails, the enable is registered on
        the free clock beside the gate.
-     - clock-gating checks after the clock tree stage. On placement parasitics
+     - clock-gating checks after the clock tree stage. The enables are setup
+       checks of the sg13g2_slgcp_1 gates, met in run 32's sign-off runs
+       (worst setup +0.200 ns on the base, README). On placement parasitics
        the banks gate's enable missed by 0.40 ns and the lanes gate's by 0.01 ns
        in run 09. On the routed and extracted run 10 all three meet at the slow
        corner in mode func: solver gate 0.44 ns, lanes gate 1.49 ns, banks gate
@@ -206,9 +219,9 @@ it. Bench runs are named by their case (for example
        pipeline is now one stage longer, and solver reads return four cycles
        after the request. RTL after the freeze, changed because of run 14's path
        report.
-     - tests/banks/run.sh (LANES = 2, three seeds); sign-off bench (15 of 15),
-       coverage and mutants on the RTL of commit d642594; equivalence, size and
-       timing in the sign-off run of run 16 (runs/16_closure.rst)
+     - tests/banks/run.sh at two, three and four lanes on the RTL of
+       60a48f8 (runs/28_line_rate.rst). Bench, coverage, mutants,
+       equivalence, size and timing in run 32's sign-off run of the base
    * - R19
      - high
      - The flow estimated wires at every corner with the platform's nominal RC
@@ -234,7 +247,10 @@ it. Bench runs are named by their case (for example
        round's detailed route routed clock nets again without their rule and
        put rerouted nets beside clock wires. Run 27, with rerouted nets at
        double spacing (runs/27_clock_coupling.rst), met +0.21 ns on the
-       estimates in round 1 and read +0.174 ns on round 2's extraction
+       estimates in round 1 and read +0.174 ns on round 2's extraction. The
+       present base's repair stage read +0.199 ns on its last extraction
+       after three rounds (run 30, runs/30_branch_sinks.rst), and those of
+       ECO 1 and ECO 2 read +0.218 and +0.201 ns after three rounds in run 32
    * - R20
      - low
      - flow/scan.tcl keeps the first stage of every synchronizer out of the
@@ -251,8 +267,7 @@ it. Bench runs are named by their case (for example
      - scripts/check_floorplan.tcl with the changed script on run 19's placed
        database: FAIL, scan chain 7 on hclk: 96 flops, 1 flop of another clock
        or first stage (the check seen to fail on a database stitched before
-       the fix). A run of .ci/run on 28c66b8 in a fresh checkout placed the design with the fix: chain 7
-       holds 95 flops and the check passes on every chain (13,688 scan flops).
-       On run 27's routed database (a clean build with the fix,
-       runs/27_clock_coupling.rst) scripts/scan_shift.sh passed on all eight
-       chains, chain 7 with 95 flops, and sign-off's crossings check passed
+       the fix). The check passed on every chain in the run of .ci/run at
+       3f4704e (runs/32_eco_rebuild.rst). In run 32 scripts/scan_shift.sh
+       passed on all eight chains of the base, chain 7 with 95 flops, and
+       sign-off's crossings check passed

@@ -91,7 +91,7 @@ and the product register. The specification keeps 2.5 ns of slack in that stage 
 it (Interval counter and pipeline). No stage is added, so a product reaches its bank
 slice in the same cycle as before, and the latency from acceptance to the last
 accumulator write stays at 15 cycles at two lanes (tests/latency/run.sh on the
-changed RTL, bound 17). No flop is added or removed.
+changed RTL, bound 17). The RTL adds or removes no flop.
 
 Rounding half to even is the same as adding a half (128) and then clearing bit 8
 of the result when its bits 7..0 are all zero, which happens only on an exact tie.
@@ -133,8 +133,9 @@ carry-select form, which added a second adder for the sum plus 256 and let the
 round bit pick one of the two sums, was also synthesized. Its worst S3 path
 arrived at 6.11 ns in lane 0, with 835 cells in S3, so it was not taken.
 
-The figures below come from ``make synth`` (base) and ``make eco1-netlist``, read
-by eco/eco1/lane_timing.tcl in a plain openroad session. It uses the slow corner
+The figures below come from ``make synth`` (base) and ``make eco1-netlist`` on the
+RTL of 7bb9b90, before the line-rate change of 60a48f8, read by
+eco/eco1/lane_timing.tcl in a plain openroad session. It uses the slow corner
 Liberty, a 9.537 ns ideal clock, no wires and no uncertainty, and removes ABC's
 buffers as the floorplan stage does. The incrementer form is the patch of commit
 f3f45a8.
@@ -197,8 +198,15 @@ towards it, so this arrival says little about the rounder's depth.
      - 3.68 ns
      - 3.27 ns
 
-The netlist grows by 443 cells at two lanes, 0.35% of the placed cells. No flop is
-added, so no clock gate or scan chain changes.
+In the netlists of 7bb9b90 the ECO adds 443 cells at two lanes. On run 31's base
+database the delivered revision's patch added 1,149 cells and removed 682, and
+0.507% of the base's placed cells were moved or removed against the 1% limit (run
+32, README Status). The ECO's synthesis keeps u_input.pass_ready_line[9], which the
+base's synthesis found constant, and bit 11 of u_solver.u_output.store_max2[0]
+where the base keeps the equal bit 10 (signoff/frf_eco1.toml). The patch therefore
+adds those two flops and removes bit 10, each on a clk leaf of the existing tree,
+and run 32's scan shift passes through all eight chains (seven of 1,941 to 1,943
+flops and one of 95).
 
 Verification
 ------------
@@ -213,7 +221,7 @@ run.
    :widths: 30 70
 
    * - Check
-     - Result on the changed RTL
+     - Result on the changed RTL over 7bb9b90
    * - tests/lane/run.sh
      - Passes at two, three and four lanes, three seeds each. Every slot of every
        lane is compared in each cycle with an exact integer rounding of the
@@ -250,3 +258,10 @@ example with a coefficient 0.2 away from its expected value in the coherence cas
 whose amplitudes are small. Only backpressure passes, because its results stay
 within their bounds. The ECO 1 cases tell the two cuts apart in the same way, and the
 rounding case fails on the base RTL.
+
+In the ECO 1 copy of commit 3d6b169, tests/lane/run.sh passes at two, three and
+four lanes with three seeds each (doc/verification.rst, Runs in the ECO copies).
+The other sign-off checks on the ECO (the bench's twelve runs, coverage, mutants,
+gate-level simulation, equivalence and the physical checks) are those of its whole
+sign-off run on the layout (signoff/frf_eco1.toml), which passed in run 32
+(runs/32_eco_rebuild.rst).

@@ -71,7 +71,8 @@ Cell counts
 -----------
 
 Each changed module was synthesized alone with Yosys (synth, dfflibmap and abc at
-9.537 ns against the slow Liberty) from the base and the ECO 2 RTL.
+9.537 ns against the slow Liberty) from the base RTL of 7bb9b90 and from the ECO 2
+RTL on it, before the line-rate change of 60a48f8.
 
 .. list-table::
    :header-rows: 1
@@ -103,18 +104,19 @@ Each changed module was synthesized alone with Yosys (synth, dfflibmap and abc a
      - 105
      - 26
 
-abc restructures the logic of a whole module, so the added count is an estimate of
-the physical ECO's cells, far below the 1% of about 126,000 placed cells that may
-move. The stand-alone timing of frf_input (tests/input/synth.tcl and sta.tcl, slow
-corner, no wires) has its worst slack at 2.23 ns against 2.17 ns in the base, and the
-path into the go register at 4.44 ns against 4.09 ns, so the counted bit's cone keeps
-its 2 ns.
+abc restructures the logic of a whole module, so the added count only estimates the
+physical ECO. On ECO 1's database the delivered revision's patch added 997 cells and
+removed 934, and 0.695% of ECO 1's placed cells were moved or removed against the 1%
+limit (run 32, README Status). The stand-alone timing of frf_input
+(tests/input/synth.tcl and sta.tcl, slow corner, no wires) has its worst slack at
+2.23 ns against 2.17 ns in the base, and the path into the go register at 4.44 ns
+against 4.09 ns, so the counted bit's cone keeps its 2 ns.
 
 Patches
 -------
 
 The RTL and unit test patches apply with ``git apply`` to a clean copy of the base
-revision, commit 7bb9b90, and touch no lane file, so they also apply after those of
+revision, commit 60a48f8, and touch no lane file, so they also apply after those of
 ECO 1. The tests patch is made on base plus ECO 1 and applies only there.
 
 .. list-table::
@@ -124,9 +126,9 @@ ECO 1. The tests patch is made on base plus ECO 1 and applies only there.
    * - Patch
      - Written by
    * - eco/eco2/rtl.patch
-     - ``git diff 7bb9b90 -- rtl/``
+     - ``git diff 60a48f8 -- rtl/``
    * - eco/eco2/unit_tests.patch
-     - ``git diff 7bb9b90 -- tests/input tests/rejected_frames``
+     - ``git diff 60a48f8 -- tests/input tests/rejected_frames``
    * - eco/eco2/tests.patch
      - ``git diff`` of design.json and tb/frf_tb.sv in a copy with the ECO 1
        patches applied
@@ -142,7 +144,7 @@ Verification
    :header-rows: 1
    :widths: 36 64
 
-   * - Run on the ECO 2 RTL
+   * - Run on the ECO 2 RTL over 7bb9b90
      - Result
    * - ``signoff run signoff/frf.toml --only bench``, with the cases of
        ``model/gen_cases.py --revision eco2``, in a copy with both ECOs applied
@@ -171,6 +173,9 @@ ECO RTL: a wrapping count, rejection of the first vector alone, sequence errors
 counted inside a rejected frame, a rejected frame kept open past its bin_eof, a count
 taken while RUN is clear, and a count not cleared at a start.
 
-The other sign-off checks on the ECO (coverage, mutants, gate-level simulation,
+In the ECO 2 copy of commit 3d6b169, tests/rejected_frames/run.sh,
+tests/banks/run.sh and tests/latency/run.sh (15 cycles) pass again
+(doc/verification.rst, Runs in the ECO copies). The other sign-off checks on the
+ECO (the bench's twelve runs, coverage, mutants, gate-level simulation,
 equivalence and the physical checks) are those of its whole sign-off run on the
 layout (signoff/frf_eco2.toml), which passed in run 32 (runs/32_eco_rebuild.rst).

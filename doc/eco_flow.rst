@@ -83,9 +83,9 @@ structure or proved equal by the same sweep, and takes its other gates from the 
 netlist, at the size that synthesis gave them. Logic of the database that the patch
 leaves without a reader is removed. A removed register counts as no reader, and its
 output is not followed back to its input cone, although its scan successor reads it
-until the revision script moves that load round it: otherwise ECO 2 on run 31's ECO 1
-kept the comparator cone behind the removed store_max2[0][11], and three of its
-gates read that register's output with nothing driving it. Cells that nothing read
+until the revision script moves that load round it. Otherwise a removed register's
+input cone would stay, with gates that read its undriven output, as ECO 2 did in
+run 31 (runs/31_eco_electrical.rst). Cells that nothing read
 before the patch, such as the clock tree's dummy loads, stay. Registers that synthesis leaves without a name
 get a number that changes from one run to the next, and the ECO netlist's take the
 name of the database's register whose inputs simulate alike.
@@ -191,10 +191,16 @@ design description, and hold a [frozen] table against the revision before it.
    * - layers
      - TopMetal1 and TopVia1, which carry the grid alone
    * - except (ECO 1)
-     - u_input.pass_ready_line[9], which the ECO netlist keeps while the base's
-       synthesis found it constant, so its flop is added on a clk leaf
+     - Registers that the revision's synthesis keeps or names differently from
+       the base's: u_input.pass_ready_line[9], which the base's synthesis finds
+       constant, so its flop is added on a clk leaf, and
+       u_solver.u_output.store_max2[0][10] and [0][11], equal bits of a signed
+       maximum that synthesis keeps as one register under either name
    * - except (ECO 2)
-     - The 26 new flops, which are new sinks of the tree
+     - The 26 new flops (u_input.cur_ovl, frame_rejected_q and st_rejected,
+       u_status_cdc.held_rejected and st_rejected), which are new sinks of the
+       tree, and the ECO 1 names above, which ECO 2's synthesis names as the
+       base's does
 
 ECO 2's configuration drops the unread-input allowance of bin_ovl, which it reads,
 and lists u_status_cdc.held_rejected among the qualified crossings of the status
@@ -213,160 +219,7 @@ base alone, because scripts/idle_power.sh runs the base revision's workload case
 What was run
 ------------
 
-The base database of the present RTL has not been routed yet, so the flow was run on
-run 14's final database (build of commit 2738709) with the ECO patches applied to
-that commit's RTL, which differs from the present one only in the bank slices. The
-ECO netlists were synthesized with the flow's settings (4 minutes 30 seconds each).
-All runs used 4 threads, with two such jobs on the machine at a time.
-
-.. list-table:: The patch on run 14's database
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - ECO 1 on the base
-     - ECO 2 on ECO 1
-   * - Register and port inputs that differ in structure
-     - 6,759
-     - 6,927
-   * - Of those, different in simulation
-     - 47
-     - 67
-   * - Proved equal by ABC
-     - 6,663
-     - 6,750
-   * - Not proved, patched
-     - 49
-     - 110
-   * - Gates, flops added
-     - 615, 0
-     - 754, 26
-   * - Cells removed
-     - 154
-     - 736
-   * - Patch computed in
-     - 50 s
-     - 60 s
-   * - scripts/moved_cells.tcl
-     - 0.121%, pass (run with the earlier patch that removed 169: 0.133%)
-     - 0.578%, pass
-
-The inputs that simulation does not tell apart but ABC cannot prove equal are real
-changes whose difference random patterns seldom reach: the upper bits of the rounded
-products, and in ECO 2 the upper bits of the average counters, which a rejected
-frame no longer advances. For ECO 2, 177 inputs change in u_input and at ahb_rdata,
-and 26 flops are added (u_input.cur_ovl, u_input.frame_rejected_q,
-u_input.st_rejected[7:0], u_status_cdc.held_rejected[7:0] and
-u_status_cdc.st_rejected[7:0], as synthesis names them). On the present RTL against
-run 17's global-routed database, the ECO 1 patch changes 142 inputs: the 96
-product bits, and 46 solver inputs that read u_input.pass_ready_line[9], which the
-ECO netlist keeps and the base's synthesis removed as constant. It adds 714 gates
-and that flop, and removes 244 cells.
-
-``signoff run`` on the patched and placed databases (FRF_ECO_NO_ROUTE=1):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Revision
-     - Result
-   * - ECO 1
-     - equiv, structure and frozen pass
-   * - ECO 2, on that ECO 1 database
-     - equiv, structure, crossings and frozen pass (clock_tree with the 26 new
-       sinks under except)
-
-scripts/scan_shift.sh on the placed ECO 2 database passes on all eight chains: 5 x
-1,855, 1,857, 1,871 and 104 flops, where run 14 has 7 x 1,855 and 96, so the 18 new
-clk flops went into chains 5 and 6 and the 8 hclk flops into chain 7. A frozen
-exception that matches no change fails sign-off (tried with u_input.pass_ready_line
-on run 14's ECO 1, which keeps no such flop), so the ECO 1 exception holds only
-while the synthesis of the present RTL keeps that flop.
-
-An earlier patch reused a net behind a buffer that the patch itself had rewired,
-which closed a loop. Sign-off's structure and equiv checks found it on the routed
-ECO 1 database, and eco_patch.py now refuses a patch that closes a loop (seen to
-refuse that one).
-
-The routed ECO 1 of run 14 was made twice. The first, with the loop, took 1,971 s
-in flow/eco_revision.tcl, of which 1,808 s in the detailed route, and its round
-closed one open clock net (clknet_0_u_solver.u_intake.g_buffer[0].g_term[8].term_clk)
-and inserted 23 diodes for 12 antenna nets, leaving one (206.7 against 200 on
-Metal3). The second was ``make eco2`` in a copy of the project whose base stages
-were given run 14's results, with the loop fixed but before the setup repair:
-
-.. list-table:: make eco1 on run 14's database, 4 threads, beside other jobs
-   :header-rows: 1
-   :widths: 44 18 38
-
-   * - Step
-     - Time
-     - Result
-   * - eco1-sources and eco1-synth
-     - 5 min
-     - 13 cases, netlist
-   * - flow/eco_revision.tcl
-     - 63 min
-     - 615 gates added, 154 cells removed, 47 buffers, no hold cell, 1,141
-       nets routed again; detailed route 43 min after 14 min of pin access
-   * - extraction, open nets
-     - 3 min
-     - one open clock net, as before
-   * - eco_route_round.tcl (since replaced by the repair stage)
-     - 40 min
-     - the net routed again, 19 diodes for 8 antenna nets, none left
-   * - last extraction
-     - 2 min
-     - no open net
-   * - eco1-final, eco1-handoff
-     - 27 min
-     - GDS and hand-off views
-
-Sign-off on its 5_route.odb (every check but the function, size, decks, power and
-project groups) passed structure, placement, antenna, equiv, crossings, frozen,
-grid, macros, routing, parasitics, corners, clocks, sdc, constrained and
-exceptions. It failed slack: setup -5.60 ns in mode func
-at the slow corner, on the rounded products (u_lanes.g_lane[1].u_lane.prod_ri[0] to
-prod[23], through a ripple of 30 new X1 gates on long wires), 134 endpoints, and
-the base's hold misses (-0.21 ns at the slow corner, bank 3's read data to its own
-A_DIN[0]). It failed electrical with 45 slew and 9 capacitance pins over at the slow
-corner (run 14's base: 81 and 17). The setup repair of the new logic was added
-after this run, and has not been routed. On placement estimates (mode func, slow
-corner) it takes the rounded products from -4.62 ns on 65 endpoints to -0.47 ns on
-23, with 105 new cells sized up and 135 buffers. Letting it size the database's
-gates that the new logic reads as well (620 cells) gave -0.49 ns and moved 12 cells,
-so the rest is the depth of the new logic itself: the ECO netlist rounds with a
-ripple of about 30 gates after the sums.
-
-The project's scripts on that revision's final database and RTL copy, as ``make
-signoff`` runs them:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Script
-     - Result
-   * - scripts/clock_tree.tcl, hand-off slow SPEF
-     - pass: clk 2.600 ns insertion, 0.494 ns skew; hclk 0.590 ns, 0.035 ns
-   * - scripts/utilization.tcl
-     - 49.47%, 3.38 points over run 14's floorplan
-   * - scripts/moved_cells.tcl
-     - 0.121%, pass
-   * - tests/latency/run.sh of the copy
-     - 15 cycles at every offset, bound 17
-   * - scripts/four_state.sh on the copy's RTL
-     - pass
-
-The setup repair leaves the placed ECO 1 equivalent (equiv, structure and frozen
-pass), and moves no old cell (0.121%). ``signoff run signoff/frf_eco1.toml`` and
-``frf_eco2.toml`` with ``--only lock,design,bench`` pass on the present RTL, with
-the twelve bench runs of each revision's cases.
-
-The ECO 2 patch has been placed and proved but not routed. ``make eco2`` was
-stopped at its route stage. ECO 1 took 2 hours 20 minutes from its sources to its
-hand-off views at 4 threads beside other jobs, 1 hour 48 minutes of it in the route
-stage. ``make signoff`` with both ECOs has not been run from a clean checkout. The
-base alone took 7 hours at 14 threads in run 14, so the whole target does not yet
-fit the six hours that it is meant to.
+ECO 1 and ECO 2 of the present RTL were built by ``make signoff`` on run 31's base
+and signed off in run 32 (runs/32_eco_rebuild.rst), with their figures in the
+README (Status). The flow was first tried on run 14's database
+(runs/eco_trial.rst).

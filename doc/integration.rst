@@ -12,7 +12,10 @@ The pin and strap figures below were read with OpenROAD (ports as dbBTerms with
 their dbBPin boxes, supplies as special wires) from run 19's routed database, the
 route stage's 5_2_route.odb (runs/19_route_stage.rst). Pins and supply straps are
 made at the floorplan, and the floorplan database of the same run gives the same
-figures. Coordinates are in um from the lower-left corner of the die.
+figures. So does the floorplan database that ``make`` builds at commit 3d6b169,
+whose floorplan inputs are those of the signed-off layout: every pin centre in
+the tables, and 67 TopMetal1 straps per net. Coordinates are in um from the lower-left corner of the
+die.
 
 Pins
 ----

@@ -658,9 +658,9 @@ ABC's area script against the typical Liberty. ABC maps a module against the
 arrival of its deepest cone, and flat synthesis relaxed each bank slice's
 accumulate adders to the depth of the solver's deepest cone, a 40-gate carry
 chain into A_DIN. The bank slices are therefore mapped on their own and the
-netlist is flattened after ABC (flow/synth.tcl). Mapping every module that way
-meets timing at zero wire load but takes the netlist to 104,710 logic cells,
-over the size limit of 96,000, while the slices alone give 95,542
+netlist is flattened after ABC (flow/synth.tcl). In run 18, mapping every module
+that way met timing at zero wire load but took the netlist to 104,710 logic cells,
+over the size limit of 96,000, while mapping the slices alone gave 95,542
 (runs/18_module_mapping.rst).
 
 Floorplan

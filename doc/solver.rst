@@ -359,11 +359,11 @@ lcu_kogge_stone.v), because that changes the count by several thousand cells.
 Of the 8,377 flops, 5,340 are storage: 1,908 in the two intake buffers, 3,006 in
 the three result stores and 426 in the park. The rest are the pipeline registers of
 the nine multipliers, three sums, seven dividers and the determinant, the operand
-and write registers and the output stage. The solver is still nearly twice the size
-that fits the block's total. By the syntheses of the single units, the arithmetic
-alone (nine multipliers, three sums, seven dividers, the determinant, five converters
-and the two output multipliers) is about 33,000 cells, so reaching 40,000 needs
-fewer units, not only less storage.
+and write registers and the output stage. By the syntheses of the single units, the
+arithmetic alone (nine multipliers, three sums, seven dividers, the determinant, five
+converters and the two output multipliers) is about 33,000 cells. The block's size
+check allows 96,000 logic cells in synthesis with this solver, and run 28's netlist
+meets it with 95,659 (README, Targets and results).
 
 The path depths below are from OpenSTA at the slow corner (9.5367 ns, 0.29 ns
 uncertainty, 5 % late derate). For single units the netlist is synthesized alone
@@ -424,7 +424,7 @@ The long paths were cut as follows:
    * - Path
      - Before pipelining
      - Pipelined, first cut
-     - Now
+     - Pipelined, second cut
    * - Determinant operands to the 32 x 17 product
      - 9.9 ns (38)
      - 8.3 ns (33)
@@ -467,21 +467,23 @@ The long paths were cut as follows:
      - 8.3 ns (30)
      - 7.0 ns (28)
 
-The middle column is the earlier pipelined RTL timed again by the same script
-before this change. That run gave 114 endpoints above 7 ns and 8.3 ns of logic at
+The middle column is the first cut timed again by the same script before the
+second. That run gave 114 endpoints above 7 ns and 8.3 ns of logic at
 worst, where the first run of the same RTL had given 144 and 8.3 ns. The divider
 moved from 7.3 ns to 8.3 ns and back to 7.0 ns without any change to it, so the
 placement alone moves a path by up to 1 ns and single tenths mean little.
 
-Of the 3,000 worst endpoints, 16 now have more than 7 ns of logic (114 before this
-change, 406 before pipelining), and the worst logic is 7.5 ns (8.3 ns). All 16 are
-the multiplier arrays and normalize cycles, the determinant accumulator, an output
-multiplier and a divider, between 7.0 and 7.5 ns. An earlier run with abc -D 7000
-gave the same cell count and the same paths, so a tighter abc target does not
-help with these. The worst slack with the unsized
-buffers is -4.8 ns, on the output store select (out_store, about 370 loads) into
+After the second cut, 16 of the 3,000 worst endpoints had more than 7 ns of logic
+(114 after the first, 406 before pipelining), and the worst logic was 7.5 ns
+(8.3 ns). All 16 were the multiplier arrays and normalize cycles, the determinant
+accumulator, an output multiplier and a divider, between 7.0 and 7.5 ns. An
+earlier run with abc -D 7000 gave the same cell count and the same paths, so a
+tighter abc target does not help with these. The worst slack with the unsized
+buffers was -4.8 ns, on the output store select (out_store, about 370 loads) into
 the fetch registers, followed by the intake port address registers at -4.6 ns
-(a_buffer_q and b_buffer_q drive about 500 and 830 loads).
+(a_buffer_q and b_buffer_q drive about 500 and 830 loads). These are figures of
+the solver synthesized and placed alone. Its timing in the block is that of the
+signed-off layout (README, Targets and results).
 
 Duplicating the port address registers does not help with the present synthesis.
 Yosys 0.69 merges flops of identical function in opt_merge, and a keep attribute
@@ -552,10 +554,12 @@ solver_units_tb checks frf_solver_det exactly against 66-bit integer arithmetic
 product (low by less than 1.35 of the last bit, with the sign, 2,003 cases).
 frf_fp_sum and frf_fp_from_int are checked only through the unit bench.
 
-With the present solver, tests/solver/run.sh passes all 2,400 lines and the unit
-bench, with no request interval other than 16 cycles. The sign-off stages lock,
-design and bench pass (2, 14 and 15 items, the bench including the block testbench
-tb/frf_tb.sv), and scripts/four_state.sh passes 12,993 checks. The
-clear_counts case with the solver clock stopped is not simulated, because the unit
-bench has no clock gate. The other sign-off stages and the place and route flow
-have not been run on this solver.
+With the present solver (60a48f8), tests/solver/run.sh passes all 2,400 lines and
+the unit bench, with no request interval other than 16 cycles
+(runs/28_line_rate.rst). This solver is the one in the signed-off layout, whose
+whole sign-off run and project scripts pass, scripts/four_state.sh with 12,993
+checks (README, Status). The unit bench has no clock gate, so a clear of the
+counts while the solver clock is stopped is simulated only in the top-level bench.
+Its run_stop case restarts once the results have drained and the block has been
+idle for 100 cycles, and a copy of the RTL with the SINGULAR clear disabled fails
+it (doc/verification.rst).
