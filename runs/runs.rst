@@ -415,6 +415,16 @@ mode func at the fast corner, as the route stage reads it).
        at typical
      - 3,381 x 2,601
      - 95,659 logic (base)
+   * - `33 <33_clean_build.rst>`_
+     - 3d6b169
+     - the base from an empty build folder at 13 threads, to the final stage
+     - +0.199 (repair stage's last extraction)
+     - not judged
+     - +0.032 (fast)
+     - 0
+     - 0 after the route stage
+     - 3,381 x 2,601
+     - 95,659 logic
    * - `ECO trial <eco_trial.rst>`_
      - eco-phys branch, ECO patches on 2738709's RTL
      - ECO 1 and 2 on run 14's final database: patch, placement, route of ECO 1
