@@ -47,6 +47,13 @@ line in the repair and clock sink logs:
 The detailed route took 70 minutes and the repair stage 119, against 34 and 58
 minutes in run 30 at 12 and 11 threads; the cause was not traced.
 
-Not finished at this record's commit: the hand-off views, the base's sign-off
-run and scripts, and both ECO revisions. So ``make signoff`` has
-still not run in one piece from an empty build folder (README, Status).
+At 05:08 the base's sign-off run (4 threads) had passed 16 checks: lock,
+design, size, structure, placement, bench, antenna, coverage, crossings, grid,
+equiv, macros, electrical, parasitics, slack and corners, with the rest still
+running. The base's scripts had passed: latency (15 cycles), four-state (12,993
+checks), scan shift (7 x 1,942 and 95 flops), idle power (7.0%, 6.434 against
+92.127 mW), the clock tree on the CTS database (clk 2.416 ns, skew 0.345 ns) and
+the final one (clk 2.665 ns, skew 0.583 ns, no sink on a branch net) and
+utilization. The rest of the sign-off run and both ECO revisions were not
+finished in this record. So ``make signoff`` has still not run in one piece
+from an empty build folder (README, Status).
